@@ -1,0 +1,46 @@
+# Build, test and sign-off entry points for solapur_eoc.
+
+TOP := solapur_eoc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_OUT := build/signoff
+
+include tools/tools.mk
+include flow/flow.mk
+
+.PHONY: test unit function model early signoff clean
+
+# CI ENTRY
+test: unit function flow-check early
+
+# UNIT SIMULATIONS
+UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))
+
+unit:
+	@status=0; passed=0; failed=0; \
+	for script in $(UNIT_TESTS); do \
+	  echo "== $$script"; \
+	  if bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
+	done; \
+	echo "unit: $$passed passed, $$failed failed"; \
+	exit $$status
+
+# LOCK, DESIGN, BENCH AND MUTANTS
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# PROTOCOL MODELS (outside CI)
+model:
+	bash model/protocol/run.sh
+
+# CONSTRAINTS ON THE PLACED LAYOUT
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+
+# WHOLE SIGN-OFF (outside CI)
+signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
+clean:
+	rm -rf build/*
