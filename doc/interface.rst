@@ -106,11 +106,14 @@ rising-edge word with valid high as the start of a hit. The column group must le
 enabling a lane.
 
 A hit is rejected as an alignment error, and not stored, when its column bits 15:12 differ from the lane
-number or when valid falls before its fourth word. The receiver then waits for a whole lane cycle of
-valid low again. Each error adds one to the lane's ``LANE_ALIGN`` counter.
+number, when valid falls before its fourth word, or when a falling-edge word with valid high comes
+without a rising-edge start. The receiver then waits for a whole lane cycle of valid low again, not
+counting the cycle in which the error was found. Each error adds one to the lane's ``LANE_ALIGN``
+counter.
 
-Each lane has an elastic buffer of 16 hits. A hit that arrives while it is full is lost and counted in
-``LANE_DROP``. A disabled lane (enable bit 0) stores nothing and counts nothing. When a lane is disabled,
+Each lane has an elastic buffer of 16 hits plus a head register, 17 hits in all. A hit that arrives
+while it is full is lost and counted in ``LANE_DROP``. A disabled lane (enable bit 0) stores nothing and
+counts nothing, and its counters keep their values. When a lane is disabled,
 a hit that it is receiving is discarded, and hits still in its buffer are discarded without being
 counted. Hits that have left the buffer are processed normally.
 

@@ -1,0 +1,73 @@
+#!/bin/bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/lane/tests
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
+passed=0
+failed=0
+mkdir -p "$build"
+
+record() {
+  if [ "$1" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $2"
+  fi
+}
+
+finish() {
+  echo "$passed passed, $failed failed"
+  [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
+  exit $?
+}
+
+# The delay cell's own model replaces the kit's zero-delay one.
+awk '/^module sg13g2_dlygate4sd3_1 /{skip=1} !skip{print} /^endmodule/{skip=0}' \
+  "$cells/sg13g2_stdcell.v" > "$build/sg13g2_stdcell.v"
+
+rtl="$root/rtl/eoc_pkg.sv $root/rtl/eoc_sync.sv $root/rtl/eoc_reset_sync.sv $root/rtl/eoc_clock_gate.sv
+  $root/rtl/eoc_lane_delay.sv $root/rtl/eoc_lane_rx.sv $root/rtl/eoc_lane_fifo.sv $root/rtl/eoc_lane.sv"
+models="$build/sg13g2_stdcell.v $cells/sg13g2_udp.v $root/tb/models/sg13g2_dlygate4sd3_1.v"
+
+# LINT
+for top in eoc_lane eoc_lane_fifo eoc_lane_rx eoc_lane_delay; do
+  verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $top \
+    "$root/tests/lane_fifo/lint.vlt" $rtl $models > "$build/lint_$top.log" 2>&1
+  record $? "lint $top"
+done
+for depth in 4 6 12 16 20 24; do
+  verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module eoc_lane_fifo -GDEPTH=$depth \
+    "$root/tests/lane_fifo/lint.vlt" $rtl $models > "$build/lint_fifo_$depth.log" 2>&1
+  record $? "lint eoc_lane_fifo depth $depth"
+done
+
+# BENCHES
+for bench in lane_fifo_tb lane_tb; do
+  case $bench in
+    lane_fifo_tb) files="$root/tests/lane_fifo/lane_fifo_case.sv $root/tests/lane_fifo/lane_fifo_tb.sv" ;;
+    lane_tb) files="$root/tests/lane_fifo/lane_tb.sv" ;;
+  esac
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+    -j 4 --top-module $bench -Mdir "$build/$bench" $rtl $models $files > "$build/$bench.build.log" 2>&1
+  status=$?
+  record $status "build $bench"
+  [ $status -eq 0 ] || continue
+  for seed in $seeds; do
+    log=$build/$bench.seed$seed.log
+    timeout 10 "$build/$bench/V$bench" +seed=$seed > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
+      status=1
+    fi
+    if grep -q "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
+      status=1
+    fi
+    record $status "$bench seed $seed"
+  done
+done
+
+finish
