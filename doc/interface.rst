@@ -204,8 +204,10 @@ The register port is a four-phase handshake on ``clk_reg``. Inputs are sampled o
    low.
 
 An access takes about ten ``clk_reg`` cycles. While ``rst_core_n`` or its synchronized copy is asserted,
-no access is performed and ``reg_ack`` stays low. A request that is pending at that time, or raised
-during it, is performed once after the reset ends. After ``rst_reg_n`` the port waits until the core has
+no access is performed and ``reg_ack`` is low. A request that is pending at that time, or raised during
+it, is performed once after the reset ends. If ``reg_ack`` had risen before ``rst_core_n`` was asserted,
+the access was performed before the reset (which then undoes a write), and ``reg_ack`` rises again after
+the reset while ``reg_req`` is still high, without a second access. After ``rst_reg_n`` the port waits until the core has
 finished any access that was in progress before it takes the next request. An access interrupted by
 ``rst_reg_n`` may or may not have been performed.
 
@@ -277,7 +279,7 @@ All registers are 16 bits. Reads of unlisted addresses return 0 and writes to th
      - ``RESTART``
      - r, clear
      - 0
-     - time restarts
+     - time restarts, including the first time taken after ``rst_core_n``
    * - 0x35
      - ``HITS``
      - r, clear
