@@ -148,10 +148,16 @@ hits are discarded and counted in ``OVERRUN``, and its frame is sent with a hit 
 count is kept). A frame that has started is always completed.
 
 Any change of ``now`` other than a step of one, and the end of a bunch reset, is a time restart, counted
-in ``RESTART``. At a restart, hits that are being sorted are dropped and counted as late, every bucket
-that is not already closed closes in ring order (oldest time first), and no hit is stored until every
-closed bucket has been sent. The window then opens at the current ``now`` with every bucket empty. Times
-that pass during this wait get no frame.
+in ``RESTART``. At a restart, hits that are being sorted are dropped and counted as late, and every time
+of the window closes in ring order (oldest time first). A bucket that still waits to send an earlier
+closure keeps it and also sends an empty frame for its current time, so frame times between two
+restarts are consecutive. No hit is stored until every closed bucket has been sent, and hits that arrive
+in the window meanwhile are counted as late. The window then opens at the current ``now`` with every
+bucket empty and grows by one time a step: until it has grown to 64 times, hits older than the reopen
+time are late. Times that pass during the wait get no frame, and the first frame after it is for the
+reopen time. After ``rst_core_n`` the core's time is 0 until it takes the first time from the
+timestamp generator. That is a restart: it sends one empty frame for time 0 and opens the window at the
+time taken.
 
 Frames
 ------
