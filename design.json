@@ -145,6 +145,10 @@
  "bench": {
   "top": "solapur_eoc_tb",
   "files": [
+   "model/eoc_model_pkg.sv",
+   "tb/eoc_tb_pkg.sv",
+   "tb/eoc_tb_lane.sv",
+   "tb/eoc_tb_links.sv",
    "tb/solapur_eoc_tb.sv"
   ],
   "inc": [],
@@ -152,7 +156,19 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload +seed=1"
+   "+test=workload +seed=1",
+   "+test=mixed +seed=2",
+   "+test=mixed +seed=3",
+   "+test=buckets +seed=4",
+   "+test=overload +seed=5",
+   "+test=resets +seed=6",
+   "+test=reset_sweep +seed=7",
+   "+test=lanes +seed=8",
+   "+test=registers +seed=9",
+   "+test=findings +seed=10"
+  ],
+  "defines": [
+   "FUNCTIONAL"
   ]
  },
  "spec": "doc/specification.rst",

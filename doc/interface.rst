@@ -111,7 +111,7 @@ without a rising-edge start. The receiver then waits for a whole lane cycle of v
 counting the cycle in which the error was found. Each error adds one to the lane's ``LANE_ALIGN``
 counter.
 
-Each lane has an elastic buffer of 16 hits plus a head register, 17 hits in all. A hit that arrives
+Each lane has an elastic buffer of 24 hits plus a head register, 25 hits in all. A hit that arrives
 while it is full is lost and counted in ``LANE_DROP``. A disabled lane (enable bit 0) stores nothing and
 counts nothing, and its counters keep their values. When a lane is disabled,
 a hit that it is receiving is discarded, and hits still in its buffer are discarded without being

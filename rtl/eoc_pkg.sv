@@ -8,7 +8,7 @@ package eoc_pkg;
   localparam int LINKS = 4;
 
   // LANE BUFFER
-  localparam int LANE_FIFO_DEPTH = 16;
+  localparam int LANE_FIFO_DEPTH = 24;
 
   // BUCKET STORE
   localparam int BANKS = 12;
@@ -17,8 +17,8 @@ package eoc_pkg;
   localparam int BANK_QUEUE_DEPTH = 4;
 
   // DRAIN TO FRAMER
-  localparam int FRAMER_HIT_CREDITS = 6;
-  localparam int FRAMER_HEADER_CREDITS = 2;
+  localparam int FRAMER_HIT_CREDITS = 10;
+  localparam int FRAMER_HEADER_CREDITS = 3;
 
   // HIT FIELDS
   localparam int HIT_BITS = 48;

@@ -1,0 +1,265 @@
+// Drain: reads closed buckets two slots a cycle, paced to the link rate, into the framer.
+module eoc_drain
+  import eoc_pkg::*;
+(
+  input  logic              clock,
+  input  logic              reset_n,
+  input  logic              closure_valid,
+  input  logic [5:0]        closure_bucket,
+  input  logic [15:0]       closure_time,
+  input  logic [5:0]        closure_count,
+  input  logic [9:0]        closure_overflow,
+  output logic              closure_take,
+  output logic              bucket_release,
+  output logic [11:0]       read_enable,
+  output logic [11:0][7:0]  read_word,
+  input  logic [11:0][47:0] read_data,
+  output logic              xfer_header_valid,
+  output logic [15:0]       xfer_time,
+  output logic [5:0]        xfer_count,
+  output logic [9:0]        xfer_overflow,
+  output logic [1:0]        xfer_hit_valid,
+  output logic [1:0][47:0]  xfer_hit,
+  input  logic [1:0]        framer_hit_credit,
+  input  logic              framer_header_credit
+);
+
+  // The links take four words a cycle; a hit costs three and a header three (its two words and the CRC).
+  // Pacing to that rate, with eight words in hand at most, keeps each hit within seven cycles of its read.
+  localparam int WORD_ALLOWANCE = 8;
+  localparam int WORDS_PER_CYCLE = 4;
+  localparam int WORDS_PER_HIT = 3;
+
+  // PACING STATE
+  logic [3:0] words_in_hand;
+  logic [3:0] hit_credits;
+  logic [1:0] header_credits;
+
+  // CLOSURE BEING READ
+  logic [5:0] remaining;       // hits still to issue
+  logic [3:0] next_bank;       // bank of the next slot
+  logic [3:0] next_column;     // slot mod 12
+  logic [1:0] next_row;        // slot div 12
+  logic [5:0] bucket;
+
+  // DECISION
+  logic [3:0] words_now;
+  logic [3:0] hit_available;
+  logic [1:0] header_available;
+  logic       start;
+  logic [3:0] words_after_header;
+  logic [5:0] to_issue;
+  logic [1:0] hits_now;
+  logic [5:0] issue_bucket;
+
+  always_comb begin
+    words_now = (words_in_hand + 4'(WORDS_PER_CYCLE) > 4'(WORD_ALLOWANCE)) ? 4'(WORD_ALLOWANCE) : words_in_hand + 4'(WORDS_PER_CYCLE);
+    hit_available = hit_credits + 4'(framer_hit_credit);
+    header_available = header_credits + 2'(framer_header_credit);
+
+    start = (remaining == 6'd0) && closure_valid && (header_available != 2'd0) && (words_now >= 4'(WORDS_PER_HIT));
+    words_after_header = start ? words_now - 4'(WORDS_PER_HIT) : words_now;
+    to_issue = start ? closure_count : remaining;
+    issue_bucket = start ? closure_bucket : bucket;
+
+    hits_now = 2'd2;
+    if (to_issue < 6'd2) begin
+      hits_now = 2'(to_issue);
+    end
+    if (hit_available < 4'(hits_now)) begin
+      hits_now = 2'(hit_available);
+    end
+    if (words_after_header < 4'd3) begin
+      hits_now = 2'd0;
+    end else if (words_after_header < 4'd6 && hits_now == 2'd2) begin
+      hits_now = 2'd1;
+    end
+  end
+
+  assign closure_take = start;
+
+  // SLOT ADDRESSES
+  logic [3:0] first_bank;
+  logic [3:0] first_column;
+  logic [1:0] first_row;
+  logic [3:0] second_bank;
+  logic [3:0] second_column;
+  logic [1:0] second_row;
+  logic [3:0] start_bank;
+
+  always_comb begin
+    // slot 0 of bucket b is in bank b mod 12
+    start_bank = 4'(closure_bucket % 6'd12);
+    first_bank = start ? start_bank : next_bank;
+    first_column = start ? 4'd0 : next_column;
+    first_row = start ? 2'd0 : next_row;
+    second_bank = (first_bank == 4'd11) ? 4'd0 : first_bank + 4'd1;
+    second_column = (first_column == 4'd11) ? 4'd0 : first_column + 4'd1;
+    second_row = (first_column == 4'd11) ? first_row + 2'd1 : first_row;
+  end
+
+  // CLOSURE AND PACING UPDATE
+  logic last_issue;
+
+  assign last_issue = (start || remaining != 6'd0) && (to_issue == 6'(hits_now));
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      words_in_hand <= 4'(WORD_ALLOWANCE);
+      hit_credits <= 4'(FRAMER_HIT_CREDITS);
+      header_credits <= 2'(FRAMER_HEADER_CREDITS);
+      remaining <= '0;
+      next_bank <= '0;
+      next_column <= '0;
+      next_row <= '0;
+      bucket <= '0;
+      bucket_release <= 1'b0;
+    end else begin
+      words_in_hand <= words_after_header - 4'(WORDS_PER_HIT) * 4'(hits_now);
+      hit_credits <= hit_available - 4'(hits_now);
+      header_credits <= header_available - 2'(start);
+      remaining <= to_issue - 6'(hits_now);
+      bucket <= issue_bucket;
+      bucket_release <= last_issue;
+      if (hits_now == 2'd0) begin
+        next_bank <= first_bank;
+        next_column <= first_column;
+        next_row <= first_row;
+      end else if (hits_now == 2'd1) begin
+        next_bank <= second_bank;
+        next_column <= second_column;
+        next_row <= second_row;
+      end else if (hits_now == 2'd2) begin
+        next_bank <= (second_bank == 4'd11) ? 4'd0 : second_bank + 4'd1;
+        next_column <= (second_column == 4'd11) ? 4'd0 : second_column + 4'd1;
+        next_row <= (second_column == 4'd11) ? second_row + 2'd1 : second_row;
+      end
+    end
+  end
+
+  // READ ISSUE REGISTER
+  logic [1:0]       issue_valid;
+  logic [1:0][3:0]  issue_bank;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_enable <= '0;
+      read_word <= '0;
+      issue_valid <= '0;
+      issue_bank <= '0;
+    end else begin
+      for (int index = 0; index < BANKS; index++) begin
+        read_enable[index] <= (hits_now != 2'd0 && first_bank == 4'(index)) || (hits_now == 2'd2 && second_bank == 4'(index));
+        if (hits_now != 2'd0 && first_bank == 4'(index)) begin
+          read_word[index] <= {issue_bucket, first_row};
+        end else if (hits_now == 2'd2 && second_bank == 4'(index)) begin
+          read_word[index] <= {issue_bucket, second_row};
+        end
+      end
+      issue_valid <= {hits_now == 2'd2, hits_now != 2'd0};
+      issue_bank <= {second_bank, first_bank};
+    end
+  end
+
+  // HEADER ISSUE REGISTER
+  logic        issue_header;
+  logic [15:0] issue_time;
+  logic [5:0]  issue_count;
+  logic [9:0]  issue_overflow;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      issue_header <= 1'b0;
+      issue_time <= '0;
+      issue_count <= '0;
+      issue_overflow <= '0;
+    end else begin
+      issue_header <= start;
+      if (start) begin
+        issue_time <= closure_time;
+        issue_count <= closure_count;
+        issue_overflow <= closure_overflow;
+      end
+    end
+  end
+
+  // READ PIPELINE (D0 AND D1 BESIDE THE BANKS)
+  // The SRAM samples the address at D0 and the bank's read register takes the data at D1, so the slot
+  // order and the header wait two stages here before the read muxes.
+  logic [1:0][1:0]       stage_valid;
+  logic [1:0][1:0][3:0]  stage_bank;
+  logic [1:0]            stage_header;
+  logic [1:0][15:0]      stage_time;
+  logic [1:0][5:0]       stage_count;
+  logic [1:0][9:0]       stage_overflow;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      stage_valid <= '0;
+      stage_bank <= '0;
+      stage_header <= '0;
+      stage_time <= '0;
+      stage_count <= '0;
+      stage_overflow <= '0;
+    end else begin
+      stage_valid <= {stage_valid[0], issue_valid};
+      stage_bank <= {stage_bank[0], issue_bank};
+      stage_header <= {stage_header[0], issue_header};
+      stage_time <= {stage_time[0], issue_time};
+      stage_count <= {stage_count[0], issue_count};
+      stage_overflow <= {stage_overflow[0], issue_overflow};
+    end
+  end
+
+  // D2: TWO 12 TO 1 READ MUXES
+  logic [1:0]       drain_valid;
+  logic [1:0][47:0] drain_hit;
+  logic             drain_header;
+  logic [15:0]      drain_time;
+  logic [5:0]       drain_count;
+  logic [9:0]       drain_overflow;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_valid <= '0;
+      drain_hit <= '0;
+      drain_header <= 1'b0;
+      drain_time <= '0;
+      drain_count <= '0;
+      drain_overflow <= '0;
+    end else begin
+      drain_valid <= stage_valid[1];
+      drain_hit[0] <= read_data[stage_bank[1][0]];
+      drain_hit[1] <= read_data[stage_bank[1][1]];
+      drain_header <= stage_header[1];
+      drain_time <= stage_time[1];
+      drain_count <= stage_count[1];
+      drain_overflow <= stage_overflow[1];
+    end
+  end
+
+  // D3: TRANSFER REGISTER BESIDE THE FRAMER
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      xfer_header_valid <= 1'b0;
+      xfer_time <= '0;
+      xfer_count <= '0;
+      xfer_overflow <= '0;
+      xfer_hit_valid <= '0;
+      xfer_hit <= '0;
+    end else begin
+      xfer_header_valid <= drain_header;
+      xfer_time <= drain_time;
+      xfer_count <= drain_count;
+      xfer_overflow <= drain_overflow;
+      xfer_hit_valid <= drain_valid;
+      xfer_hit <= drain_hit;
+    end
+  end
+
+  // CHECKS
+  a_take_offered : assert property (@(posedge clock) disable iff (!reset_n) closure_take |-> closure_valid);
+  a_credit_bound : assert property (@(posedge clock) disable iff (!reset_n) hit_credits <= 4'(FRAMER_HIT_CREDITS));
+  a_two_banks : assert property (@(posedge clock) disable iff (!reset_n) hits_now == 2'd2 |-> first_bank != second_bank);
+
+endmodule

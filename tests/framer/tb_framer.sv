@@ -1,0 +1,312 @@
+// Self-checking testbench of the framer, fed by a model of the drain's credits, pacing and pipeline.
+`timescale 1ns / 1ps
+
+module tb_framer;
+  import eoc_pkg::*;
+
+  localparam real PERIOD = 6.451;
+  localparam int READ_TO_XFER = 4;      // issue register edge to transfer register edge
+  localparam int READ_TO_LINK = 7;      // drain read (D0) to link output register
+  localparam int WORD_ALLOWANCE = 8;    // drain pacing, words in hand
+  localparam int WORDS_PER_CYCLE = 4;
+
+  logic             clock = 1'b0;
+  logic             reset_n = 1'b0;
+  logic             xfer_header_valid = 1'b0;
+  logic [15:0]      xfer_time = '0;
+  logic [5:0]       xfer_count = '0;
+  logic [9:0]       xfer_overflow = '0;
+  logic [1:0]       xfer_hit_valid = '0;
+  logic [1:0][47:0] xfer_hit = '0;
+  logic [1:0]       framer_hit_credit;
+  logic             framer_header_credit;
+  logic [3:0][15:0] link_data;
+  logic [3:0]       link_frame;
+  logic             frame_event;
+
+  eoc_framer dut (
+    .clock               (clock),
+    .reset_n             (reset_n),
+    .xfer_header_valid   (xfer_header_valid),
+    .xfer_time           (xfer_time),
+    .xfer_count          (xfer_count),
+    .xfer_overflow       (xfer_overflow),
+    .xfer_hit_valid      (xfer_hit_valid),
+    .xfer_hit            (xfer_hit),
+    .framer_hit_credit   (framer_hit_credit),
+    .framer_header_credit(framer_header_credit),
+    .link_data           (link_data),
+    .link_frame          (link_frame),
+    .frame_event         (frame_event)
+  );
+
+  always #(PERIOD / 2.0) clock = ~clock;
+
+  // RESULTS
+  int cycle = 0;
+  int passed = 0;
+  int failed = 0;
+  int errors = 0;
+  string fault = "";
+
+  function automatic void error(input string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void check(input bit ok, input string text);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      $display("FAIL %s", text);
+    end
+  endfunction
+
+  // CLOSURES OFFERED TO THE DRAIN MODEL
+  int          closure_ready[$];   // cycle from which the closure may be taken
+  logic [15:0] closure_time[$];
+  logic [5:0]  closure_count[$];
+  logic [9:0]  closure_overflow[$];
+  logic [47:0] closure_hits[$];    // every closure's hits in order
+
+  `include "link_decoder.svh"
+
+  // DRAIN MODEL
+  int hit_credits;
+  int header_credits;
+  int words_in_hand;
+  int hits_to_issue = 0;
+  int hits_issued_total = 0;
+  logic             pend_header[8];
+  logic [15:0]      pend_time[8];
+  logic [5:0]       pend_count[8];
+  logic [9:0]       pend_overflow[8];
+  logic [1:0]       pend_hit_valid[8];
+  logic [1:0][47:0] pend_hit[8];
+
+  initial begin
+    for (int i = 0; i < 8; i++) begin
+      pend_header[i] = 1'b0;
+      pend_hit_valid[i] = 2'b00;
+    end
+  end
+
+  always @(posedge clock) begin
+    int slot;
+    int available;
+    int header_available;
+    int hits_now;
+    cycle <= cycle + 1;
+    if (reset_n) begin
+      slot = (cycle + READ_TO_XFER) % 8;
+      available = hit_credits + int'(framer_hit_credit);
+      header_available = header_credits + int'(framer_header_credit);
+      words_in_hand = (words_in_hand + WORDS_PER_CYCLE > WORD_ALLOWANCE) ? WORD_ALLOWANCE : words_in_hand + WORDS_PER_CYCLE;
+      if (fault == "burst") begin
+        words_in_hand = 1000;
+      end
+      if (fault == "slow" && words_in_hand > 6) begin
+        words_in_hand = 6;
+      end
+      pend_header[slot] = 1'b0;
+      pend_hit_valid[slot] = 2'b00;
+      if (hits_to_issue == 0 && closure_ready.size() != 0 && header_available >= 1 && words_in_hand >= 3) begin
+        if (closure_ready[0] <= cycle) begin
+          void'(closure_ready.pop_front());
+          pend_header[slot] = 1'b1;
+          pend_time[slot] = closure_time.pop_front();
+          pend_count[slot] = closure_count.pop_front();
+          pend_overflow[slot] = closure_overflow.pop_front();
+          expect_time.push_back(pend_time[slot]);
+          expect_count.push_back(pend_count[slot]);
+          expect_overflow.push_back(pend_overflow[slot]);
+          hits_to_issue = int'(pend_count[slot]);
+          header_available--;
+          words_in_hand -= 3;
+        end
+      end
+      hits_now = hits_to_issue;
+      if (hits_now > 2) hits_now = 2;
+      if (hits_now > available) hits_now = available;
+      if (hits_now > words_in_hand / 3) hits_now = words_in_hand / 3;
+      for (int h = 0; h < hits_now; h++) begin
+        pend_hit[slot][h] = closure_hits.pop_front();
+        pend_hit_valid[slot][h] = 1'b1;
+        expect_hits.push_back(pend_hit[slot][h]);
+        expect_read.push_back(cycle + 1);
+        hits_issued_total++;
+        if (fault == "wrong_hit" && hits_issued_total == 5) begin
+          pend_hit[slot][h][20] = ~pend_hit[slot][h][20];
+        end
+      end
+      hits_to_issue -= hits_now;
+      available -= hits_now;
+      words_in_hand -= 3 * hits_now;
+      if (available > FRAMER_HIT_CREDITS) error("hit credits returned beyond the initial count");
+      if (header_available > FRAMER_HEADER_CREDITS) error("header credits returned beyond the initial count");
+      hit_credits = available;
+      header_credits = header_available;
+      slot = cycle % 8;
+      xfer_header_valid <= pend_header[slot];
+      xfer_time <= pend_time[slot];
+      xfer_count <= pend_count[slot];
+      xfer_overflow <= pend_overflow[slot];
+      xfer_hit_valid <= pend_hit_valid[slot];
+      xfer_hit <= pend_hit[slot];
+    end else begin
+      hit_credits = FRAMER_HIT_CREDITS;
+      header_credits = FRAMER_HEADER_CREDITS;
+      words_in_hand = WORD_ALLOWANCE;
+      xfer_header_valid <= 1'b0;
+      xfer_hit_valid <= 2'b00;
+    end
+  end
+
+  // SCENARIOS
+  int unsigned seed = 1;
+
+  function automatic logic [47:0] random_hit();
+    return {$urandom(), $urandom()};
+  endfunction
+
+  task automatic offer(input int count, input int delay);
+    closure_ready.push_back(cycle + delay);
+    closure_time.push_back(16'($urandom()));
+    closure_count.push_back(6'(count));
+    closure_overflow.push_back(10'($urandom()));
+    for (int n = 0; n < count; n++) begin
+      closure_hits.push_back(random_hit());
+    end
+  endtask
+
+  // Offers a list of closures, waits for their frames and checks the scenario's totals.
+  task automatic scenario(input string name, input int sizes[$], input int gaps[$], input int limit);
+    int first_frame;
+    int first_good;
+    int first_events;
+    int first_errors;
+    int delay;
+    int waited;
+    first_frame = frames_decoded;
+    first_good = frames_good;
+    first_events = frame_events;
+    first_errors = errors;
+    delay = 0;
+    foreach (sizes[i]) begin
+      delay += gaps[i];
+      offer(sizes[i], delay);
+    end
+    waited = 0;
+    while (frames_decoded < first_frame + sizes.size() && waited < limit) begin
+      @(posedge clock);
+      waited++;
+    end
+    repeat (12) @(posedge clock);
+    check(frames_decoded == first_frame + sizes.size(), $sformatf("%s: %0d of %0d frames seen", name, frames_decoded - first_frame, sizes.size()));
+    check(frames_good == first_good + sizes.size(), $sformatf("%s: frames correct", name));
+    check(frame_events == first_events + sizes.size(), $sformatf("%s: frame_event pulses", name));
+    check(!in_frame && hit_credits == FRAMER_HIT_CREDITS && header_credits == FRAMER_HEADER_CREDITS, $sformatf("%s: credits back", name));
+    check(errors == first_errors, $sformatf("%s: no errors", name));
+  endtask
+
+  // Throughput of a backlog of equal frames, in hits per cycle, measured between two frame starts.
+  task automatic backlog(input int size, input int frames, input real hit_goal, input real frame_goal);
+    int sizes[$];
+    int gaps[$];
+    int start_cycle;
+    int end_cycle;
+    int first_frame;
+    real rate;
+    real frame_rate;
+    for (int i = 0; i < frames; i++) begin
+      sizes.push_back(size);
+      gaps.push_back(0);
+    end
+    first_frame = frames_decoded;
+    fork
+      scenario($sformatf("backlog of %0d-hit frames", size), sizes, gaps, 200 * frames);
+      begin
+        wait (frames_decoded == first_frame + 4);
+        start_cycle = cycle;
+        wait (frames_decoded == first_frame + frames - 4);
+        end_cycle = cycle;
+      end
+    join
+    frame_rate = real'(frames - 8) / real'(end_cycle - start_cycle);
+    rate = frame_rate * size;
+    $display("backlog of %0d-hit frames: %.3f hits and %.3f frames a cycle", size, rate, frame_rate);
+    check(rate >= hit_goal && frame_rate >= frame_goal, $sformatf("backlog of %0d-hit frames below %.3f hits or %.3f frames a cycle", size, hit_goal, frame_goal));
+  endtask
+
+  initial begin
+    int sizes[$];
+    int gaps[$];
+    int set[$];
+    void'($value$plusargs("fault=%s", fault));
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    set = '{0, 1, 2, 3, 12, 48};
+    repeat (5) @(posedge clock);
+    reset_n <= 1'b1;
+    repeat (5) @(posedge clock);
+
+    // back to back, both orders
+    sizes = set;
+    gaps = '{0, 0, 0, 0, 0, 0};
+    scenario("sizes 0 1 2 3 12 48 back to back", sizes, gaps, 2000);
+    sizes = '{48, 12, 3, 2, 1, 0};
+    scenario("sizes 48 12 3 2 1 0 back to back", sizes, gaps, 2000);
+
+    // one at a time with idle links between
+    gaps = '{0, 30, 30, 30, 30, 30};
+    sizes = set;
+    scenario("sizes 0 1 2 3 12 48 with idle gaps", sizes, gaps, 2000);
+
+    // closures arriving while the previous frame is on the links
+    for (int gap = 1; gap <= 12; gap++) begin
+      sizes.delete();
+      gaps.delete();
+      foreach (set[i]) begin
+        foreach (set[j]) begin
+          sizes.push_back(set[i]);
+          gaps.push_back(gap);
+          sizes.push_back(set[j]);
+          gaps.push_back(0);
+        end
+      end
+      scenario($sformatf("pairs with gap %0d", gap), sizes, gaps, 20000);
+    end
+
+    // random sizes and gaps
+    sizes.delete();
+    gaps.delete();
+    for (int i = 0; i < 300; i++) begin
+      sizes.push_back(($urandom() % 4 == 0) ? set[$urandom() % 6] : int'($urandom() % 49));
+      gaps.push_back(($urandom() % 3 == 0) ? 0 : int'($urandom() % 16));
+    end
+    scenario("random sizes and gaps", sizes, gaps, 40000);
+
+    // throughput with the drain backlogged
+    // One hit a cycle is the specification's 155 Mhit/s, and a bucket closes every 3.875 cycles.
+    backlog(3, 40, 1.0, 0.258);
+    backlog(4, 40, 1.06, 0.258);
+    backlog(48, 16, 1.30, 0.0);
+    backlog(0, 40, 0.0, 0.258);
+
+    $display("longest drain read to link register: %0d cycles", worst_latency);
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || errors != 0) begin
+      $fatal(1, "framer bench failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    #(PERIOD * 200000);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $fatal(1, "framer bench timed out");
+  end
+
+endmodule

@@ -1,0 +1,563 @@
+// Unit testbench of eoc_slot_alloc with model bank ports and a model drain.
+module slot_alloc_tb;
+  import eoc_pkg::*;
+
+  // CLOCK AND DUT
+  logic clock = 1'b0;
+  logic reset_n = 1'b0;
+
+  always #3.2255 clock = !clock;
+
+  logic [3:0]        group_valid = '0;
+  logic [3:0][47:0]  group_hit = '0;
+  logic              group_ready;
+  logic [15:0]       now = '0;
+  logic              time_step = 1'b0;
+  logic              time_restart = 1'b0;
+  logic [15:0]       window_now;
+  logic [63:0]       bucket_busy;
+  logic [3:0]        write_valid;
+  logic [3:0][3:0]   write_bank;
+  logic [3:0][7:0]   write_word;
+  logic [3:0][47:0]  write_hit;
+  logic [11:0][2:0]  bank_free;
+  logic              closure_valid;
+  logic [5:0]        closure_bucket;
+  logic [15:0]       closure_time;
+  logic [5:0]        closure_count;
+  logic [9:0]        closure_overflow;
+  logic              closure_take;
+  logic              bucket_release;
+  logic [2:0]        late_events;
+  logic [2:0]        early_events;
+  logic [2:0]        overflow_events;
+  logic [2:0]        stored_events;
+  logic [5:0]        overrun_events;
+  logic              restart_event;
+
+  eoc_slot_alloc dut (.*);
+
+  // CHECK BOOKKEEPING
+  int errors = 0;
+  int checks = 0;
+  bit wrong_expectation = 1'b0;   // +wrong: one expected value is off by one
+
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("FAIL %0t: %s", $time, what);
+    end
+  endtask
+
+  // EVENT TOTALS
+  int late_total;
+  int early_total;
+  int overflow_total;
+  int stored_total;
+  int overrun_total;
+  int restart_total;
+
+  always @(posedge clock) begin
+    if (reset_n) begin
+      late_total += int'(late_events);
+      early_total += int'(early_events);
+      overflow_total += int'(overflow_events);
+      stored_total += int'(stored_events);
+      overrun_total += int'(overrun_events);
+      restart_total += int'(restart_event);
+    end
+  end
+
+  // BANK PORTS
+  // Each bank writes its oldest queued entry in every cycle in which the drain does not read
+  // it and bank_hold is clear.
+  logic [47:0] queue_hit [12][8];
+  logic [7:0]  queue_word [12][8];
+  int          queue_count [12];
+  logic [47:0] sram [12][256];
+  bit          sram_full [12][256];
+  bit [11:0]   bank_hold = '0;
+  logic [11:0]      read_enable = '0;
+  logic [11:0][7:0] read_word = '0;
+  int          read_frame [12];
+  int          read_slot [12];
+  logic [47:0] read_store [int][int];   // hits read, by frame serial and slot
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      for (int bank = 0; bank < 12; bank++) begin
+        queue_count[bank] = 0;
+        for (int word = 0; word < 256; word++) begin
+          sram_full[bank][word] = 1'b0;
+        end
+        bank_free[bank] <= 3'd4;
+      end
+    end else begin
+      for (int bank = 0; bank < 12; bank++) begin
+        if (read_enable[bank]) begin
+          check(sram_full[bank][read_word[bank]], $sformatf("bank %0d word %0d read before its write", bank, read_word[bank]));
+          read_store[read_frame[bank]][read_slot[bank]] = sram[bank][read_word[bank]];
+          sram_full[bank][read_word[bank]] = 1'b0;
+        end else if (queue_count[bank] > 0 && !bank_hold[bank]) begin
+          check(!sram_full[bank][queue_word[bank][0]], $sformatf("bank %0d word %0d written over a live hit", bank, queue_word[bank][0]));
+          sram[bank][queue_word[bank][0]] = queue_hit[bank][0];
+          sram_full[bank][queue_word[bank][0]] = 1'b1;
+          for (int entry = 0; entry < 7; entry++) begin
+            queue_hit[bank][entry] = queue_hit[bank][entry + 1];
+            queue_word[bank][entry] = queue_word[bank][entry + 1];
+          end
+          queue_count[bank]--;
+        end
+      end
+      for (int write = 0; write < 4; write++) begin
+        if (write_valid[write]) begin
+          check(queue_count[write_bank[write]] < 4, $sformatf("bank %0d queue overflow", write_bank[write]));
+          queue_hit[write_bank[write]][queue_count[write_bank[write]]] = write_hit[write];
+          queue_word[write_bank[write]][queue_count[write_bank[write]]] = write_word[write];
+          queue_count[write_bank[write]]++;
+        end
+      end
+      for (int bank = 0; bank < 12; bank++) begin
+        bank_free[bank] <= 3'(4 - queue_count[bank]);
+      end
+    end
+  end
+
+  // DRAIN
+  // Takes a closure in the cycle it is offered, reads up to two slots a cycle from the next
+  // cycle on, and releases the bucket in the cycle of its last reads.
+  bit          drain_enable = 1'b1;
+  bit          drain_pause = 1'b0;
+  bit          reading = 1'b0;
+  logic [15:0] frame_time;
+  int          frame_count;
+  int          next_slot;
+  logic [5:0]  frame_bucket;
+  int          frame_serial = 0;
+
+  logic [15:0] frame_times [$];
+  int          frame_counts [$];
+  int          frame_overflows [$];
+  int          frame_serials [$];
+
+  assign closure_take = drain_enable && !reading && closure_valid;
+
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      reading <= 1'b0;
+      read_enable <= '0;
+      bucket_release <= 1'b0;
+    end else begin
+      bit active;
+      int slot;
+      active = reading;
+      read_enable <= '0;
+      bucket_release <= 1'b0;
+      if (closure_take) begin
+        check(closure_bucket == closure_time[5:0], "closure bucket is not its time's bucket");
+        frame_serial++;
+        frame_times.push_back(closure_time);
+        frame_counts.push_back(int'(closure_count));
+        frame_overflows.push_back(int'(closure_overflow));
+        frame_serials.push_back(frame_serial);
+        frame_time = closure_time;
+        frame_bucket = closure_bucket;
+        frame_count = int'(closure_count);
+        next_slot = 0;
+        active = 1'b1;
+      end else if (active && !drain_pause) begin
+        for (int read = 0; read < 2; read++) begin
+          if (next_slot < frame_count) begin
+            slot = (next_slot + int'(frame_bucket)) % 12;
+            read_enable[slot] <= 1'b1;
+            read_word[slot] <= {frame_bucket, 2'(next_slot / 12)};
+            read_frame[slot] <= frame_serial;
+            read_slot[slot] <= next_slot;
+            next_slot++;
+          end
+        end
+      end
+      if (active && !drain_pause && next_slot == frame_count && !closure_take) begin
+        bucket_release <= 1'b1;
+        active = 1'b0;
+      end
+      reading <= active;
+    end
+  end
+
+  // EXPECTED FRAMES
+  // Hits expected in each frame, in slot order; a time not listed expects an empty frame.
+  logic [47:0] expected_hits [int][$];
+  int          expected_overflow [int];
+  int          frames_checked;
+  logic [15:0] next_frame_time;
+
+  function automatic logic [47:0] make_hit(input logic [15:0] coarse, input int serial);
+    return {16'(serial), coarse, 16'(serial ^ 16'h5A5A)};
+  endfunction
+
+  task automatic check_frames();
+    while (frame_times.size() > 0 && (frame_times.size() > 1 || !reading)) begin
+      logic [15:0] time_value;
+      int count;
+      int overflow;
+      int serial;
+      int key;
+      int want_overflow;
+      logic [47:0] hits [$];
+      time_value = frame_times.pop_front();
+      count = frame_counts.pop_front();
+      overflow = frame_overflows.pop_front();
+      serial = frame_serials.pop_front();
+      key = int'(time_value);
+      hits.delete();
+      for (int slot = 0; slot < count; slot++) begin
+        if (read_store.exists(serial) && read_store[serial].exists(slot)) begin
+          hits.push_back(read_store[serial][slot]);
+        end
+      end
+      read_store.delete(serial);
+      want_overflow = expected_overflow.exists(key) ? expected_overflow[key] : 0;
+      check(time_value == next_frame_time, $sformatf("frame of time %0d where %0d was due", time_value, next_frame_time));
+      next_frame_time = time_value + 16'd1;
+      check(hits.size() == count, $sformatf("frame %0d read %0d hits for a count of %0d", key, hits.size(), count));
+      check(overflow == want_overflow, $sformatf("frame %0d overflow %0d, expected %0d", key, overflow, want_overflow));
+      if (expected_hits.exists(key)) begin
+        check(hits == expected_hits[key], $sformatf("frame %0d holds %0d hits, expected %0d in order", key, hits.size(), expected_hits[key].size()));
+      end else begin
+        check(count == 0, $sformatf("frame %0d has %0d hits, expected none", key, count));
+      end
+      foreach (hits[index]) begin
+        check(hits[index][31:16] == time_value, $sformatf("frame %0d holds a hit of time %0d", key, hits[index][31:16]));
+      end
+      frames_checked++;
+    end
+  endtask
+
+  // STIMULUS
+  task automatic cycles(input int count);
+    repeat (count) @(posedge clock);
+  endtask
+
+  // one beat of up to four hits, held while group_ready is low
+  task automatic offer(input logic [3:0] valid, input logic [3:0][47:0] hits);
+    group_valid <= valid;
+    group_hit <= hits;
+    @(posedge clock);
+    while (!group_ready) begin
+      @(posedge clock);
+    end
+    group_valid <= '0;
+  endtask
+
+  task automatic step();
+    now <= now + 16'd1;
+    time_step <= 1'b1;
+    @(posedge clock);
+    time_step <= 1'b0;
+  endtask
+
+  // steps every fourth cycle, like the bunch clock
+  task automatic run_steps(input int count);
+    repeat (count) begin
+      step();
+      cycles(3);
+    end
+  endtask
+
+  task automatic restart_to(input logic [15:0] value);
+    now <= value;
+    time_restart <= 1'b1;
+    @(posedge clock);
+    time_restart <= 1'b0;
+  endtask
+
+  task automatic wait_drain();
+    int guard;
+    guard = 0;
+    while ((dut.head_time != dut.closed_time + 16'd1 || reading || bucket_release) && guard < 4000) begin
+      @(posedge clock);
+      guard++;
+    end
+    cycles(2);
+    check_frames();
+  endtask
+
+  // reset with the window reopening at first - 63, then 63 steps fill it up to first
+  task automatic start(input logic [15:0] first);
+    reset_n <= 1'b0;
+    group_valid <= '0;
+    time_step <= 1'b0;
+    time_restart <= 1'b0;
+    now <= first - 16'd63;
+    drain_enable <= 1'b1;
+    drain_pause <= 1'b0;
+    bank_hold <= '0;
+    frame_times.delete();
+    frame_counts.delete();
+    frame_overflows.delete();
+    frame_serials.delete();
+    read_store.delete();
+    expected_hits.delete();
+    expected_overflow.delete();
+    next_frame_time = first - 16'd63;
+    cycles(3);
+    reset_n <= 1'b1;
+    cycles(2);
+    late_total = 0;
+    early_total = 0;
+    overflow_total = 0;
+    stored_total = 0;
+    overrun_total = 0;
+    restart_total = 0;
+    repeat (63) begin
+      step();
+    end
+    cycles(2);
+  endtask
+
+  // SCENARIOS
+  task automatic four_in_one_bucket();
+    logic [3:0][47:0] hits;
+    int bank_seen [12];
+    start(16'd1000);
+    for (int hit = 0; hit < 4; hit++) begin
+      hits[hit] = make_hit(16'd990, 100 + hit);
+      expected_hits[990].push_back(hits[hit]);
+    end
+    fork
+      offer(4'b1111, hits);
+      begin
+        // the four writes leave C4 together, to banks 6 to 9 at word 4 x 30
+        int seen;
+        seen = 0;
+        repeat (8) begin
+          @(posedge clock);
+          for (int write = 0; write < 4; write++) begin
+            if (write_valid[write]) begin
+              seen++;
+              check(int'(write_bank[write]) == 6 + write, $sformatf("write %0d to bank %0d", write, write_bank[write]));
+              check(write_word[write] == 8'd120, $sformatf("write %0d to word %0d", write, write_word[write]));
+            end
+          end
+        end
+        check(seen == 4, $sformatf("%0d writes broadcast for four hits", seen));
+      end
+    join
+    run_steps(60);
+    wait_drain();
+    check(stored_total == 4, $sformatf("four in one bucket: %0d stored", stored_total));
+    check(frames_checked > 0, "four in one bucket: no frame");
+  endtask
+
+  task automatic full_bucket();
+    logic [3:0][47:0] hits;
+    int serial;
+    start(16'd2000);
+    serial = 0;
+    for (int beat = 0; beat < 13; beat++) begin
+      for (int hit = 0; hit < 4; hit++) begin
+        hits[hit] = make_hit(16'd1995, serial);
+        if (serial < 48) begin
+          expected_hits[1995].push_back(hits[hit]);
+        end
+        serial++;
+      end
+      offer(4'b1111, hits);
+    end
+    expected_overflow[1995] = wrong_expectation ? 5 : 4;
+    run_steps(70);
+    wait_drain();
+    check(stored_total == 48, $sformatf("full bucket: %0d stored", stored_total));
+    check(overflow_total == 4, $sformatf("full bucket: %0d overflow events", overflow_total));
+  endtask
+
+  // a hit of age 63 reaches C3 in the cycle of the step that closes its bucket
+  task automatic age_63_at_step();
+    logic [3:0][47:0] hits;
+    start(16'd3000);
+    hits[0] = make_hit(16'd2937, 1);
+    hits[1] = make_hit(16'd2938, 2);
+    expected_hits[2938].push_back(hits[1]);
+    group_valid <= 4'b0011;
+    group_hit <= hits;
+    @(posedge clock);
+    group_valid <= '0;
+    @(posedge clock);
+    step();
+    cycles(3);
+    check(late_total == 1, $sformatf("age 63 at a step: %0d late", late_total));
+    check(stored_total == 1, $sformatf("age 63 at a step: %0d stored", stored_total));
+    run_steps(66);
+    wait_drain();
+  endtask
+
+  // bank 0 stops writing, so C4, C3 and C2 wait; the hit in C2 passes age 63 meanwhile
+  task automatic held_across_step();
+    logic [3:0][47:0] hits;
+    start(16'd4032);
+    bank_hold[0] <= 1'b1;
+    // buckets 0, 12, 24 and 36 start at bank 0
+    hits[0] = make_hit(16'd4032, 10);
+    hits[1] = make_hit(16'd3980, 11);
+    hits[2] = make_hit(16'd3992, 12);
+    hits[3] = make_hit(16'd4004, 13);
+    for (int hit = 0; hit < 4; hit++) begin
+      expected_hits[int'(hits[hit][31:16])].push_back(hits[hit]);
+    end
+    group_valid <= 4'b1111;
+    group_hit <= hits;
+    @(posedge clock);
+    // bucket 48 also starts at bank 0, so this beat waits in C4
+    hits = '0;
+    hits[0] = make_hit(16'd4016, 20);
+    expected_hits[4016].push_back(hits[0]);
+    group_valid <= 4'b0001;
+    group_hit <= hits;
+    @(posedge clock);
+    hits[0] = make_hit(16'd4000, 21);
+    expected_hits[4000].push_back(hits[0]);
+    group_hit <= hits;
+    @(posedge clock);
+    // this one waits in C2: age 63 now, 64 after the step
+    hits[0] = make_hit(16'd3969, 22);
+    group_hit <= hits;
+    @(posedge clock);
+    group_valid <= '0;
+    cycles(6);
+    check(dut.c2_valid[0] && dut.c2_hit[0] == make_hit(16'd3969, 22), "age 63 hit is not waiting in C2");
+    step();
+    cycles(4);
+    bank_hold[0] <= 1'b0;
+    cycles(10);
+    check(late_total == 1, $sformatf("held across a step: %0d late", late_total));
+    check(stored_total == 6, $sformatf("held across a step: %0d stored", stored_total));
+    run_steps(90);
+    wait_drain();
+  endtask
+
+  // a restart closes the window in ring order, holds until every frame is sent, then reopens
+  task automatic restart_hold();
+    logic [3:0][47:0] hits;
+    logic [15:0] reopen_time;
+    start(16'd5000);
+    hits[0] = make_hit(16'd4990, 30);
+    hits[1] = make_hit(16'd4990, 31);
+    hits[2] = make_hit(16'd4995, 32);
+    hits[3] = make_hit(16'd4940, 33);
+    for (int hit = 0; hit < 4; hit++) begin
+      expected_hits[int'(hits[hit][31:16])].push_back(hits[hit]);
+    end
+    offer(4'b1111, hits);
+    drain_enable <= 1'b0;
+    cycles(6);
+    // two hits still in C2 when the restart comes are late
+    hits = '0;
+    hits[0] = make_hit(16'd4999, 37);
+    hits[1] = make_hit(16'd4998, 38);
+    offer(4'b0011, hits);
+    restart_to(16'd100);
+    cycles(2);
+    check(bucket_busy == '1, "bucket_busy not all set in the hold");
+    // steps and hits in the hold close nothing and store nothing
+    hits = '0;
+    hits[0] = make_hit(16'd101, 34);
+    run_steps(3);
+    offer(4'b0001, hits);
+    run_steps(3);
+    drain_enable <= 1'b1;
+    while (!(closure_valid == 1'b0 && !reading && bucket_busy == '0)) begin
+      step();
+      cycles(3);
+    end
+    reopen_time = dut.head_time;
+    check_frames();
+    check(frames_checked == 64, $sformatf("restart: %0d frames before the reopen", frames_checked));
+    check(overrun_total == 0, $sformatf("restart: %0d hits discarded", overrun_total));
+    check(restart_total == 1, "restart not counted");
+    check(late_total == 3, $sformatf("restart: %0d late", late_total));
+    // the reopened window holds its first time alone, so an older hit is late
+    hits[0] = make_hit(reopen_time, 35);
+    hits[1] = make_hit(reopen_time - 16'd1, 36);
+    expected_hits[int'(reopen_time)].push_back(hits[0]);
+    offer(4'b0011, hits);
+    next_frame_time = reopen_time;
+    run_steps(66);
+    wait_drain();
+    check(late_total == 4, $sformatf("restart: %0d late after the reopen", late_total));
+    check(frames_checked > 64, "restart: no frame after the reopen");
+  endtask
+
+  // the drain stops; a closure not yet started is discarded when its bucket closes again
+  task automatic overrun();
+    logic [3:0][47:0] hits;
+    int serial;
+    start(16'd6000);
+    serial = 0;
+    for (int beat = 0; beat < 13; beat++) begin
+      for (int hit = 0; hit < 4; hit++) begin
+        hits[hit] = make_hit(16'd5950, 200 + serial);
+        serial++;
+      end
+      offer(beat < 12 ? 4'b1111 : 4'b0011, hits);
+    end
+    expected_overflow[5950] = 2;
+    drain_enable <= 1'b0;
+    run_steps(120);
+    check(overrun_total == 48, $sformatf("overrun: %0d hits discarded", overrun_total));
+    drain_enable <= 1'b1;
+    wait_drain();
+    check(frames_checked >= 120, $sformatf("overrun: %0d frames", frames_checked));
+  endtask
+
+  // a started closure is kept when its bucket closes again, and the new closure waits
+  task automatic started_closure_kept();
+    logic [3:0][47:0] hits;
+    start(16'd7000);
+    for (int hit = 0; hit < 4; hit++) begin
+      hits[hit] = make_hit(16'd6937, 300 + hit);
+      expected_hits[6937].push_back(hits[hit]);
+    end
+    offer(4'b1111, hits);
+    cycles(6);
+    drain_pause <= 1'b1;
+    run_steps(70);
+    check(reading && frame_time == 16'd6937, "drain did not start the closure");
+    check(overrun_total == 0, "started closure discarded");
+    drain_pause <= 1'b0;
+    wait_drain();
+    check(overrun_total == 0, "started closure discarded");
+  endtask
+
+  // MAIN
+  initial begin
+    if ($test$plusargs("wrong")) begin
+      wrong_expectation = 1'b1;
+    end
+    frames_checked = 0;
+    four_in_one_bucket();
+    frames_checked = 0;
+    full_bucket();
+    frames_checked = 0;
+    age_63_at_step();
+    frames_checked = 0;
+    held_across_step();
+    frames_checked = 0;
+    restart_hold();
+    frames_checked = 0;
+    overrun();
+    frames_checked = 0;
+    started_closure_kept();
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    $finish;
+  end
+
+  initial begin
+    #2ms;
+    $display("FAIL watchdog");
+    $display("0 passed, 1 failed");
+    $finish;
+  end
+
+endmodule
