@@ -1,0 +1,174 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through
+it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below is a case that failed, with the fix now in the
+specification. A second review then checked four further cases against the design as specified
+(rows R1 to R4).
+
+Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
+stage. A name marked (planned) does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - The drain read one hit a cycle (3 words) against 4 link words a cycle. A contiguous frame of 48
+       hits had to wait 17 cycles after its first read, so a bucket of 8 hits or more broke the
+       seven-cycle bound, and sending words as they came left idle words inside frames.
+     - serious
+     - The drain reads up to two consecutive slots a cycle (always two banks), paced by the framer's
+       position count, so a started frame fills every link position and every hit leaves within six
+       cycles of its read.
+     - ``+test=buckets`` (full and 12-hit buckets on free links), the seven-cycle assertion in
+       ``eoc_framer``, ``tests/framer``, ``+test=workload``
+   * - 2
+     - A hit of age 63 passed C2 for bucket 41 at now = 1000, now stepped to 1001 while it was in C3 (or
+       held in C2 by a stall), and it was written into the closed bucket over an unread hit or into a
+       slot never read, counted nowhere.
+     - serious
+     - C3 checks the window and the busy bit again against the current now and drops such a hit as
+       late. No hit is allocated to a bucket in its closing cycle. A restart empties C2 and C3.
+     - ``tests/slot_alloc`` (a hit of age 63 in C3 at a step, one held in C2 across a step by a full
+       bank queue), ``+test=findings`` (hits of age 63 and 64 at steps with busy queues), the cycle
+       model of ``make model``
+   * - 3
+     - A late head (age 64) waited on busy bucket 41, and the in-window hit behind it aged out of the
+       window and was dropped.
+     - minor
+     - C1 holds a head only while it is in the window and its bucket is busy. Late and early heads go on
+       to be dropped.
+     - ``+test=buckets`` (a late head on a busy bucket, then in-window hits)
+   * - 4
+     - At a buffer depth of 12 the Gray pointer wrapped from 23 to 0, changing three bits, and the core
+       could sample 8 and read stale entries as hits.
+     - minor
+     - The pointers use the middle 2 x depth codes of the next power-of-two reflected Gray code, which
+       change one bit at the wrap for every even depth.
+     - ``tests/lane_fifo`` (depth 16 with random clock ratios, and lint at depths 4 to 24), the same
+       simulation at depths 4, 12 and 24 (planned)
+   * - 5
+     - With back-to-back hits valid never falls. A reset or enable that ended after word 0 made word 2 a
+       start, and every later hit was spliced from two hits.
+     - serious
+     - After a reset or enable the receiver waits for a whole lane cycle of valid low, and each hit's
+       column bits are checked against the lane number. A mismatch drops the hit, counts an alignment
+       error and waits for valid low again.
+     - ``+test=lanes`` (lanes released at each word phase, with and without the gap)
+   * - 6
+     - With a toggle handshake, a core reset alone after an odd number of accesses made the core repeat
+       the held write, or lose a write started just after the reset.
+     - serious
+     - A four-phase level handshake. After either side is reset it waits for a real low of the other's
+       level, and ``reg_ack`` stays low while a synchronized copy of the core reset is asserted.
+     - ``+test=registers`` (each reset alone after odd and even access counts), ``+test=reset_sweep``,
+       ``tests/reg_port``
+   * - 7
+     - A bunch reset from a count whose Gray code has eight ones cleared eight bits at once. A core edge
+       between their arrivals read a time that never existed, so now jumped twice and the second
+       restart discarded the real window.
+     - serious
+     - The time synchronizer takes a time only when two successive samples agree, and holds now while
+       its copy of the bunch reset is asserted.
+     - ``tests/time_sync`` (mixed samples), ``+test=overload`` (bunch reset in traffic from such a count)
+   * - 8
+     - With every flop on a chain, a 0 shifted into a reset synchronizer's last stage or into a lane
+       enable bit reset part of the block in mid-shift, so the chains did not shift.
+     - serious
+     - In ``test_mode`` every internal reset comes from its pin through the mux in ``eoc_reset_sync``,
+       the enable term is masked, lockup latches have no reset, and the shift SDC sets case analysis on
+       ``test_mode``.
+     - scan shift simulation through every chain (planned), sign-off crossings and timing in ``shift``
+   * - 9
+     - A drain far behind started a 15-hit frame, the bucket had to close again after 8 reads, and the
+       overrun rule cut the frame (header of 15, 8 hits, wrong CRC).
+     - minor
+     - An overrun discards only a closure that the drain has not started, which goes out with a hit
+       count of 0. A started frame completes, and the new closure waits behind it.
+     - ``+test=overload`` (ten full buckets, the drain backed up past a window), ``tests/slot_alloc``
+       (an overrun, a started closure kept across its bucket's next closure), ``+test=findings``
+       (overruns near a take)
+   * - 10
+     - At the kit's cell areas the router band needed 80% of its area before logic and buffers, the lane
+       band 66 to 79% at depth 16, and 105,000 cells in 1.9 mm\ :sup:`2` implied cells smaller than the
+       kit's smallest beside 23,000 scan flops.
+     - serious
+     - Bank queues of 4 with a wait back through C4 to C1, a lane band of 0.45 mm and a router band of
+       0.30 mm, about 2.1 mm\ :sup:`2` of cells and an L-shaped core of about 4.8 mm\ :sup:`2`, the
+       outline derived from the first synthesis.
+     - cell area of the first synthesis (stage synth, planned), utilization per band by the floorplan
+       check (stage place, planned)
+   * - 11
+     - The locked ``cells`` setting of 210,000 lets the size check pass up to 315,000 cells, against a
+       planned 105,000.
+     - serious
+     - No change. The setting is twice the estimate on purpose, because synthesis settings alone move the
+       count by half. The machine's capacity and the choice of buffer depth nearest 105,000 cells bound
+       the real size.
+     - cell count of each synthesis in ``runs/`` (stage synth, planned)
+   * - 12
+     - The SRAM read budget was quoted from the table's best corner. A_CLK to A_DOUT is 5.56 ns derated
+       at 7 fF, not 5.26 ns, which leaves about 0.35 ns on a common clock leaf.
+     - minor
+     - The specification derives the read path from the slow-corner Liberty. Each read register sits at
+       its macro's pins on the macro's leaf, with the macro's clock at most 0.34 ns later.
+     - slow-corner timing of the twelve read paths (stage route and sign-off timing, planned), macro to
+       register clock offsets from the clock script (planned)
+   * - 13
+     - A core tree from the notch corner over 4.0 x 1.33 mm read 2.83 to 2.93 ns at the slow corner,
+       and a clock gate at the leaves gave 3.05 ns, over the 3.0 ns limit.
+     - minor
+     - An insertion budget set level by level (2.90 ns in all), the trunk on upper metal with a wide
+       rule, and core clock gates only at the roots of their subtrees.
+     - insertion and skew from the clock script after clock tree synthesis (stage cts, planned)
+   * - 14
+     - The plan's 62% counted the L shape (4.44 mm\ :sup:`2`), and sign-off's figure counts the bounding
+       box (5.33 mm\ :sup:`2`), which read 51.6% for the same design.
+     - minor
+     - The 62% and the CI floorplan check count cells and macros over the L-shaped core.
+     - CI floorplan check, shown to fail once on a bad input (stage floorplan, planned)
+   * - R1
+     - At 155 Mhit/s with now = 1000, a bunch reset restarted the time at 0. Every bucket closed in ring
+       order, now kept stepping, and buckets 1 to 40 closed again before the drain reached them, so the
+       overrun rule discarded about 150 valid hits.
+     - serious
+     - Held for the plan, and the model check found the same case. Fixed by the restart hold.
+       Allocation and further closures wait until the drain has sent every closed bucket, then the
+       window reopens at the current time with empty buckets and grows from there, and the skipped times
+       get no frame.
+     - ``+test=findings`` (a restart while the drain is behind), ``+test=resets`` (bunch reset alone
+       in traffic), ``tests/slot_alloc`` (restart, hold and reopen), both models of ``make model``
+   * - R2
+     - Disabling a lane cleared core flops asynchronously while the group selector sampled them, an
+       untimed clear-to-output path into C1 that could give a false hit or a corrupted round robin.
+     - serious
+     - Held for the plan. Fixed by a synchronous block of the head in the core first, with the
+       lane-domain reset two core cycles later. The enable clears no core flop asynchronously.
+     - ``+test=lanes`` (a lane disabled while it sends), the assertions in ``eoc_lane``, sign-off
+       crossings
+   * - R3
+     - The register port hung when a core reset met a pending access, with each side waiting for the
+       other's level to be low.
+     - serious
+     - Held for the plan. Fixed by dropping the register side's internal request while its synchronized
+       copy of the core reset is asserted, and raising it again after the release for any ``reg_req``
+       not yet acknowledged.
+     - ``+test=reset_sweep`` (an access pending at a core reset), ``+test=registers``,
+       ``tests/reg_port``
+   * - R4
+     - The link output budget seemed to leave out the core clock's insertion, with 6.451 - 2.9 - 0.194 =
+       3.357 ns from the clock pin against a tree of 2.83 to 2.93 ns.
+     - none
+     - Does not hold. Port budgets count from the mean clock arrival at the registers, so the insertion
+       cancels and the 3.357 ns start at the link register's clock pin. Sign-off keeps that register
+       within 500 ps of the mean (300 ps without macros), which leaves about 2 ns of slack. The chip
+       must balance the block's insertion delay against its serializer clock.
+     - post-tree timing with the SDC read again after the tree (stage cts, planned), sign-off slack and
+       clocks checks in ``func`` at the slow corner (planned)

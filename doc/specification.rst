@@ -1,0 +1,1075 @@
+Solapur-EOC specification
+=========================
+
+Solapur-EOC is the time-sorting readout periphery of the hybrid pixel chip. It receives hits from the
+sixteen column groups of the 256 x 256 pixel matrix, sorts them by coarse arrival time into a bucket
+store of twelve SRAMs, and sends every bucket as one frame on four 16-bit serializer links. It is one
+flat level, ``solapur_eoc``, in IHP SG13G2. We harden no partition, because about 105,000 cells and twelve
+macros fit one sign-off run, and the sixteen lane capture clusters are kept identical by placing them by
+script.
+
+What is seen at the ports and through the registers (words, frames, register map, reset behaviour at the
+pins) is specified in the interface note and is not repeated here.
+
+Data flow
+---------
+
+A column group sends a 48-bit hit as four 12-bit words on both edges of its forwarded 77.5 MHz clock,
+one hit every two lane cycles. Each lane slice captures the words, aligns them into hits, checks the
+column bits against the lane number and writes the hits into its elastic buffer. Four lanes form a
+group, and each group selector offers at most one hit a core cycle, so the core takes up to four hits a
+cycle. Slot allocation sorts them into 64 buckets of 48 slots, indexed by coarse time, and the bank
+ports write them into the SRAMs. Once the current time has moved past a bucket, the bucket closes and
+the drain reads it out, two slots a cycle at most, into the framer, which sends it on the links.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - unit
+     - copies
+     - clock
+     - contents
+   * - ``eoc_lane``, ``eoc_lane_rx``, ``eoc_lane_delay``
+     - 16
+     - lane
+     - capture flops on both edges behind the delay line, word alignment, lane check, hit assembly,
+       enable sequence
+   * - ``eoc_lane_fifo``
+     - 16
+     - lane, core
+     - ``LANE_FIFO_DEPTH`` hits (24, set by the first synthesis), Gray pointers, drop and alignment counts, C0 head register
+   * - ``eoc_group_select``
+     - 4
+     - core
+     - C1, round robin over the eligible heads of four lanes
+   * - ``eoc_slot_alloc``
+     - 1
+     - core
+     - C2 to C4, window check, fill and overflow counters, busy bits, closure queue, restart hold,
+       drain start guard
+   * - ``eoc_bank_port``, ``eoc_sram_256x48``
+     - 12
+     - core
+     - write queue of ``BANK_QUEUE_DEPTH`` (4) entries, port arbitration, read register, SRAM
+   * - ``eoc_drain``
+     - 1
+     - core
+     - closure intake, read sequence of up to two slots a cycle, two 12 to 1 read muxes, transfer
+       register
+   * - ``eoc_framer``
+     - 1
+     - core
+     - header, hit words, CRC-16, striping onto the four links, link output registers
+   * - ``eoc_timestamp``
+     - 1
+     - bunch
+     - 16-bit counter, Gray output register
+   * - ``eoc_time_sync``
+     - 1
+     - core
+     - Gray synchronizer, agreement of two samples, step and restart detection
+   * - ``eoc_reg_port``, ``eoc_regs``
+     - 1 each
+     - register, core
+     - four-phase handshake, configuration and counters
+
+Every kit cell that the RTL names stands in a wrapper: ``eoc_sram_256x48``
+(RM_IHPSG13_1P_256x48_c2_bm_bist, BIST inputs off, A_BM all ones, A_DLY tied high), ``eoc_clock_gate``
+(sg13g2_slgcp_1), ``eoc_clock_mux`` (sg13g2_mux2_2), ``eoc_sync``, ``eoc_reset_sync`` and
+``eoc_lane_delay``.
+
+Lanes and groups
+~~~~~~~~~~~~~~~~
+
+A lane delivers at most one hit every two lane cycles, which is 38.75 Mhit/s or one hit every four core
+cycles. A group selector takes one hit a core cycle from its four lanes, so a group at full lane rate has
+no spare cycles and the lane buffers absorb every wait (a busy bucket or a full bank queue). After its
+reset or enable ends, a receiver ignores words until valid has been low for a whole lane cycle, and then
+aligns on the first rising-edge word with valid high.
+
+The selector skips a head that is in the window (age 0 to 63) while its bucket is busy. Late and early
+heads stay eligible, so that they are dropped and never block the in-window hits behind them. Among the
+eligible heads the choice is round robin.
+
+Core pipeline
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - stage
+     - work
+   * - C0
+     - FIFO head register in each lane slice
+   * - C1
+     - group select, skipping in-window heads whose bucket is busy
+   * - C2
+     - age, window check, bucket one-hot, rank of each hit among the same-bucket hits of the cycle,
+       increment per bucket
+   * - C3
+     - window and busy check again against the current time, fill counters read and written in one
+       cycle, slot = fill + rank, full check, overflow count
+   * - C4
+     - fit check of up to four writes against the free entries of their bank queues, then the
+       broadcast register that sends them (bank, word, hit) to the bank ports
+
+C3 is the only loop. C2 computes everything that does not depend on the fill counts, and the bucket
+one-hot and the per-bucket increments are registered between C2 and C3, so the loop holds a 6-bit add
+and a saturation per counter. The second window check in C3 is needed because now can step
+while a hit waits in C2 (held by a stall) or moves from C2 to C3, and a hit whose bucket closed in the
+meantime is dropped and counted as late. No hit is allocated to a bucket in the cycle in which it closes.
+
+The stages hand on with valid and ready. C4 presents only writes that fit the free entries of their
+bank queues (each bank reports its free entries at the start of the cycle, less the writes that C4
+presented in the cycle before). When they do not fit, C4 waits, and the wait travels back through C3, C2
+and C1, with skid registers where the path crosses the die.
+
+Bucket store
+~~~~~~~~~~~~
+
+- Bucket b is the coarse time modulo 64. Slot s of bucket b is stored in bank (s + b) mod 12 at word
+  4b + s div 12. Hits of one bucket in one cycle take consecutive slots, so they never share a bank, and
+  the rotation by b spreads the drain's reads over the banks.
+- The age of a hit is now minus its coarse time, modulo 2\ :sup:`16`. Ages 0 to 63 are in the window,
+  ages 64 to 32767 are late and ages 32768 and above are early. Late and early hits are dropped and
+  counted.
+- A slot of 48 or more is dropped and counted in the bucket's overflow count (10 bits, saturating) and in
+  ``OVERFLOW``.
+- When now steps from T to T+1 with the window at its full 64 times, bucket (T+1) mod 64, which
+  holds time T-63, closes. Its time, fill and overflow count go to the closure queue, its counters
+  clear, and it stays busy until the drain has issued every read of it and released it.
+- A bank port takes up to four writes a cycle into its queue and writes one a cycle into its SRAM in
+  every cycle in which the drain does not read that bank. A drain read always wins.
+- The drain starts a closed bucket only when every write allocated to it has reached its SRAM (the start
+  guard below), so it never reads a slot before its write.
+- The lane buffer pointers use the middle 2 x depth codes of the next power-of-two reflected Gray code,
+  so that every even depth from 4 to 24 changes one bit at the wrap.
+
+Drain and framer
+~~~~~~~~~~~~~~~~
+
+The drain takes closures in closure order. For each it sends the header (time, hit count, overflow
+count) and then reads the hits in slot order, up to two consecutive slots a cycle, which always lie in
+different banks. The read path is fixed, because a drain read never waits for a bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - work
+   * - D0
+     - the SRAM samples the read address
+   * - D1
+     - the read register at the macro pins captures A_DOUT
+   * - D2
+     - two 12 to 1 muxes into the drain registers
+   * - D3
+     - transfer register beside the framer
+   * - D4
+     - CRC update and word formation in the framer
+   * - D5
+     - link output register, which drives the pins
+
+The framer fills the link positions (cycle, link 0 to 3) in order. A frame occupies consecutive
+positions, and idle words come only between frames. The drain paces its reads by the framer's position
+count, four cycles ahead. It issues the read of a hit in the cycle that brings the hit into the transfer
+register just as the framer reaches the hit's first word. Since a hit takes three positions and a cycle
+has four, at most two hits start in one cycle, which is the drain's limit of two reads.
+
+Rates and latency
+-----------------
+
+Link bandwidth
+~~~~~~~~~~~~~~
+
+A frame of N hits has 3N + 3 words (time, counts, three words a hit, CRC) and takes (3N + 3)/4 cycles of
+the links. The bunch period of 25 ns is 3.875 core cycles, so the links have 15.5 positions for each
+bucket. Every bucket sends a frame, so the links keep up with the bunch clock while the mean hit count
+per bucket stays at or below (15.5 - 3)/3 = 4.17, which is 166.7 Mhit/s. At the specified 155 Mhit/s a
+bucket holds 3.875 hits on average and its frame fills 14.625 of the 15.5 positions (94.4%).
+
+With the drain backlogged, a bucket of N hits leaves at 4N/(3N + 3) hits a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hits a bucket N
+     - frame words
+     - link cycles
+     - hits a cycle
+     - Mhit/s at 155 MHz
+   * - 0
+     - 3
+     - 0.75
+     - 0
+     - 0
+   * - 1
+     - 6
+     - 1.50
+     - 0.667
+     - 103.3
+   * - 2
+     - 9
+     - 2.25
+     - 0.889
+     - 137.8
+   * - 3
+     - 12
+     - 3.00
+     - 1.000
+     - 155.0
+   * - 3.875
+     - 14.625
+     - 3.66
+     - 1.060
+     - 164.3
+   * - 12
+     - 39
+     - 9.75
+     - 1.231
+     - 190.8
+   * - 48
+     - 147
+     - 36.75
+     - 1.306
+     - 202.4
+
+So the backlogged drain gives at least 155 Mhit/s for buckets of three hits or more. The throughput
+workload of the testbench (``+test=workload``) must therefore keep the drain backlogged with buckets of
+more than three hits, and it prints ``FIGURE throughput_mhits`` from the hits leaving the links in that
+time. The drain never needs more than 4/3 reads a cycle on average inside a frame, against its limit of
+two.
+
+Drain to pin
+~~~~~~~~~~~~
+
+The requirements bound the time from a hit's drain read to the link pins at seven core cycles while the
+links are free. The fixed part is five cycles (D0 to D5 above). With the drain paced four cycles ahead
+of the framer, a hit's first word is formed at D4 and leaves at D5, five cycles after D0. Its third word
+can fall into the next link cycle, so its last word leaves at most six cycles after D0. That holds for
+every hit of every bucket size, one cycle within the bound. A hit is held in the framer for at most two
+cycles (the cycle of its arrival and the next one), so the framer's buffer holds at most three hits.
+
+The drain also holds hit and header credits, spends one for each hit read or header sent and gets it
+back as the framer frees its buffer. The credits must never slow a frame down, or the framer runs out of
+words inside a frame. The framer frees a hit's entry with the link register edge that takes the hit's
+last word, and the drain can spend the returned credit in the next cycle. A hit credit is therefore
+held for six cycles from the read (seven when the hit's words straddle two link cycles), and at 4/3
+hits a cycle up to nine are held at once, which a schedule of back-to-back frames of every size
+confirms. So ``FRAMER_HIT_CREDITS`` must be at least 9. An RTL assertion in the framer checks the
+seven-cycle bound for every hit.
+
+Bank queues and the start guard
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank port has a queue of four entries, so that the four writes of one cycle (hits of four
+different buckets from the four groups) can all go to one bank without a stall. The queue writes one
+entry into its SRAM in every cycle in which the drain does not read that bank, and C4 presents a write
+only when its bank has a free entry for it, so a bank port never refuses a write.
+
+How long a write waits depends on the drain's reads of its bank. Consecutive slots of a frame lie in
+consecutive banks, so inside a frame a bank is read once every 12 slots (9 cycles). At a frame boundary
+the last slot of one frame and the first slot of the next can lie in the same bank, 1.5 cycles apart. A
+search over back-to-back frames of every size under the pacing rule found at most 2 reads of one bank in
+any 3 cycles, 3 in any 6 and 4 in any 12 (an estimate, which the model check does not cover). So a write
+with three writes ahead of it in its queue reaches its SRAM within 8 cycles of entering the queue, and a
+write that also waits in C4 behind three more for the same bank within 12 cycles.
+
+The start guard uses counts rather than that bound, because the bound rests on the drain's read pattern,
+which the model check cannot cover at its size. When a closure happens and no count is running, slot
+allocation starts a barrier that covers every closure so far. It records for each bank the writes ahead
+of it: the occupied queue entries (4 minus the bank's free count), the writes in the broadcast register
+and those in C4. Each cycle it subtracts the bank's writes of the cycle before, which it infers from the
+change of the bank's free count and the writes it broadcast. A count holds at zero once it gets there,
+because a bank goes on writing entries queued behind the barrier. When every count is zero, the covered
+closures are safe, and the drain is offered the next of them one cycle later. The queues are first in,
+first out, so every write of those buckets has then reached its SRAM.
+
+Only one barrier runs at a time, and a closure during a running barrier waits for the next one, so the
+guard can hold a closure for up to about two barrier lengths (about 25 cycles by the bound above). That
+delays a frame only while the drain is idle. The Bucket store model check shows the guard exact at its
+size.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - clock (port and SDC name)
+     - frequency
+     - period (ns)
+     - what it clocks
+   * - ``clk_core``
+     - 155 MHz
+     - 6.451
+     - all core logic and the SRAMs
+   * - ``clk_lane0`` to ``clk_lane15``
+     - 77.5 MHz
+     - 12.903
+     - each lane's capture flops (behind its delay line), receiver and buffer write side
+   * - ``clk_bunch``
+     - 40 MHz
+     - 25
+     - timestamp generator
+   * - ``clk_reg``
+     - 10 MHz
+     - 100
+     - register side of the register port
+   * - ``clk_scan``
+     - 25 MHz
+     - 40
+     - every flop, in the shift mode only
+
+The lane, bunch and register clocks are asynchronous to the core and to each other. The lane clocks come
+from the same PLL as the core clock, but their phase after the matrix is unknown, so we treat them as
+asynchronous too. Every clock root has an ``eoc_clock_mux`` that selects ``clk_scan`` while ``test_mode``
+is high. A generated clock keeps its master's name as a prefix (``clk_lane3_capture``).
+
+There are two modes:
+
+- ``func``: ``test_mode`` and ``scan_en`` are held at 0 by case analysis, and every functional clock is
+  defined.
+- ``shift``: ``test_mode`` and ``scan_en`` are held at 1, and the SDC defines ``clk_scan`` alone, which
+  reaches every flop through the clock muxes.
+
+Setup uncertainty is 3% of each period (0.194 ns for the core, 0.388 ns for the lanes), hold uncertainty
+is 50 ps, and on-chip variation is a 5% derate, early and late, on cells and nets. Timing is signed off
+at the slow corner (1.08 V, 125 C) and at the fast corner (1.32 V, -40 C) in both modes.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a strip under the matrix with a notch in its lower right corner for the bias DAC and
+bandgap. The block outline is the L shape. The layout database has the bounding box with the notch as a
+placement and routing blockage on every layer, and the abstract's outline leaves the notch out.
+Utilization counts the cells and macros over the L-shaped core, which the project's own floorplan check
+measures (sign-off's figure counts the bounding box and reads lower).
+
+The height is set by the bands below (1.44 mm), the L-shaped area by the 62% starting utilization, and
+the width follows. The notch is a sixth of the bounding box, so the L shape is five sixths of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - quantity
+     - formula
+     - plan's estimate
+     - first synthesis
+   * - standard-cell area A\ :sub:`c`
+     - synthesized area, every flop counted as sg13g2_sdfrbpq_1
+     - 2.10 mm\ :sup:`2` (estimate)
+     - **not yet run** (enter the run's figure here)
+   * - macro area A\ :sub:`m`
+     - 12 x 596.48 x 118.78 um
+     - 0.850 mm\ :sup:`2`
+     - 0.850 mm\ :sup:`2`
+   * - L-shaped core A\ :sub:`L`
+     - (A\ :sub:`c` + A\ :sub:`m`) / 0.62
+     - 4.76 mm\ :sup:`2` (estimate)
+     - follows A\ :sub:`c`
+   * - height H
+     - sum of the band heights
+     - 1.44 mm
+     - 1.44 mm
+   * - bounding box B
+     - 1.2 A\ :sub:`L`
+     - 5.71 mm\ :sup:`2` (estimate)
+     - follows A\ :sub:`c`
+   * - width W
+     - B / H
+     - 3.97 mm (estimate)
+     - follows A\ :sub:`c`
+   * - notch
+     - B / 6, as tall as the lower band (0.43 mm)
+     - 0.95 mm\ :sup:`2`, 2.21 x 0.43 mm (estimate)
+     - follows A\ :sub:`c`
+
+The width-to-height ratio is then 2.75. Two rows of six macros need 6 x 596.48 um plus five gaps of
+about 70 um and the edge clearance, 3.95 mm in all. If the first synthesis gives a width below that, the
+macros go to three rows of four, with the router band between the upper two rows. The outline is fixed
+at RTL freeze and joins the locked limits as ``die_area_um2``.
+
+Bands
+~~~~~
+
+The bands follow the data flow from the top edge down.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - band
+     - height
+     - contents
+   * - lane band
+     - 0.45 mm
+     - 16 slices of W/16, lane 0 at the west end, each with its pins, capture cluster, buffer and head
+       register, and the four group selectors along the band's lower edge under their lanes. The
+       timestamp generator stands between lanes 7 and 8.
+   * - SRAM row U
+     - 0.13 mm
+     - six banks, orientation R0, pins facing down
+   * - router band
+     - 0.30 mm
+     - bank ports under row U and over row L, slot allocation and fill counters in the middle, drain
+       muxes, core clock root
+   * - SRAM row L
+     - 0.13 mm
+     - six banks, orientation MX, pins facing up
+   * - lower band, west of the notch
+     - 0.43 mm
+     - drain transfer register, framer and link registers at the bottom pins, register block at the left
+       edge, time synchronizer
+
+The macros block Metal1 to Metal4, and Metal5 carries the power straps over them, so no vertical signal
+crosses a row. The group buses (four of about 56 bits) go down through the gaps of row U, and the drain
+output goes down through the gaps of row L to the framer. The lower band holds few cells (about
+0.1 mm\ :sup:`2`), because the notch sets its height, and it takes the core clock trunk, repeaters and
+hold buffers.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - edge
+     - pins, in order
+   * - top
+     - ``clk_lane<i>``, ``lane<i>_data[11:0]``, ``lane<i>_valid`` for lanes 0 to 15 from west to east,
+       each lane's pins over its own slice, and ``ts_gray[15:0]`` in the centre between lanes 7 and 8
+   * - bottom, west of the notch
+     - ``link0`` to ``link3`` (``link<k>_data[15:0]``, ``link<k>_frame``) from west to east, then
+       ``clk_core`` and ``clk_bunch`` at the notch's west corner
+   * - left
+     - register port (``clk_reg``, ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[15:0]``,
+       ``reg_ack``, ``reg_rdata[15:0]``), resets (``rst_core_n``, ``rst_bunch_n``, ``rst_reg_n``), scan
+       (``clk_scan``, ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``)
+   * - right and notch edges
+     - none
+
+Timing
+------
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 26 30
+
+   * - ports
+     - clock
+     - budget (``func``)
+     - counted from
+   * - ``lane<i>_data``, ``lane<i>_valid``
+     - ``clk_lane<i>``, both edges
+     - input -1.2 to +1.2 ns
+     - the clock pin
+   * - ``ts_gray``
+     - ``clk_bunch``
+     - output 10 ns (max), 0 (min)
+     - mean clock arrival at the registers
+   * - ``link<k>_data``, ``link<k>_frame``
+     - ``clk_core``
+     - output 2.9 ns (max), 0 (min)
+     - mean clock arrival at the registers
+   * - ``reg_*``
+     - ``clk_reg``
+     - input and output 50 ns
+     - mean clock arrival at the registers
+   * - every port in ``shift``
+     - ``clk_scan``
+     - input and output 16 ns (40% of the period)
+     - mean clock arrival at the registers
+
+Every input is driven by an sg13g2_buf_4 and every output drives 10 fF. Apart from the lanes, a budget
+counts from the mean clock arrival at the block's registers, which the SDC sets by ``at_mean_arrival``
+(a reference pin at the register nearest the mean arrival, once the tree is built). The block's insertion
+delay then cancels, and the chip must balance it (see the integration notes). Sign-off holds every
+register on a port path within 300 ps of that mean (500 ps with macros in the block). We place the link
+registers on leaves near the mean so that they stay within 300 ps.
+
+For the links at the slow corner, the path from the link register's clock pin to the port has
+6.451 - 2.9 - 0.194 = 3.357 ns, less the register's offset from the mean arrival. A scan flop's
+clock-to-output into a port buffer and about 50 um of wire take about 0.8 ns with derating, so we expect
+about 2 ns of slack even at the full 500 ps offset. The minimum output delay of 0 asks for the data to
+change no earlier than the mean arrival plus 50 ps, which the register's clock-to-output covers when the
+register's offset stays small.
+
+Lane capture
+~~~~~~~~~~~~
+
+The lane data are edge-aligned. At the pins every data and valid bit changes within 1.2 ns of either
+lane clock edge, which leaves an eye of 12.903/2 - 2.4 = 4.05 ns per half-cycle. Each lane's capture
+clock is therefore delayed by ``eoc_lane_delay``, a line of sg13g2_dlygate4sd3_1 cells from the lane's
+clock mux to the 26 capture flops (13 on each edge, the falling set behind clock inverters). The rest of
+the lane domain is clocked from the same mux without the delay.
+
+Let c be the capture clock's arrival at a flop after its edge at the pin, and t the data's delay from the
+pin to the flop's D input. A capture set samples the word launched on its own edge, and must be clear of
+the word of the next half-cycle, which may change 6.451 - 1.2 = 5.251 ns after that edge. With d = c - t:
+
+- setup: d must be at least 1.2 + 0.388 (uncertainty) + t\ :sub:`setup`, with the clock early and the
+  data late by the derate
+- hold: d must be at most 5.251 - 0.05 (uncertainty) - t\ :sub:`hold`, with the clock late and the data
+  early by the derate
+
+The flop (sg13g2_sdfrbpq_1) has t\ :sub:`setup` of 0.129 ns at the fast corner and 0.330 ns at the slow
+one, and a negative hold time, -0.091 ns fast and -0.220 ns slow, at the slews of this path. So d must be
+at least 1.717 ns at the fast corner and at most 5.421 ns at the slow corner. A delay cell takes about
+0.25 ns at the fast corner and 0.61 ns (rising) or 0.64 ns (falling) at the slow corner, so the line's
+delay grows by about 2.6 times from the fast corner to the slow one, derates included. That ratio has to
+fit within 5.421/1.717 = 3.16, which leaves room for a margin of about 0.25 ns on each side and fixes the
+line at seven or eight cells.
+
+Setup binds at the fast corner and hold at the slow corner. The falling edge travels the line as a
+falling transition, which is slower in this cell, and passes the inverter, so the falling set needs a
+shorter tail than the rising set. The line is:
+
+- the clock mux, then seven shared sg13g2_dlygate4sd3_1
+- rising set: one more sg13g2_dlygate4sd3_1, then two sg13g2_buf_2 (7 and 6 flops)
+- falling set: one sg13g2_dlygate4sd2_1 and one sg13g2_buf_1, then two sg13g2_inv_2 (7 and 6 flops)
+
+We computed its margins with the kit's Liberty tables in OpenSTA, on a netlist of one lane's capture
+path with the clock mux, a sg13g2_buf_2 input buffer on each data pin, sg13g2_buf_4 drivers, 2 fF between
+delay cells, 4 fF on each capture clock branch, 7 fF from each data buffer to its two flops, 5% derates
+and the lane uncertainties. These are estimates before layout. The table from extracted parasitics,
+which is a hand-off view, replaces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 10 12 12 12 16 18
+
+   * - check
+     - corner
+     - set
+     - c (ns)
+     - t (ns)
+     - d (ns)
+     - bound on d (ns)
+     - margin (ns)
+   * - setup
+     - fast
+     - rising
+     - 2.023
+     - 0.056
+     - 1.967
+     - at least 1.717
+     - 0.250
+   * - setup
+     - fast
+     - falling
+     - 1.993
+     - 0.056
+     - 1.937
+     - at least 1.717
+     - 0.220
+   * - hold
+     - slow
+     - rising
+     - 5.221
+     - 0.114
+     - 5.107
+     - at most 5.421
+     - 0.314
+   * - hold
+     - slow
+     - falling
+     - 5.293
+     - 0.114
+     - 5.179
+     - at most 5.421
+     - 0.243
+   * - setup
+     - slow
+     - rising
+     - 4.701
+     - 0.129
+     - 4.572
+     - at least 1.918
+     - 2.654
+   * - setup
+     - slow
+     - falling
+     - 4.753
+     - 0.129
+     - 4.624
+     - at least 1.919
+     - 2.705
+   * - hold
+     - fast
+     - rising
+     - 2.252
+     - 0.049
+     - 2.203
+     - at most 5.292
+     - 3.089
+   * - hold
+     - fast
+     - falling
+     - 2.223
+     - 0.049
+     - 2.174
+     - at most 5.292
+     - 3.119
+
+One cell more or less moves the slow-corner hold margin by about 0.6 ns and the fast-corner setup margin
+by about 0.24 ns. With eight shared cells and no split tail, the same model leaves the falling set with
+0.001 ns of slow-corner hold, and with seven cells the fast-corner setup margins fall to 0.04 and
+0.07 ns. The cell count and the tails are confirmed from the extracted margins, and the delay cells and
+capture flops of every lane are placed by script at the same offsets, within 40 um of the lane's pins.
+The clock spread among each lane's capture flops is then a few tens of picoseconds, far under the
+specification's 0.4 ns.
+
+Lane constraints
+~~~~~~~~~~~~~~~~
+
+Each input gets ``set_input_delay`` -max 1.2 and -min -1.2 on both edges of its lane clock, counted from
+the clock pin. Left alone, the timer would check each word against the capture edge one period later,
+which any delay passes. The same-edge paths therefore take ``set_multicycle_path 0 -setup``, from the
+rising edge to the rising set and from the falling edge to the falling set, and no other path does.
+
+Moving the setup check back by a period also moves the default hold check to the capture edge one
+period before the launch. For the same-edge path that check is against a word a whole period away and is
+always met. The hold check that matters is the word of the next half-cycle, launched on the opposite
+edge. On that path the default hold check already falls on the capture edge at or before its launch,
+which is exactly the relation we want. The matching hold adjustment is therefore to leave the hold
+multiplier at its default. The usual companion, ``-hold -1`` on the same paths, would put the hold
+check on the launch edge itself (a word against its own capture) and fails by about 3.4 ns in the model
+above, and a setup multicycle of 0 on the opposite-edge paths would check a word against an edge half a
+cycle before its launch and fail by about 6.2 ns. The opposite-edge paths keep their default setup check
+(a word against the capture edge half a cycle later), which passes by more than 6 ns and needs no
+exception.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The read path from A_CLK to the read register is the tightest core path. From the SRAM's slow-corner
+Liberty (estimate):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ns
+   * - A_CLK to A_DOUT, 0.15 ns clock slew, 7 fF load (rising, the slower)
+     - 5.328
+   * - with the 5% late derate
+     - 5.594
+   * - read register setup (sg13g2_sdfrbpq_1, 0.08 ns data slew)
+     - 0.318
+   * - setup uncertainty
+     - 0.194
+   * - period
+     - 6.451
+   * - slack with equal clock arrivals
+     - 0.345
+
+The 7 fF are the register's D pin (2.6 fF) and about 25 um of wire, so the read register sits at its
+macro's pins, on the macro's clock leaf, and the macro's clock may arrive at most about 0.34 ns after the
+register's (after derating of the branches they do not share). An earlier macro clock only helps this
+path.
+
+The SRAM's inputs need long hold times. The same Liberty at 0.15 ns clock slew gives A_ADDR 0.89 ns and
+A_DIN 1.04 ns at the slow corner, 0.38 and 0.37 ns at the fast corner, and A_WEN and A_MEN 0.42 and 0.21
+ns (estimates). Their setup times are small or negative (A_ADDR -0.78 ns slow), so the bank port may
+clock its macro up to about 0.5 ns ahead of its own registers, and hold buffers cover the rest.
+
+Core paths
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - path
+     - budget at the slow corner (plan's estimates)
+   * - fill counter loop (C3)
+     - 6-bit add and saturation, about 2 ns
+   * - C3 slot output
+     - 64 to 1 mux of the fill count and the add of the rank, about 3.5 ns
+   * - C4 broadcast to the farthest bank
+     - about 1.8 mm, one cycle with repeaters
+   * - group register to C2
+     - through a gap of row U, one cycle
+   * - link output register to pin
+     - 2.9 ns output delay, so the link registers sit at the bottom pins
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 50
+
+   * - from
+     - to
+     - scheme
+   * - lane buffer write pointer (Gray)
+     - core
+     - synchronizer per bit
+   * - lane buffer words
+     - core
+     - read only when the synchronized write pointer shows them
+   * - core read pointer (Gray)
+     - lane
+     - synchronizer per bit
+   * - lane drop and alignment counts (4-bit Gray)
+     - core
+     - synchronizer per bit, accumulated in the core
+   * - timestamp (16-bit Gray)
+     - core
+     - three-stage synchronizer per bit, taken when two samples agree
+   * - register request and acknowledge levels
+     - core and back
+     - two-stage synchronizers, four-phase handshake
+   * - register address, write data, read data
+     - core and back
+     - held stable while the handshake level that qualifies them is seen
+   * - resets
+     - each domain
+     - asynchronous assertion, release through ``eoc_reset_sync``
+
+Each crossing gets ``set_max_delay -ignore_clock_latency`` of at most the faster clock's period, with
+``set_false_path -hold``. There are no clock groups.
+
+Clock tree
+----------
+
+The core clock enters at the notch's west corner, passes its clock mux, and runs up through a gap of row
+L to a root in the router band, from which a balanced tree covers the die. The specification's limits
+are an insertion delay of at most 3.0 ns and a skew of at most 0.8 ns at the slow corner, SRAM clock pins
+included. We measure insertion as the latest arrival at a core register or SRAM clock pin from the
+``clk_core`` pin, and skew as the latest minus the earliest arrival, both from the extracted layout at the
+slow corner without derates.
+
+About 23,000 sinks under the kit's fanout limit of 8 take three H-tree levels of four branches below
+the root, then region, cluster and leaf buffers of fanout 8 (64 x 8 x 8 x 8 = 32,768 sinks). The budget
+per level comes from the kit's slow Liberty at the loads stated:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 22 14 14
+
+   * - level
+     - path
+     - cells
+     - Liberty estimate (ns)
+     - budget (ns)
+   * - 0
+     - ``clk_core`` pin to the clock mux output (20 fF)
+     - sg13g2_mux2_2
+     - 0.36
+     - 0.40
+   * - 1
+     - trunk from the notch corner to the root, about 0.9 mm on Metal5 with a double-width rule
+     - 2 x sg13g2_buf_16
+     - 0.42
+     - 0.50
+   * - 2
+     - root and three H-tree levels over the die, segments of 1 mm at most
+     - 4 x sg13g2_buf_16
+     - 0.92
+     - 1.05
+   * - 3
+     - region and cluster buffers, fanout 8
+     - 2 x sg13g2_buf_8
+     - 0.42
+     - 0.50
+   * - 4
+     - leaf buffer to at most 8 sinks (about 35 fF)
+     - sg13g2_buf_4 or _8
+     - 0.24
+     - 0.30
+   * - gate
+     - a core clock gate at the root of its subtree, in place of a region buffer
+     - sg13g2_slgcp_1
+     - +0.10
+     - +0.15
+   * - total
+     -
+     -
+     - 2.46
+     - 2.90
+
+That leaves 0.10 ns to the limit. A core clock gate sits only at the root of its own subtree, never below
+the leaf buffers, because a gate at the leaves adds about 0.15 ns at the deepest point. The trunk and the
+H-tree run on Metal5 and Metal4 with a double-width, double-spacing rule, which keeps the wire delay of a
+1 mm segment under 20 ps.
+
+The skew budget of 0.8 ns is shared out as 0.25 ns between tree branches, 0.15 ns between gated and free
+subtrees, 0.10 ns for the SRAM clock pins, 0.10 ns within the leaf level, and 0.20 ns in reserve. Each
+SRAM and its read register share a leaf, so their offset stays well inside the 0.34 ns of the read path.
+
+The lane, bunch and register clocks have small trees of their own. Each lane tree starts at its pin on
+the top edge and serves only its slice, and the capture clusters are clocked through the delay line
+alone.
+
+Power grid
+----------
+
+The grid has Metal1 rails in every row (0.44 um, the kit's row pitch of 3.78 um, so a rail of each net
+every 7.56 um), TopMetal1 vertical straps 4.0 um wide with a strap of each net every 75.6 um, and Metal5
+horizontal straps over every SRAM (2.0 um, three of each net across the macro's height) that reach its
+VDD!, VDDARRAY! and VSS! pins on Metal4. Every crossing of a Metal1 rail with a TopMetal1 strap of its net
+gets a via stack. Signals use Metal1 to Metal5, and TopMetal2 stays with the chip.
+
+The chip feeds the block from its own TopMetal2 rails where they cross our TopMetal1 straps. The
+specification assumes horizontal TopMetal2 rails of the chip, VDD and VSS alternating 100 um apart, so
+that each net is fed every 200 um along each of its TopMetal1 straps, over the whole L shape. The static
+drop analysis uses exactly these crossings as its feed points (sign-off's ``power.sources``), not the
+whole straps.
+
+The current comes from a power estimate of about 150 mW at 1.2 V (estimate, from the kit's Liberty
+clock-pin energies of the plan's 23,000 flops, of which about 12,000 run at the lane rate, plus the
+tree, logic and SRAM accesses), which is 125 mA a rail, or 26 mA/mm\ :sup:`2` over the L shape. For the
+drop we take twice that density in the busiest band, J = 53 mA/mm\ :sup:`2`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 44 18
+
+   * - segment
+     - derivation
+     - drop (mV)
+   * - Metal1 rail between straps 75.6 um apart
+     - J x 7.56 um x (0.135/0.44 ohm/um) x 75.6\ :sup:`2`/8
+     - 0.09
+   * - via stack Metal1 to TopMetal1, single cuts
+     - 30 uA through about 8.4 ohm
+     - 0.25
+   * - TopMetal1 strap between feeds 200 um apart
+     - J x 75.6 um x (0.021/4.0 ohm/um) x 200\ :sup:`2`/8
+     - 0.11
+   * - TopVia2 array at a feed point (four cuts or more)
+     - 0.8 mA through 0.055 ohm
+     - 0.04
+   * - Metal5 straps to an SRAM's pins
+     - about 0.3 mA a strap over 40 um of 2 um Metal5
+     - 0.6
+   * - worst path in the block
+     -
+     - under 1.2
+
+The block's own drop is then about 0.1% of the rail. The specification's limit is 3% per rail, and the
+drops of the levels add, so we give the block 1% (12 mV), counted from the TopMetal2 feed points, and
+leave 2% to the chip's TopMetal2 grid and pads. A feed pitch of 400 um would keep the block at about
+0.15%, and a block fed only at its top and bottom edges would read about 6 mV.
+
+Scan
+----
+
+Scan covers every flop in 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the left edge. The flops
+are swapped for scan flops after the floorplan and stitched by location after a first global placement,
+and the chains are balanced to within 1% of their mean length, about 1,440 flops each. A load of the
+chains takes about 1,440 x 40 ns = 58 us.
+
+- A lockup latch (sg13g2_dllrq_1, RESET_B tied high) sits wherever a chain passes from one clock tree to
+  another (core, bunch, register, each lane's tree, each lane's capture sets).
+- Inside a lane the chain runs from the rising capture set to the falling set and then to the rest of
+  the lane. In the shift mode the capture sets are clocked a delay-line delay late and the falling set a
+  further half period late, so each step of that order goes from a later clock to an earlier one and
+  needs no latch.
+- No chain ends on a synchronizer's first stage.
+- ``scan_en`` gets a buffer tree of its own.
+
+In ``test_mode`` every internal reset comes straight from its pin through the mux in
+``eoc_reset_sync``, the lane-enable term is masked out of the lane resets, and the lockup latches have no
+reset, so that scan data in the reset synchronizers and enable bits never reset anything during shift.
+The project's scan shift simulation flushes patterns with zeros in those flops through every chain.
+
+Resets
+------
+
+Every reset is asserted asynchronously and released through an ``eoc_reset_sync`` (two stages) in each
+clock domain that it reaches. No port accepts a transfer while the logic behind it is in reset. Lane
+words are ignored, the register port does not acknowledge, and the links stay idle.
+
+Each reset alone
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset
+     - effect when asserted alone
+   * - ``rst_core_n``
+     - Clears the core, every lane (both sides of each buffer, its counts and its receiver), the
+       configuration and all counters. Every lane stays in reset afterwards until its enable bit is
+       set. The register side drops its internal request and holds ``reg_ack`` low while its own copy of
+       the core reset is asserted. The timestamp generator runs on. After the reset now is 0 and the
+       window holds that time alone. The first time the core accepts is a time restart, counted in
+       ``RESTART``, which closes the one open bucket (an empty frame for time 0) and reopens the window
+       at the accepted time once that frame is sent.
+   * - ``rst_bunch_n``
+     - Clears the timestamp generator, which restarts at 0, so ``ts_gray`` is 0 during the reset. The
+       core holds now while its copy of the reset is asserted and takes the end of the reset as a time
+       restart. Nothing else is cleared.
+   * - ``rst_reg_n``
+     - Clears the register side of the register port only. The configuration and counters are kept. An
+       access in progress may or may not be performed, and the port takes the next request once the
+       core side has seen the request low.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+The interface note gives 400 ns for ``rst_core_n`` and ``rst_reg_n`` and 100 ns for ``rst_bunch_n``.
+The following shows that they suffice. Every flop on a reset clears at the assertion, within the reset
+tree's delay and the flop's minimum reset pulse (0.18 to 0.85 ns at the slow corner, depending on the
+slew). What a reset must also clear is any state that another domain holds about it, through a
+synchronizer that this reset does not clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 16 14
+
+   * - reset
+     - state that must settle, and how long it takes
+     - needed
+     - given
+   * - ``rst_core_n``
+     - The register side's copy (``eoc_reset_sync`` on ``clk_reg``) asserts at once and releases two
+       ``clk_reg`` edges after the pin. The register side's acknowledge synchronizer, which only
+       ``rst_reg_n`` clears, must show the core's cleared acknowledge before a new request starts, which
+       takes two ``clk_reg`` edges after the assertion. The core side must see a real low of the request
+       before it takes one, which it does 26 ns after the pin rises (its own release and two synchronizer
+       edges), while the register side's copy still holds the request low. The lane sides release two
+       lane edges after the pin, or later when their enable is set.
+     - 200 ns
+     - 400 ns
+   * - ``rst_bunch_n``
+     - The core's copy asserts at once and reaches the hold two core edges later. The cleared Gray code
+       needs three synchronizer stages and one agreeing sample (four core edges), so the hold is in
+       place first for any pulse length. The timestamp releases two bunch edges after the pin.
+     - 13 ns
+     - 100 ns
+   * - ``rst_reg_n``
+     - The core side must see the request low and lower its acknowledge (two synchronizer edges and one
+       more core edge, 19 ns) before the register side samples the acknowledge again, which it does
+       only after its own release two ``clk_reg`` edges after the pin.
+     - 19 ns
+     - 400 ns
+
+Each domain's clock must run for its reset to be released, and the given lengths assume that every
+clock runs during the reset. They are the lengths at which the testbench applies each reset, alone and
+together (``+test=resets``, ``+test=reset_sweep``).
+
+Register port across one-sided resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port is a four-phase handshake of two levels, the request (register side) and the acknowledge (core
+side), each synchronized into the other domain. The rules:
+
+- A side starts a new request or acknowledge only after it has seen the other side's level low. Each
+  synchronizer is cleared to the value that means "not yet low", so a side that has been reset waits for
+  a real low of the other's level.
+- The register side drops its internal request while its synchronized copy of the core reset is
+  asserted, and raises it again after the release for any ``reg_req`` that has not been acknowledged. So
+  a request that was pending when the core reset came, or raised during it, is performed once after the
+  reset. A request whose acknowledge had already risen is not performed again, and ``reg_ack`` rises
+  again after the release while ``reg_req`` is still high.
+- ``reg_ack`` stays low while that copy is asserted.
+- The address, write data and read data are held registers that no reset clears, so a reset of either
+  side never changes a value that the other side is about to read.
+
+Lane enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane is held in reset while its bit in ``LANE_ENABLE`` is 0. When the bit falls, the core stops seeing
+the lane's head first, because ``head_valid`` is low from the next core cycle on, synchronously. Only two
+core cycles later is the lane-domain reset asserted, through the lane's own reset synchronizer, and the
+core-side read pointer is cleared synchronously while the lane side is held. The enable never clears a
+core flop asynchronously, so the group selector, which samples the head in every cycle, never sees a head
+change outside a clock edge.
+
+When the bit rises, the lane side is released first, and the head can appear only after the cleared
+write pointer has crossed its synchronizer. The receiver then waits for a whole lane cycle of valid low
+before it aligns.
+
+Special cases of the bucket store
+---------------------------------
+
+Drain overrun
+~~~~~~~~~~~~~
+
+If a bucket must close again at a step while the drain has not taken its previous closure, that
+closure's hits are discarded and counted in ``OVERRUN``, and its frame goes out with a hit count of 0
+(the overflow count is kept). The newer closure goes out with a hit count and an overflow count of 0,
+because the bucket was busy for the whole window. A closure that the drain takes in the same cycle is not
+discarded, and a closure that the drain has started always completes, with the new closure waiting
+behind it.
+
+The discarded closure's writes may still be in the bank queues and land after the discard. The bucket
+therefore stays busy until both closures have been taken and released, so those words are never read
+and are overwritten only by a later closure's hits. A bucket that the drain releases in the same cycle
+in which it closes again also stays busy.
+
+Time restart and the restart hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of now other than a step of one, and the end of a bunch reset, is a time restart. The first
+time taken after a core reset is one too. At a restart:
+
+- hits in the slot allocation (skid registers, C2 and C3) are dropped and counted as late
+- every time of the window closes, in time order from the oldest. A bucket still waiting to send an
+  earlier closure keeps it and also sends an empty frame for its current time, so the frame times
+  between two restarts are consecutive. A restart never discards a closure.
+- the hold starts: every bucket reads busy to the group selectors, nothing is allocated and steps close
+  nothing, while now keeps following the timestamp. A hit that reaches C3 during the hold is late.
+- the hold ends in the cycle after the drain has taken and released every closure, and the window
+  reopens at the current now with every bucket empty. It holds only that time at first and grows by one
+  time with each step up to 64, so the first frame after the hold is for the reopen time, 64 steps later.
+- hits older than the reopen time are late, and times that passed during the hold get no frame
+
+The hold is what keeps a restart from discarding stored hits. Without it, at 155 Mhit/s with now at 1000
+and a restart to 0, the 64 closures take the drain about 64 x 3.66 = 234 cycles, about 60 bunch periods,
+while now steps on from 0. Each step would close bucket 1, 2 and so on again before the drain reached its
+first closure, and the overrun rule would discard about 150 valid hits. During the hold the in-window
+heads wait in their lane buffers, and at the reopening all but those of the reopen time are late. Hits
+that arrive meanwhile can also be lost at a full buffer and counted in ``LANE_DROP``. The Bucket store
+model check found this case as a counterexample when the hold was left out.
+
+Targets and how they are measured
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - target
+     - specification's limit
+     - measured by
+   * - lane capture margins, each lane, both edges, both corners
+     - positive
+     - the project's lane margin script on the extracted layout (hand-off table)
+   * - clock spread among each lane's capture flops
+     - 0.4 ns
+     - the project's lane clock script
+   * - core insertion delay and skew, slow corner
+     - 3.0 ns and 0.8 ns
+     - the project's clock script after clock tree synthesis and on the final layout
+   * - starting utilization over the L shape
+     - 62%
+     - the project's floorplan check in CI
+   * - static drop per rail from the TopMetal2 feed points
+     - 3% (block share 1%)
+     - sign-off's ir check, with the feed points as sources
+   * - throughput with the drain backlogged
+     - 155 Mhit/s
+     - ``+test=workload`` (``FIGURE throughput_mhits``)
+   * - drain read to link pins
+     - 7 core cycles
+     - assertion in ``eoc_framer``, every bench run
