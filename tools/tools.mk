@@ -1,0 +1,17 @@
+# SYNTHESIS
+# gatesyn gives the same netlist at any thread count; the count is pinned all the same.
+SYNTH := gatesyn
+SYNTH_THREADS := 8
+SYNTH_SCRIPT := tools/synth.tcl
+
+# synth_run: sources, constraints, output folder
+synth_run = SYNTH_TOP=$(TOP) SYNTH_FILES="$(1)" SYNTH_SDC=$(2) SYNTH_OUT=$(3) SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) --run-record $(3)/run.json $(SYNTH_SCRIPT) > $(3)/log.txt 2>&1
+
+# PLACE AND ROUTE
+# laypnr takes OpenROAD's command line and Tcl; the stage scripts in flow/ hold only OpenROAD commands.
+PNR := laypnr
+PNR_THREADS := 8
+
+# pnr_run: stage script, output folder
+pnr_run = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2)/log.txt $(1) > /dev/null 2>&1
