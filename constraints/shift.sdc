@@ -1,0 +1,29 @@
+source /opt/signoff/sdc.tcl
+
+# SCAN CLOCK
+create_clock -name clk_scan -period 40.0 [get_ports clk_scan]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# ON-CHIP VARIATION
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# MODE
+# Shift mode: every clock root takes the scan clock, every reset follows its pin, and every flop shifts.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# PORTS
+# The tester gives every port 40% of the scan period on each side.
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}[at_mean_arrival clk_scan] -max 16.0 $inputs
+set_input_delay {*}[at_mean_arrival clk_scan] -min 0.0 $inputs
+set_output_delay {*}[at_mean_arrival clk_scan] -max 16.0 [all_outputs]
+set_output_delay {*}[at_mean_arrival clk_scan] -min 0.0 [all_outputs]

@@ -1,0 +1,35 @@
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_db $previous
+read_sdc $constraints
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density -random_seed $place_seed
+write_db $out/global.odb
+write_def $out/global.def
+
+# SCAN CHAINS
+source [file dirname [info script]]/scan_stitch.tcl
+global_connect
+write_db $out/stitch.odb
+write_def $out/stitch.def
+
+# REPAIR AND LEGALIZE
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# TIMING
+estimate_parasitics -placement
+report_design_area > $out/area.txt
+source [file dirname [info script]]/report_timing.tcl
+
+write_db $out/place.odb
+write_def $out/place.def

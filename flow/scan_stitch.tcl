@@ -1,0 +1,193 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CLOCK ROOTS
+# Each flop's clock is traced back through buffers, inverters, delay cells, clock gates and the
+# functional input of its clock mux to a clock port, which names its tree.
+set clock_inputs {sg13g2_mux2 A0 sg13g2_slgcp CLK sg13g2_lgcp CLK sg13g2_buf A sg13g2_inv A sg13g2_dlygate4sd A}
+
+proc clock_root {iterm} {
+    global clock_inputs
+    set delayed 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return {} }
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [list [[lindex $ports 0] getName] $delayed] }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return {} }
+        set master [[[$driver getInst] getMaster] getName]
+        set next ""
+        dict for {prefix pin} $clock_inputs {
+            if {[string match $prefix* $master]} { set next $pin; break }
+        }
+        if {$next eq ""} { return {} }
+        if {[string match sg13g2_dlygate* $master]} { set delayed 1 }
+        set iterm [[$driver getInst] findITerm $next]
+    }
+    return {}
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set root [clock_root [$inst findITerm CLK]]
+    if {![llength $root]} { error "no clock port found behind [$inst getName]" }
+    dict lappend flops [lindex $root 0] [list $inst [lindex $root 1]]
+}
+
+# ORDER BY PLACE
+# Flops go in bands of rows, west to east and back, so that each link of a chain is short.
+proc by_band {entries} {
+    set band [ord::microns_to_dbu 30]
+    set keyed {}
+    foreach entry $entries {
+        lassign [[lindex $entry 0] getLocation] x y
+        set row [expr {-($y / $band)}]
+        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $entry]
+    }
+    return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+}
+proc mean_x {entries} {
+    set sum 0.0
+    foreach entry $entries { set sum [expr {$sum + [lindex [[lindex $entry 0] getLocation] 0]}] }
+    return [expr {$sum / max(1, [llength $entries])}]
+}
+
+# SEGMENTS
+# Chain i starts in lane i, capture flops first: their delayed clock launches later than the rest of
+# the lane samples, which leaves the shift free of hold races. The bunch and register domains join the
+# chain nearest to them, and the core's flops are shared out west to east.
+set chain_segments {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set lane_flops [expr {[dict exists $flops clk_lane$chain] ? [dict get $flops clk_lane$chain] : {}}]
+    set capture [lsearch -all -inline -index 1 $lane_flops 1]
+    set rest [lsearch -all -inline -index 1 $lane_flops 0]
+    dict set chain_segments $chain [list [list clk_lane$chain [concat [by_band $capture] [by_band $rest]]]]
+}
+
+set die_width [[$block getDieArea] dx]
+foreach root [dict keys $flops] {
+    if {$root eq "clk_core" || [string match clk_lane* $root]} continue
+    set entries [dict get $flops $root]
+    set chain [expr {min($scan_chains - 1, int([mean_x $entries] * $scan_chains / $die_width))}]
+    dict lappend chain_segments $chain [list $root [by_band $entries]]
+}
+
+# Every chain ends in the core domain, on whose clock the scan outputs are timed in functional mode.
+set core [lsort -integer -index 0 [lmap entry [dict get $flops clk_core] { list [lindex [[lindex $entry 0] getLocation] 0] $entry }]]
+set share [expr {int(ceil([llength $core] / double($scan_chains)))}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set part [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+    dict lappend chain_segments $chain [list clk_core [by_band [lmap item $part { lindex $item 1 }]]]
+}
+
+# LINKS
+proc q_net {inst} {
+    global block
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+        $q connect $net
+    }
+    return [$q getNet]
+}
+
+# Synchronizer first stages: flops whose data comes straight from a flop of another clock tree.
+proc first_stage {inst root} {
+    global flop_root
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set source [[$driver getInst] getName]
+    return [expr {[dict exists $flop_root $source] && [dict get $flop_root $source] ne $root}]
+}
+set flop_root {}
+dict for {root entries} $flops {
+    foreach entry $entries { dict set flop_root [[lindex $entry 0] getName] $root }
+}
+
+set latches 0
+set tie_high [$db findMaster $tie_high_master]
+set lockup [$db findMaster $lockup_master]
+set report [open $out/scan_chains.txt w]
+puts $report "chain flops latches domains"
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {[$input getNet] eq "NULL"} { $input connect [odb::dbNet_create $block "scan_in\[$chain\]"] }
+    set previous_net [$input getNet]
+    set previous_inst ""
+    set previous_root ""
+    set count 0
+    set chain_latches 0
+    set segments [lsearch -all -inline -not -index 1 [dict get $chain_segments $chain] {}]
+
+    # A chain must not end on a synchronizer's first stage: move such a flop back in its segment.
+    set last [lindex $segments end]
+    set entries [lindex $last 1]
+    set tail [llength $entries]
+    while {$tail > 1 && [first_stage [lindex $entries $tail-1 0] [lindex $last 0]]} { incr tail -1 }
+    if {$tail < [llength $entries]} {
+        set entries [concat [lrange $entries 0 $tail-2] [lrange $entries $tail end] [list [lindex $entries $tail-1]]]
+        lset segments end 1 $entries
+    }
+
+    foreach segment $segments {
+        lassign $segment root entries
+        if {$previous_root ne "" && $root ne $previous_root} {
+            # Lockup latch, open while the launching flop's clock is low, between two clock trees.
+            set name "scan_lockup_${chain}_$chain_latches"
+            set latch [odb::dbInst_create $block $lockup $name]
+            set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
+            set tie_net [odb::dbNet_create $block "${name}_reset_n"]
+            [$tie findITerm L_HI] connect $tie_net
+            [$latch findITerm RESET_B] connect $tie_net
+            [$latch findITerm D] connect $previous_net
+            [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+            set latch_net [odb::dbNet_create $block "${name}_q"]
+            [$latch findITerm Q] connect $latch_net
+            foreach cell [list $latch $tie] {
+                $cell setLocation {*}[$previous_inst getLocation]
+                $cell setPlacementStatus PLACED
+            }
+            set previous_net $latch_net
+            incr chain_latches
+        }
+        foreach entry $entries {
+            set inst [lindex $entry 0]
+            [$inst findITerm SCD] connect $previous_net
+            set previous_net [q_net $inst]
+            set previous_inst $inst
+            incr count
+        }
+        set previous_root $root
+    }
+
+    set old [$output getNet]
+    $output disconnect
+    if {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    $output connect $previous_net
+    incr latches $chain_latches
+    puts $report "$chain $count $chain_latches [join [lmap segment $segments { lindex $segment 0 }] ,]"
+}
+
+# Tie cells that only fed the scan outputs are left without loads.
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set net NULL
+    foreach pin {L_HI L_LO} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL" || [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+}
+
+puts $report "total [llength [dict keys $flop_root]] $latches"
+close $report
+puts "scan stitch: $scan_chains chains, [llength [dict keys $flop_root]] flops, $latches lockup latches"

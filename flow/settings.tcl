@@ -1,0 +1,79 @@
+# KIT
+# The layout views are the flow platform's, which the sign-off reads too; timing is the PDK's Liberty.
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set sram_lef $platform/lef/$sram_master.lef
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set site CoreSite
+
+# STAGE FILES
+proc stage_file {name} { return [expr {[info exists ::env($name)] ? $::env($name) : ""}] }
+set top [stage_file FLOW_TOP]
+set netlist [stage_file FLOW_NETLIST]
+set constraints [stage_file FLOW_SDC]
+set out [stage_file FLOW_OUT]
+set previous [stage_file FLOW_IN]
+
+# FLOORPLAN
+set utilization_start 0.62               ;# cells and macros over the L-shaped core
+set utilization [expr {[info exists ::env(FLOW_UTILIZATION)] ? $::env(FLOW_UTILIZATION) : $utilization_start}]
+set aspect 3.0                           ;# bounding box width over height
+set notch_share [expr {1.0 / 6}]         ;# notch over bounding box
+set core_margin_x 10.08                  ;# 21 sites
+set core_margin_y 11.34                  ;# 3 rows
+set band_shares {lane 0.45 router 0.30 lower 0.43}
+set bank_gap 75.0
+set sram_halo 10.0
+set lanes 16
+set banks 12
+set row_banks 6
+
+# PINS
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set lane_pin_pitch 8.4                   ;# half a scan flop, so each pair of pins gets a flop column
+set side_pin_pitch 5.04
+set bottom_pin_pitch 20.16
+
+# LANE CAPTURE CLUSTER
+set lane_scope "g_lane\[%d\].u_lane"
+set capture_rise_cells {u_rx.rise_low u_rx.rise_high u_rx.rise_valid}
+set capture_fall_cells {u_rx.fall_low u_rx.fall_high u_rx.fall_valid}
+set delay_scope u_capture                 ;# delay line, buffers and inverters of the capture clocks
+set lane_clock_mux "g_lane\[%d\].u_clock_mux.u_mux"
+
+# SCAN
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chains 16
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# POWER GRID
+set rail_width 0.44
+set metal5_strap_width 2.2
+set metal5_strap_pitch 75.6              ;# 20 rows
+set metal5_strap_offset 39.69            ;# 10.5 rows
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 50.4            ;# every gap between banks holds both nets
+set sram_strap_width 2.2
+set sram_strap_pitch 20.0
+
+# PLACEMENT
+set place_density 0.62
+set place_seed 1
