@@ -15,3 +15,13 @@ PNR_THREADS := 8
 
 # pnr_run: stage script, output folder
 pnr_run = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2)/log.txt $(1) > /dev/null 2>&1
+
+# TOOLS ON THIS MACHINE
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) signoff openroad verilator python3 sha256sum; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@test -n "$$PDK_ROOT" -a -d "$$PDK_ROOT/ihp-sg13g2" || { echo "PDK_ROOT does not hold ihp-sg13g2"; exit 1; }
+	@test -n "$$FLOW_HOME" -a -d "$$FLOW_HOME/platforms/ihp-sg13g2" || { echo "FLOW_HOME does not hold the ihp-sg13g2 platform"; exit 1; }
+	@echo "tools: all present"
