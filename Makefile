@@ -7,10 +7,10 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: test unit function model early signoff clean
+.PHONY: test unit function slack model early signoff clean
 
 # CI ENTRY
-test: unit function flow-check early
+test: unit function flow-check slack early
 
 # UNIT SIMULATIONS
 UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))
@@ -29,6 +29,10 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+# PLACED SLACK AGAINST THE PENDING LIST
+slack: $(PLACED_DEF)
+	python3 scripts/check_slack.py placed $(FLOW_BUILD)/place/timing_clocks.txt signoff/pending
 
 # PROTOCOL MODELS (outside CI)
 model:

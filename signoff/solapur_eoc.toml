@@ -26,3 +26,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis"
+
+# Scan data inputs carry no functional data; they are timed in the shift mode.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
