@@ -52,8 +52,7 @@ stage. A name marked (planned) does not exist yet.
      - minor
      - The pointers use the middle 2 x depth codes of the next power-of-two reflected Gray code, which
        change one bit at the wrap for every even depth.
-     - ``tests/lane_fifo`` (depth 16 with random clock ratios, and lint at depths 4 to 24), the same
-       simulation at depths 4, 12 and 24 (planned)
+     - ``tests/lane_fifo`` (depths 4, 12, 16 and 24 with random clock ratios, lint at depths 4 to 24)
    * - 5
      - With back-to-back hits valid never falls. A reset or enable that ended after word 0 made word 2 a
        start, and every later hit was spliced from two hits.
@@ -103,8 +102,8 @@ stage. A name marked (planned) does not exist yet.
      - Bank queues of 4 with a wait back through C4 to C1, a lane band of 0.45 mm and a router band of
        0.30 mm, about 2.1 mm\ :sup:`2` of cells and an L-shaped core of about 4.8 mm\ :sup:`2`, the
        outline derived from the first synthesis.
-     - cell area of the first synthesis (stage synth, planned), utilization per band by the floorplan
-       check (stage place, planned)
+     - cell area of the first synthesis and utilization per band after placement (lanes 62.1%, router
+       60.1%, lower 61.7%), in the run record of the first placement
    * - 11
      - The locked ``cells`` setting of 210,000 lets the size check pass up to 315,000 cells, against a
        planned 105,000.
@@ -112,7 +111,7 @@ stage. A name marked (planned) does not exist yet.
      - No change. The setting is twice the estimate on purpose, because synthesis settings alone move the
        count by half. The machine's capacity and the choice of buffer depth nearest 105,000 cells bound
        the real size.
-     - cell count of each synthesis in ``runs/`` (stage synth, planned)
+     - cell count of each synthesis in ``runs/`` (105,288 without synthesis buffers at depth 24)
    * - 12
      - The SRAM read budget was quoted from the table's best corner. A_CLK to A_DOUT is 5.56 ns derated
        at 7 fF, not 5.26 ns, which leaves about 0.35 ns on a common clock leaf.
@@ -133,7 +132,8 @@ stage. A name marked (planned) does not exist yet.
        box (5.33 mm\ :sup:`2`), which read 51.6% for the same design.
      - minor
      - The 62% and the CI floorplan check count cells and macros over the L-shaped core.
-     - CI floorplan check, shown to fail once on a bad input (stage floorplan, planned)
+     - CI floorplan check ``scripts/check_floorplan.tcl``, shown to fail on a placed layout with one
+       SRAM turned
    * - R1
      - At 155 Mhit/s with now = 1000, a bunch reset restarted the time at 0. Every bucket closed in ring
        order, now kept stepping, and buckets 1 to 40 closed again before the drain reached them, so the
