@@ -79,7 +79,9 @@ set_output_delay {*}[at_mean_arrival clk_reg] -min 0.0 $register_outputs
 
 # SCAN PINS
 # Scan pins are static in this mode, and each chain ends on a core flop.
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports scan_in*]
+# Their budget mirrors the shift mode's share, 40% of the period.
+set_input_delay {*}[at_mean_arrival clk_core] -max 2.580 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_in*]
 set_output_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports scan_out*]
 # The scan outputs carry nothing in this mode, so one core period bounds them.
 set_max_delay 6.451 -ignore_clock_latency -to [get_ports scan_out*]
