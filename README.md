@@ -47,7 +47,11 @@ Open (signoff/pending lists the misses that CI allows):
   buffer's read pointer, and up to -0.25 ns on the SRAM read registers; reset recovery to the far lanes.
 - Clock trees, routing, GDS, the lane margin table, the core insertion and skew measurement, IR drop,
   and a whole sign-off run in both modes.
-- Mutation testing and coverage: not yet in CI.
+- Mutation testing runs in CI: the first run caught 22 of 30 mutants over all modules (85% is needed)
+  and passed the control draw. Coverage is not measured yet.
+- The lane capture multicycle paths rest on the derivation in the specification and the timer trial in
+  `runs/lane_capture_exceptions.rst`; no testbench assertion covers them.
+- No gate-level simulation, equivalence proof or crossing check has been run yet.
 - Scan shift simulation through every chain and the four-state reset check.
 
 ## Layout of the repository
@@ -71,7 +75,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the unit simulations, `signoff run --only lock,design,bench`, the flow through placement with
+It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the flow through placement with
 the floorplan check, the placed slack against signoff/pending, and `signoff run --early` on the placed
 DEF. `make model` runs the protocol models, and `make signoff` will run the whole sign-off once the
 flow reaches GDS.
