@@ -12,12 +12,13 @@ routing, GDS and a whole sign-off run are still to come, and the placed core clo
 
 ## Targets and results
 
-Figures come from commit `bd566b7` and later (RTL unchanged since `0a3c95f`), from the runs named.
+Figures come from commits `0a3c95f` (RTL, unchanged since) to `9ce5302` (testbench), from the runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput on the links | at least 155 Mhit/s | 189.5 Mhit/s | bench `+test=workload +seed=1` |
-| bench runs on the RTL | all pass, under 40 s | 10 of 10 pass, 33.5 s | bench, all runs |
+| bench runs on the RTL | all pass, under 40 s | 10 of 10 pass, 37.4 s one after another | bench, all runs |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 90%, 85% | `signoff run --only mutants` at `9ce5302` |
 | size | about 105,000 cells (size check up to 315,000) | 105,288 without synthesis buffers, 113,827 with | synthesis, `runs/first_placement.rst` |
 | lane buffer depth | 4 to 24, nearest 105,000 cells | 24 | `runs/lane_fifo_share.rst` |
 | starting utilization | 62% over the L shape | 65.0% placed (62% at floorplan) | `runs/first_placement.rst` |
@@ -36,7 +37,8 @@ Closed:
 - The RTL of every unit, one module per file, with the wrappers that hold the kit cells.
 - The bucket store's ordering rules, model-checked in Murphi before its RTL (`make model`, outside CI;
   see doc/model_check.rst).
-- The self-checking testbench and its reference model (tb/, model/), all ten runs passing.
+- The self-checking testbench and its reference model (tb/, model/), all ten runs passing, and the
+  mutation check.
 - Unit simulations of the lane buffer at depths 4, 12, 16 and 24, the time synchronizer, the register
   port, the framer and slot allocation (tests/).
 - Constraints for the functional and shift modes, synthesis, floorplan, scan swap, power grid,
@@ -47,8 +49,7 @@ Open (signoff/pending lists the misses that CI allows):
   buffer's read pointer, and up to -0.25 ns on the SRAM read registers; reset recovery to the far lanes.
 - Clock trees, routing, GDS, the lane margin table, the core insertion and skew measurement, IR drop,
   and a whole sign-off run in both modes.
-- Mutation testing runs in CI: the first run caught 22 of 30 mutants over all modules (85% is needed)
-  and passed the control draw. Coverage is not measured yet.
+- Coverage is not measured yet.
 - The lane capture multicycle paths rest on the derivation in the specification and the timer trial in
   `runs/lane_capture_exceptions.rst`; no testbench assertion covers them.
 - No gate-level simulation, equivalence proof or crossing check has been run yet.
