@@ -118,6 +118,11 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set_max_delay 6.451 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells g_lane\[$lane\].u_lane.u_lane_reset.stage*]
     # Asynchronous assertion, synchronous release, as above.
     set_false_path -hold -from [get_clocks clk_core] -to [get_cells g_lane\[$lane\].u_lane.u_lane_reset.stage*]
+
+    # The core reset releases the lane counters through their own reset synchronizer.
+    set_max_delay 6.451 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cells g_lane\[$lane\].u_lane.u_count_reset.stage*]
+    # Asynchronous assertion, synchronous release, as above.
+    set_false_path -hold -from [get_clocks clk_core] -to [get_cells g_lane\[$lane\].u_lane.u_count_reset.stage*]
 }
 
 # TIMESTAMP CROSSING

@@ -677,7 +677,9 @@ Liberty (estimate):
    * - slack with equal clock arrivals
      - 0.345
 
-The 7 fF are the register's D pin (2.6 fF) and about 25 um of wire, so the read register sits at its
+The 7 fF are the register's D pin (2.6 fF) and about 25 um of wire. The margin leaves no room for a
+load-enable mux (0.40 ns at the first placement), so the read register loads every cycle and the drain
+samples it only in the second cycle after its read. The read register sits at its
 macro's pins, on the macro's clock leaf, and the macro's clock may arrive at most about 0.34 ns after the
 register's (after derating of the branches they do not share). An earlier macro clock only helps this
 path.
@@ -897,6 +899,13 @@ Every reset is asserted asynchronously and released through an ``eoc_reset_sync`
 clock domain that it reaches. No port accepts a transfer while the logic behind it is in reset. Lane
 words are ignored, the register port does not acknowledge, and the links stay idle.
 
+In the functional mode the two lane resets of each slice (receiver and buffer, and the lane counters)
+are requested by core flops rather than by the pin: the enable sequence's run flop and the core's own
+synchronized reset. The core reset clears both flops at once without a clock, so the assertion stays
+asynchronous, and the release is a core-clocked path inside one lane slice. The pin itself would have
+to reach the far lane, 4.6 mm from the left edge, within one core period (1.06 ns short at the first
+placement). In ``test_mode`` both requests take the pin.
+
 Each reset alone
 ~~~~~~~~~~~~~~~~
 
@@ -946,8 +955,8 @@ synchronizer that this reset does not clear.
        ``rst_reg_n`` clears, must show the core's cleared acknowledge before a new request starts, which
        takes two ``clk_reg`` edges after the assertion. The core side must see a real low of the request
        before it takes one, which it does 26 ns after the pin rises (its own release and two synchronizer
-       edges), while the register side's copy still holds the request low. The lane sides release two
-       lane edges after the pin, or later when their enable is set.
+       edges), while the register side's copy still holds the request low. The lane counters release two
+       lane edges after the core's own release, and the rest of each lane only once its enable is set.
      - 200 ns
      - 400 ns
    * - ``rst_bunch_n``

@@ -23,6 +23,7 @@ write_def $out/stitch.def
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
 detailed_placement
 check_placement -verbose
 

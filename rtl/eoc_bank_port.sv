@@ -81,20 +81,12 @@ module eoc_bank_port
   );
 
   // READ REGISTER AT THE MACRO PINS
-  logic read_pending;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      read_pending <= 1'b0;
-    end else begin
-      read_pending <= read_enable;
-    end
-  end
-
+  // The macro's clock-to-output leaves no room for an enable mux, so the register loads every cycle.
+  // The drain reads it only in the second cycle after its read, when it holds that read's word.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_data <= '0;
-    end else if (read_pending) begin
+    end else begin
       read_data <= sram_data;
     end
   end

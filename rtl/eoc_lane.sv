@@ -55,7 +55,12 @@ module eoc_lane #(
   assign read_clear = !enable_history[RESET_LAG + 1];
 
   // LANE RESETS
-  assign lane_reset_request_n = rst_core_n && (lane_run || test_mode);
+  // In functional mode both lane resets come from core flops, which the core reset clears at once, so
+  // their release is a core-clocked path of one lane slice rather than a wire from the reset pin.
+  logic count_reset_request_n;
+
+  assign lane_reset_request_n = test_mode ? rst_core_n : lane_run;
+  assign count_reset_request_n = test_mode ? rst_core_n : reset_core_n;
 
   eoc_reset_sync u_lane_reset (
     .clock      (clk_lane),
@@ -67,7 +72,7 @@ module eoc_lane #(
   // The lane counters keep their counts while the lane is disabled.
   eoc_reset_sync u_count_reset (
     .clock      (clk_lane),
-    .reset_in_n (rst_core_n),
+    .reset_in_n (count_reset_request_n),
     .test_mode  (test_mode),
     .reset_out_n(reset_count_n)
   );

@@ -55,3 +55,12 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - not run
      - 2,976,980
      - first_placement.rst
+   * - placed timing
+     - placed with setup repair, scan stitched, legal
+     - -0.03
+     - -0.13
+     - -0.56
+     - not run
+     - not run
+     - 2,948,208
+     - placed_timing.rst

@@ -188,28 +188,40 @@ verdict routing_layers [expr {$top_signal eq "Metal5" && ![llength $high_layers]
     "signals on $signal_layers, clock on $clock_layers; ports above Metal5: $high_layers"
 
 # SCAN CHAINS
-# Each chain is followed from its input through scan data pins, lockup latches and repair buffers.
+# Each chain is followed from its input through scan data pins, lockup latches, and the buffers and
+# inverters of repair. A stage reached through an odd count of inverters is an inverted link.
 proc next_stage {net} {
-    global reached
+    global reached inverted
     set reached {}
+    set inverted 0
     set found {}
-    set queue [list $net]
+    set queue [list [list $net 0]]
     set seen {}
     while {[llength $queue]} {
         set queue [lassign $queue current]
+        lassign $current current parity
         if {[dict exists $seen $current]} continue
         dict set seen $current 1
-        foreach bterm [$current getBTerms] { lappend reached [$bterm getName] }
+        foreach bterm [$current getBTerms] {
+            lappend reached [$bterm getName]
+            if {$parity} { set inverted 1 }
+        }
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
             set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD"} { lappend found $inst }
-            if {$pin eq "D" && [string match sg13g2_dllrq* $master]} { lappend found $inst }
+            if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dllrq* $master])} {
+                lappend found $inst
+                if {$parity} { set inverted 1 }
+            }
             if {[string match sg13g2_buf* $master]} {
                 set out [[$inst findITerm X] getNet]
-                if {$out ne "NULL"} { lappend queue $out }
+                if {$out ne "NULL"} { lappend queue [list $out $parity] }
+            }
+            if {[string match sg13g2_inv* $master]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} { lappend queue [list $out [expr {!$parity}]] }
             }
         }
     }
@@ -230,6 +242,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         if {[lsearch -exact $reached "scan_out\[$chain\]"] >= 0} { set ended 1 }
         if {[llength $next] == 0} break
         if {[llength $next] > 1} { lappend broken "$chain: fans out at [plain [$net getName]]"; break }
+        if {$inverted} { lappend broken "$chain: inverted after [plain [$net getName]]"; break }
         set inst [lindex $next 0]
         if {[dict exists $stitched $inst]} { lappend broken "$chain: loops at [plain [$inst getName]]"; break }
         dict set stitched $inst $chain
