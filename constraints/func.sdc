@@ -157,10 +157,11 @@ set_max_delay 6.451 -ignore_clock_latency -from [get_cells $register_port.read_d
 set_false_path -hold -from [get_cells $register_port.read_data_held*] -to [get_cells $register_port.reg_rdata*]
 
 # RESETS
-# The input delays only name each pin's own domain; the bounds below time the pins.
-set_input_delay {*}[at_mean_arrival clk_core] 0.0 [get_ports rst_core_n]
-set_input_delay {*}[at_mean_arrival clk_bunch] 0.0 [get_ports rst_bunch_n]
-set_input_delay {*}[at_mean_arrival clk_reg] 0.0 [get_ports rst_reg_n]
+# The input delays only name each pin's own domain; the bounds below time the pins. They count from
+# the clock edge itself, since a reference pin would add the tree's latency to a bound that ignores it.
+set_input_delay -clock clk_core 0.0 [get_ports rst_core_n]
+set_input_delay -clock clk_bunch 0.0 [get_ports rst_bunch_n]
+set_input_delay -clock clk_reg 0.0 [get_ports rst_reg_n]
 
 # Each reset is asserted asynchronously and released through a synchronizer in every domain it reaches,
 # so its pin is bounded by the fastest of those clocks.

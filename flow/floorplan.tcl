@@ -225,6 +225,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     set first [dict get $lane_first_pin $lane]
     set ports [concat [lrange [bus lane${lane}_data 12] 0 5] {{}} [lrange [bus lane${lane}_data 12] 6 11] lane${lane}_valid]
     set placed 0
+    set paired 0
     for {set index 0} {$index < [llength $ports]} {incr index} {
         set port [lindex $ports $index]
         if {$port eq ""} continue
@@ -240,9 +241,27 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
             set row [expr {($index % 2) * 2 + ($set eq "fall")}]
             put $inst $x [top_row $row]
             incr placed
+
+            # The falling set's word is taken up by the next rising edge of the undelayed clock, which
+            # leaves it half a cycle less the delay line, so its pair register stands right below it.
+            if {$set ne "fall"} continue
+            # The valid bit's pair register resets high, so synthesis puts an inverter on each side of it.
+            set loads [[[$inst findITerm Q] getNet] getITerms]
+            foreach load $loads {
+                if {[$load isInputSignal] && [string match sg13g2_inv* [[[$load getInst] getMaster] getName]]} {
+                    lappend loads {*}[[[[$load getInst] findITerm Y] getNet] getITerms]
+                }
+            }
+            foreach load $loads {
+                set pair [$load getInst]
+                if {![$load isInputSignal] || [string first $scope.$capture_pair_prefix [plain [$pair getName]]] != 0} continue
+                put $pair $x [top_row [expr {6 + $index % 2}]]
+                incr paired
+            }
         }
     }
     if {$placed != 26} { error "lane $lane: placed $placed capture flops, expected 26" }
+    if {$paired != 13} { error "lane $lane: placed $paired pair registers, expected 13" }
 
     set clock_x [expr {$first + 6 * $lane_pin_pitch}]
     # The delay line in signal order from the clock mux, then the buffers and inverters at its end.
@@ -275,6 +294,49 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
         }
     }
 }
+
+# SRAM READ REGISTERS
+# The macro's clock-to-output leaves about 0.35 ns for the wire to its read register (see the
+# specification), so each register stands in the first two rows outside the halo, under its pin.
+# Pins are 11.24 um apart and a scan flop is 12.96 um wide, so even and odd bits take one row each.
+proc row_at {x y} {
+    global block
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == [dbu $y] && [$box xMin] <= [dbu $x] && [$box xMax] >= [dbu [expr {$x + 13.0}]]} { return $row }
+    }
+    error "no row at $x $y"
+}
+set read_registers 0
+foreach inst $macros {
+    set box [$inst getBBox]
+    set macro_left [microns [$box xMin]]
+    set below [expr {[$inst getOrient] eq "R0"}]
+    set heights {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] < [$box xMin] || [$row_box xMin] > [$box xMax]} continue
+        if {$below && [microns [$row_box yMax]] <= [microns [$box yMin]] - $sram_halo + 0.01} { lappend heights [microns [$row_box yMin]] }
+        if {!$below && [microns [$row_box yMin]] >= [microns [$box yMax]] + $sram_halo - 0.01} { lappend heights [microns [$row_box yMin]] }
+    }
+    set heights [lsort -unique -real $heights]
+    set pin_rows [expr {$below ? [lreverse [lrange $heights end-1 end]] : [lrange $heights 0 1]}]
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^A_DOUT\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} continue
+        set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+        set pin_x [expr {$macro_left + [microns [[lindex $pin_box 0] xMin]]}]
+        set register ""
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [string match *read_data* [plain [[$load getInst] getName]]]} { set register [$load getInst] }
+        }
+        if {$register eq ""} { error "no read register on [plain [$inst getName]]/A_DOUT\[$bit\]" }
+        set x [expr {$pin_x - 6.0}]
+        set row [row_at $x [lindex $pin_rows [expr {$bit % 2}]]]
+        put $register $x $row
+        incr read_registers
+    }
+}
+if {$read_registers != $banks * 48} { error "placed $read_registers read registers, expected [expr {$banks * 48}]" }
 
 # REPORT
 set report [open $out/floorplan.txt w]

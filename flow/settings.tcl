@@ -8,6 +8,8 @@ set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
 
 # STAGE FILES
@@ -43,6 +45,7 @@ set bottom_pin_pitch 20.16
 set lane_scope "g_lane\[%d\].u_lane"
 set capture_rise_cells {u_rx.rise_low u_rx.rise_high u_rx.rise_valid}
 set capture_fall_cells {u_rx.fall_low u_rx.fall_high u_rx.fall_valid}
+set capture_pair_prefix u_rx.pair_fall_
 set delay_scope u_capture                 ;# delay line, buffers and inverters of the capture clocks
 set lane_clock_mux "g_lane\[%d\].u_clock_mux.u_mux"
 
@@ -77,3 +80,21 @@ set sram_strap_pitch 20.0
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+
+# CLOCK TREES
+set clock_mux_pattern {*clock_mux.u_mux}
+set clock_wire_layer Metal4
+set clock_root_cell sg13g2_buf_16
+set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8                 ;# the kit's fanout limit
+set clock_cluster_diameter 60
+set clock_max_skew 0.5                   ;# of the 0.8 ns allowed, the rest kept for routing
+set hold_margin 0.1                      ;# the SRAM inputs' long hold times
+set clock_insertion_limit 3.0
+set clock_skew_limit 0.8
+set capture_spread_limit 0.4
+
+# ROUTING
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_seed 1
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

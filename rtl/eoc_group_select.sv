@@ -4,13 +4,29 @@ module eoc_group_select (
   input  logic             reset_n,
   input  logic [3:0]       head_valid,
   input  logic [3:0][47:0] head_hit,
-  output logic [3:0]       head_take,
-  input  logic [15:0]      window_now,
-  input  logic [63:0]      bucket_busy,
+  output logic [3:0]       head_take,     // registered: the head chosen in the previous cycle
+  input  logic [15:0]      window_next,
+  input  logic [63:0]      bucket_busy_next,
   output logic             group_valid,
   output logic [47:0]      group_hit,
   input  logic             group_ready
 );
+
+  // WINDOW AND BUSY COPIES
+  // Allocation's window and busy flags, registered here so that the choice below starts from local
+  // flops. Reset values match allocation's own.
+  logic [15:0] window_now;
+  logic [63:0] bucket_busy;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      window_now <= '0;
+      bucket_busy <= '1;
+    end else begin
+      window_now <= window_next;
+      bucket_busy <= bucket_busy_next;
+    end
+  end
 
   // WINDOW AND BUSY TEST
   // The age test (window_now - coarse < 64) is split at bit 6, so that no 16-bit carry chain
@@ -39,7 +55,7 @@ module eoc_group_select (
         in_window[lane] = coarse_block == window_block;
       end
       busy[lane] = bucket_busy[coarse_offset];
-      eligible[lane] = head_valid[lane] && !(in_window[lane] && busy[lane]);
+      eligible[lane] = head_valid[lane] && !head_take[lane] && !(in_window[lane] && busy[lane]);
     end
   end
 
@@ -60,15 +76,22 @@ module eoc_group_select (
     end
   end
 
+  // The take is registered, so the lane buffer's read pointer is off this loop. A lane's head therefore
+  // stays one more cycle, masked above, and a lane gives at most one hit every two cycles (it delivers
+  // one every four).
+  logic [3:0] take;
+
   assign load = !group_valid || group_ready;
-  assign head_take = load ? grant : 4'b0000;
+  assign take = load ? grant : 4'b0000;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       first_lane <= '0;
+      head_take <= '0;
     end else begin
+      head_take <= take;
       for (int lane = 0; lane < 4; lane++) begin
-        if (head_take[lane]) begin
+        if (take[lane]) begin
           first_lane <= 2'(lane + 1);
         end
       end
@@ -100,12 +123,13 @@ module eoc_group_select (
 
   assign waiting = in_window & busy;
 
-  take_one : assert property (@(posedge clock) disable iff (!reset_n) $onehot0(head_take));
-  take_valid : assert property (@(posedge clock) disable iff (!reset_n) (head_take & ~head_valid) == 4'b0000);
-  take_not_waiting : assert property (@(posedge clock) disable iff (!reset_n) (head_take & waiting) == 4'b0000);
+  take_one : assert property (@(posedge clock) disable iff (!reset_n) $onehot0(take));
+  take_valid : assert property (@(posedge clock) disable iff (!reset_n) (take & ~head_valid) == 4'b0000);
+  take_not_waiting : assert property (@(posedge clock) disable iff (!reset_n) (take & waiting) == 4'b0000);
+  take_not_twice : assert property (@(posedge clock) disable iff (!reset_n) (take & head_take) == 4'b0000);
   hold_while_stalled : assert property (@(posedge clock) disable iff (!reset_n)
     group_valid && !group_ready |=> group_valid && $stable(group_hit));
   no_take_while_stalled : assert property (@(posedge clock) disable iff (!reset_n)
-    group_valid && !group_ready |-> head_take == 4'b0000);
+    group_valid && !group_ready |-> take == 4'b0000);
 
 endmodule

@@ -263,8 +263,9 @@ module eoc_lane_fifo #(
   assert property (@(posedge clock_core) disable iff (!reset_core_n || !read_enable)
     distance(index_of(write_code_core), read_index) <= DEPTH);
 
+  // A take comes one cycle after the head was chosen, when a disable may already have hidden it.
   assert property (@(posedge clock_core) disable iff (!reset_core_n)
-    head_take |-> head_valid);
+    head_take |-> head_valid || !$past(read_enable));
 
   assert property (@(posedge clock_core) disable iff (!reset_core_n)
     !read_enable |=> !head_valid);

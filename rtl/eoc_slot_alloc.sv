@@ -10,8 +10,8 @@ module eoc_slot_alloc
   input  logic [15:0]            now,
   input  logic                   time_step,
   input  logic                   time_restart,
-  output logic [15:0]            window_now,
-  output logic [63:0]            bucket_busy,
+  output logic [15:0]            window_next,    // each group select keeps its own registered copy
+  output logic [63:0]            bucket_busy_next,
   output logic [3:0]             write_valid,
   output logic [3:0][3:0]        write_bank,
   output logic [3:0][7:0]        write_word,
@@ -507,25 +507,22 @@ module eoc_slot_alloc
   assign closure_count = fill[head_time[5:0]];
   assign closure_overflow = overflow[head_time[5:0]];
 
-  // COPIES FOR GROUP SELECT
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      window_now <= '0;
-      bucket_busy <= '1;
-    end else begin
-      window_now <= now;
-      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-        if (reopen) begin
-          bucket_busy[bucket] <= 1'b0;
-        end else if (time_restart || hold) begin
-          bucket_busy[bucket] <= 1'b1;
-        end else if (step_closes && closing_bucket == 6'(bucket)) begin
-          bucket_busy[bucket] <= 1'b1;
-        end else if (release_frees && release_time[5:0] == 6'(bucket)) begin
-          bucket_busy[bucket] <= 1'b0;
-        end else begin
-          bucket_busy[bucket] <= busy[bucket];
-        end
+  // NEXT VALUES FOR GROUP SELECT
+  // Each group select registers these next to its lanes, a cycle behind now and busy.
+  assign window_next = now;
+
+  always_comb begin
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      if (reopen) begin
+        bucket_busy_next[bucket] = 1'b0;
+      end else if (time_restart || hold) begin
+        bucket_busy_next[bucket] = 1'b1;
+      end else if (step_closes && closing_bucket == 6'(bucket)) begin
+        bucket_busy_next[bucket] = 1'b1;
+      end else if (release_frees && release_time[5:0] == 6'(bucket)) begin
+        bucket_busy_next[bucket] = 1'b0;
+      end else begin
+        bucket_busy_next[bucket] = busy[bucket];
       end
     end
   end

@@ -184,24 +184,24 @@ module solapur_eoc (
   end
 
   // GROUP SELECT (C1)
-  logic [15:0]            window_now;
-  logic [BUCKETS-1:0]     bucket_busy;
+  logic [15:0]            window_next;
+  logic [BUCKETS-1:0]     bucket_busy_next;
   logic [GROUPS-1:0]      group_valid;
   logic [GROUPS-1:0][47:0] group_hit;
   logic                   group_ready;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     eoc_group_select u_select (
-      .clock      (clock_core),
-      .reset_n    (reset_core_n),
-      .head_valid (head_valid[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
-      .head_hit   (head_hit[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
-      .head_take  (head_take[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
-      .window_now (window_now),
-      .bucket_busy(bucket_busy),
-      .group_valid(group_valid[group]),
-      .group_hit  (group_hit[group]),
-      .group_ready(group_ready)
+      .clock           (clock_core),
+      .reset_n         (reset_core_n),
+      .head_valid      (head_valid[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
+      .head_hit        (head_hit[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
+      .head_take       (head_take[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
+      .window_next     (window_next),
+      .bucket_busy_next(bucket_busy_next),
+      .group_valid     (group_valid[group]),
+      .group_hit       (group_hit[group]),
+      .group_ready     (group_ready)
     );
   end
 
@@ -256,8 +256,8 @@ module solapur_eoc (
     .now             (now),
     .time_step       (time_step),
     .time_restart    (time_restart),
-    .window_now      (window_now),
-    .bucket_busy     (bucket_busy),
+    .window_next     (window_next),
+    .bucket_busy_next(bucket_busy_next),
     .write_valid     (write_valid),
     .write_bank      (write_bank),
     .write_word      (write_word),

@@ -14,8 +14,15 @@ module slot_alloc_tb;
   logic [15:0]       now = '0;
   logic              time_step = 1'b0;
   logic              time_restart = 1'b0;
-  logic [15:0]       window_now;
+  logic [15:0]       window_next;
+  logic [63:0]       bucket_busy_next;
   logic [63:0]       bucket_busy;
+
+  // A group select's registered copy of the busy flags.
+  always @(posedge clock or negedge reset_n) begin
+    if (!reset_n) bucket_busy <= '1;
+    else bucket_busy <= bucket_busy_next;
+  end
   logic [3:0]        write_valid;
   logic [3:0][3:0]   write_bank;
   logic [3:0][7:0]   write_word;
