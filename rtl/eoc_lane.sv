@@ -3,6 +3,7 @@ module eoc_lane #(
   parameter int LANE = 0
 ) (
   input  logic        clk_lane,       // lane clock after its clock mux
+  input  logic        clk_capture,    // the same clock after a mux of its own, for the delay line
   input  logic [11:0] lane_data,
   input  logic        lane_valid,
   input  logic        test_mode,
@@ -79,7 +80,7 @@ module eoc_lane #(
 
   // CAPTURE CLOCKS
   eoc_lane_delay u_capture (
-    .clock       (clk_lane),
+    .clock       (clk_capture),
     .capture_rise(capture_rise),
     .capture_fall(capture_fall)
   );

@@ -1,6 +1,6 @@
 // Delay line that sets the lane capture clocks inside the data eye.
 module eoc_lane_delay #(
-  parameter int CELLS = 7,     // sg13g2_dlygate4sd3_1 cells
+  parameter int CELLS = 8,     // sg13g2_dlygate4sd3_1 cells
   parameter bit TRIM = 1'b1    // one shorter sg13g2_dlygate4sd2_1 at the end
 ) (
   input  logic       clock,          // lane clock after its mux

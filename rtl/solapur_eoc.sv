@@ -155,6 +155,7 @@ module solapur_eoc (
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic lane_clock;
+    logic capture_clock;
 
     eoc_clock_mux u_clock_mux (
       .clock_func(lane_clock_pin[lane]),
@@ -163,10 +164,20 @@ module solapur_eoc (
       .clock_out (lane_clock)
     );
 
+    // The delay line has a clock mux of its own, so that no clock tree stands in front of it and its
+    // delay is the same in every lane.
+    eoc_clock_mux u_capture_mux (
+      .clock_func(lane_clock_pin[lane]),
+      .clock_scan(clk_scan),
+      .select    (test_mode),
+      .clock_out (capture_clock)
+    );
+
     eoc_lane #(
       .LANE(lane)
     ) u_lane (
       .clk_lane    (lane_clock),
+      .clk_capture (capture_clock),
       .lane_data   (lane_data_pin[lane]),
       .lane_valid  (lane_valid_pin[lane]),
       .test_mode   (test_mode),

@@ -67,6 +67,7 @@ module lane_tb;
     .LANE(LANE)
   ) dut (
     .clk_lane    (clk_lane),
+    .clk_capture (clk_lane),
     .lane_data   (lane_data),
     .lane_valid  (lane_valid),
     .test_mode   (1'b0),
