@@ -19,7 +19,7 @@ pnr_run = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2)/log
 # TOOLS ON THIS MACHINE
 .PHONY: tools-check
 tools-check:
-	@for tool in $(SYNTH) $(PNR) signoff openroad verilator python3 sha256sum; do \
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff openroad klayout verilator python3 sha256sum; do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	@test -n "$$PDK_ROOT" -a -d "$$PDK_ROOT/ihp-sg13g2" || { echo "PDK_ROOT does not hold ihp-sg13g2"; exit 1; }
