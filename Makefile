@@ -6,11 +6,13 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/sim.mk
+include tools/equiv.mk
 
-.PHONY: test unit function slack model early signoff clean
+.PHONY: test unit function slack routed model early signoff clean
 
 # CI ENTRY
-test: unit function flow-check slack early
+test: unit function reset-x flow-check slack routed scan-shift equiv early
 
 # UNIT SIMULATIONS
 UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))
@@ -34,6 +36,13 @@ function:
 slack: $(PLACED_DEF)
 	python3 scripts/check_slack.py placed $(FLOW_BUILD)/place/timing_clocks.txt signoff/pending
 
+# ROUTED SLACK, ROUTER VIOLATIONS AND CLOCK TREES AGAINST THE PENDING LIST
+routed: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
+	python3 scripts/check_slack.py routed_slow $(FLOW_BUILD)/report/slow/timing_clocks.txt signoff/pending --hold
+	python3 scripts/check_slack.py routed_fast $(FLOW_BUILD)/report/fast/timing_clocks.txt signoff/pending --hold
+	python3 scripts/check_routed.py $(FLOW_BUILD)/eco_fast/route_drc.txt $(FLOW_BUILD)/report/slow/clock_tree.txt \
+		$(FLOW_BUILD)/report/fast/clock_tree.txt signoff/pending
+
 # PROTOCOL MODELS (outside CI)
 model:
 	bash model/protocol/run.sh
@@ -48,3 +57,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 clean:
 	rm -rf build/*
+
+# The scan shift and the equivalence check run on the routed netlist.
+scan-shift: $(FINAL_NETLIST)
+equiv: $(FINAL_NETLIST)

@@ -875,15 +875,17 @@ Scan
 
 Scan covers every flop in 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the left edge. The flops
 are swapped for scan flops after the floorplan and stitched by location after a first global placement,
-and the chains are balanced to within 1% of their mean length, about 1,440 flops each. A load of the
-chains takes about 1,440 x 40 ns = 58 us.
+and the chains are balanced to within 1% of their mean length, about 1,966 flops each (31,456 flops
+at the first synthesis). A load of the chains takes about 1,966 x 40 ns = 79 us.
 
 - A lockup latch (sg13g2_dllrq_1, RESET_B tied high) sits wherever a chain passes from one clock tree to
-  another (core, bunch, register, each lane's tree, each lane's capture sets).
-- Inside a lane the chain runs from the rising capture set to the falling set and then to the rest of
-  the lane. In the shift mode the capture sets are clocked a delay-line delay late and the falling set a
-  further half period late, so each step of that order goes from a later clock to an earlier one and
-  needs no latch.
+  another (core, bunch, register, each lane's tree). The capture sets share their lane's tree and
+  need none.
+- Inside a lane the chain runs from the falling capture set to the rising set and then to the rest of
+  the lane. In the shift mode the capture sets are clocked a delay-line delay late and the falling set
+  half a period after the rising one. Each step of that order is therefore taken up half a period or
+  a delay line after its launch, so every flop holds a bit of its own and no step needs a latch. The
+  opposite order (rising set first) would pass a bit through two flops in one period.
 - No chain ends on a synchronizer's first stage.
 - ``scan_en`` gets a buffer tree of its own.
 

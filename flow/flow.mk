@@ -1,8 +1,9 @@
 FLOW_BUILD := build/flow
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/func.sdc
+LAYOUT_SDC := flow/flow.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SETTINGS := flow/settings.tcl flow/flow.mk tools/tools.mk
+FLOW_SETTINGS := flow/settings.tcl flow/flow.sdc tools/tools.mk
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -11,16 +12,30 @@ PDN_DB := $(FLOW_BUILD)/pdn/pdn.odb
 PLACED_DB := $(FLOW_BUILD)/place/place.odb
 PLACED_DEF := $(FLOW_BUILD)/place/place.def
 PLACED_PICTURE := runs/placed.png
+CTS_DB := $(FLOW_BUILD)/cts/cts.odb
+CTS_DEF := $(FLOW_BUILD)/cts/cts.def
+GLOBAL_DB := $(FLOW_BUILD)/route/global.odb
+DETAIL_DB := $(FLOW_BUILD)/detail/route.odb
+ECO_SLOW_DB := $(FLOW_BUILD)/eco_slow/route.odb
+ROUTED_DB := $(FLOW_BUILD)/eco_fast/route.odb
+FINAL_DEF := $(FLOW_BUILD)/final/$(TOP).def
+FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
+FINAL_NETLIST := $(FLOW_BUILD)/final/$(TOP).v
+ROUTED_REPORTS := $(FLOW_BUILD)/report/slow/timing_clocks.txt $(FLOW_BUILD)/report/fast/timing_clocks.txt
 
 OPENROAD := openroad
 
-.PHONY: synth floorplan scan-swap pdn place flow-picture flow-check FORCE
+.PHONY: synth floorplan scan-swap pdn place cts route report final flow-picture routed-picture flow-check FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 scan-swap: $(SCAN_SWAP_DB)
 pdn: $(PDN_DB)
 place: $(PLACED_DB)
+cts: $(CTS_DB)
+route: $(ROUTED_DB)
+report: $(ROUTED_REPORTS)
+final: $(FINAL_DEF) $(FINAL_GDS)
 
 # INPUT SUMS
 # A stage reruns when the content of an input changes, not its date: it depends on a list of its
@@ -32,7 +47,7 @@ define input_sums
 endef
 
 # stage_env: stage folder, database in
-stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) FLOW_OUT=$(1) FLOW_IN=$(2)
+stage_env = FLOW_TOP=$(TOP) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(LAYOUT_SDC) FLOW_OUT=$(1) FLOW_IN=$(2)
 
 # SYNTHESIS
 $(FLOW_BUILD)/synth/inputs.sha256: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
@@ -76,12 +91,85 @@ $(PLACED_DB): $(FLOW_BUILD)/place/inputs.sha256
 
 $(PLACED_DEF): $(PLACED_DB)
 
+# CLOCK TREES
+$(FLOW_BUILD)/cts/inputs.sha256: $(PLACED_DB) $(FUNC_SDC) flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl \
+		scripts/clock_tree.tcl $(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(CTS_DB): $(FLOW_BUILD)/cts/inputs.sha256
+	$(call stage_env,$(@D),$(PLACED_DB)) $(call pnr_run,flow/cts.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	cat $(@D)/timing_clocks.txt $(@D)/clock_tree.txt
+
+$(CTS_DEF): $(CTS_DB)
+
+# GLOBAL ROUTE AND REPAIR AT THE SLOW CORNER
+$(FLOW_BUILD)/route/inputs.sha256: $(CTS_DB) $(FUNC_SDC) flow/route.tcl $(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(GLOBAL_DB): $(FLOW_BUILD)/route/inputs.sha256
+	$(call stage_env,$(@D),$(CTS_DB)) $(call pnr_run,flow/route.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+
+# HOLD AT THE FAST CORNER, FILL AND DETAILED ROUTE
+$(FLOW_BUILD)/detail/inputs.sha256: $(GLOBAL_DB) $(FUNC_SDC) flow/detail.tcl $(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(DETAIL_DB): $(FLOW_BUILD)/detail/inputs.sha256
+	$(call stage_env,$(@D),$(GLOBAL_DB)) $(call pnr_run,flow/detail.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	cat $(@D)/route_drc.txt
+
+# HOLD ECO ON EXTRACTED WIRES, SLOW CORNER THEN FAST
+$(FLOW_BUILD)/eco_slow/inputs.sha256: $(DETAIL_DB) $(FUNC_SDC) flow/eco.tcl $(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(ECO_SLOW_DB): $(FLOW_BUILD)/eco_slow/inputs.sha256
+	FLOW_CORNER=slow $(call stage_env,$(@D),$(DETAIL_DB)) $(call pnr_run,flow/eco.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	cat $(@D)/route_drc.txt
+
+$(FLOW_BUILD)/eco_fast/inputs.sha256: $(ECO_SLOW_DB) $(FUNC_SDC) flow/eco.tcl $(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(ROUTED_DB): $(FLOW_BUILD)/eco_fast/inputs.sha256
+	FLOW_CORNER=fast $(call stage_env,$(@D),$(ECO_SLOW_DB)) $(call pnr_run,flow/eco.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	cat $(@D)/route_drc.txt
+
+# ROUTED TIMING
+# Each corner is timed in a session of its own on extracted wires.
+
+$(FLOW_BUILD)/report/inputs.sha256: $(ROUTED_DB) $(FUNC_SDC) flow/report.tcl flow/report_timing.tcl scripts/clock_tree.tcl \
+		$(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(FLOW_BUILD)/report/%/timing_clocks.txt: $(FLOW_BUILD)/report/inputs.sha256
+	mkdir -p $(@D)
+	FLOW_CORNER=$* $(call stage_env,$(@D),$(ROUTED_DB)) $(call pnr_run,flow/report.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	cat $@ $(@D)/clock_tree.txt
+
+# FINAL DEF, NETLIST AND GDS
+# The routed stage writes the DEF and netlist; the GDS is streamed by KLayout with the kit's layouts.
+$(FINAL_DEF) $(FINAL_NETLIST): $(ROUTED_DB)
+	mkdir -p $(@D)
+	cp $(FLOW_BUILD)/eco_fast/route.def $(FINAL_DEF)
+	cp $(FLOW_BUILD)/eco_fast/route.v $(FINAL_NETLIST)
+
+$(FLOW_BUILD)/final/gds_inputs.sha256: $(FINAL_DEF) flow/merge_gds.py FORCE
+	$(input_sums)
+
+$(FINAL_GDS): $(FLOW_BUILD)/final/gds_inputs.sha256
+	klayout -b -r flow/merge_gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ \
+		-rd platform=$(FLOW_HOME)/platforms/ihp-sg13g2 -rd sram=RM_IHPSG13_1P_256x48_c2_bm_bist > $(@D)/merge_gds.log 2>&1 \
+		|| { tail -5 $(@D)/merge_gds.log; exit 1; }
+
 # PICTURE
 # The full picture is drawn first and then cut down to a small file of few colours.
 flow-picture: $(PLACED_DEF)
 	FLOW_TOP=$(TOP) FLOW_NETLIST= FLOW_SDC= FLOW_OUT= FLOW_DEF=$(PLACED_DEF) FLOW_IMAGE=$(FLOW_BUILD)/place/place.png \
 		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/place/picture.log 2>&1
 	convert $(FLOW_BUILD)/place/place.png -resize 900x -colors 16 $(PLACED_PICTURE)
+
+routed-picture: $(FINAL_DEF)
+	FLOW_TOP=$(TOP) FLOW_NETLIST= FLOW_SDC= FLOW_OUT= FLOW_DEF=$(FINAL_DEF) FLOW_IMAGE=$(FLOW_BUILD)/final/routed.png \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/final/picture.log 2>&1
+	convert $(FLOW_BUILD)/final/routed.png -resize 900x -colors 16 runs/routed.png
 
 # FLOORPLAN AND SCAN CHECK
 flow-check: $(PLACED_DEF)

@@ -9,11 +9,12 @@ set clock_inputs {sg13g2_mux2 A0 sg13g2_slgcp CLK sg13g2_lgcp CLK sg13g2_buf A s
 proc clock_root {iterm} {
     global clock_inputs
     set delayed 0
+    set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
         set net [$iterm getNet]
         if {$net eq "NULL"} { return {} }
         set ports [$net getBTerms]
-        if {[llength $ports]} { return [list [[lindex $ports 0] getName] $delayed] }
+        if {[llength $ports]} { return [list [[lindex $ports 0] getName] $delayed $inverted] }
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} { return {} }
         set master [[[$driver getInst] getMaster] getName]
@@ -23,6 +24,7 @@ proc clock_root {iterm} {
         }
         if {$next eq ""} { return {} }
         if {[string match sg13g2_dlygate* $master]} { set delayed 1 }
+        if {[string match sg13g2_inv* $master]} { set inverted [expr {!$inverted}] }
         set iterm [[$driver getInst] findITerm $next]
     }
     return {}
@@ -33,7 +35,7 @@ foreach inst [$block getInsts] {
     if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
     if {![llength $root]} { error "no clock port found behind [$inst getName]" }
-    dict lappend flops [lindex $root 0] [list $inst [lindex $root 1]]
+    dict lappend flops [lindex $root 0] [list $inst [expr {[lindex $root 1] ? 1 + [lindex $root 2] : 0}]]
 }
 
 # ORDER BY PLACE
@@ -55,15 +57,19 @@ proc mean_x {entries} {
 }
 
 # SEGMENTS
-# Chain i starts in lane i, capture flops first: their delayed clock launches later than the rest of
-# the lane samples, which leaves the shift free of hold races. The bunch and register domains join the
-# chain nearest to them, and the core's flops are shared out west to east.
+# Chain i starts in lane i with the falling capture set, then the rising set, then the rest of the lane.
+# Each set is clocked half a period after the one before it takes its bit and a delay line after the
+# rest of the lane samples it, so every flop holds a bit of its own and no step races for hold. The
+# bunch and register domains join the chain nearest to them.
 set chain_segments {}
+set chain_size {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set lane_flops [expr {[dict exists $flops clk_lane$chain] ? [dict get $flops clk_lane$chain] : {}}]
-    set capture [lsearch -all -inline -index 1 $lane_flops 1]
+    set rising [lsearch -all -inline -index 1 $lane_flops 1]
+    set falling [lsearch -all -inline -index 1 $lane_flops 2]
     set rest [lsearch -all -inline -index 1 $lane_flops 0]
-    dict set chain_segments $chain [list [list clk_lane$chain [concat [by_band $capture] [by_band $rest]]]]
+    dict set chain_segments $chain [list [list clk_lane$chain [concat [by_band $falling] [by_band $rising] [by_band $rest]]]]
+    dict set chain_size $chain [llength $lane_flops]
 }
 
 set die_width [[$block getDieArea] dx]
@@ -72,17 +78,40 @@ foreach root [dict keys $flops] {
     set entries [dict get $flops $root]
     set chain [expr {min($scan_chains - 1, int([mean_x $entries] * $scan_chains / $die_width))}]
     dict lappend chain_segments $chain [list $root [by_band $entries]]
+    dict incr chain_size $chain [llength $entries]
 }
 
-# Every chain ends in the core domain, on whose clock the scan outputs are timed in functional mode.
+# Every chain ends in the core domain, on whose clock the scan outputs are timed in functional mode. The
+# core's flops are shared out west to east so that every chain comes to the same length.
 set core [lsort -integer -index 0 [lmap entry [dict get $flops clk_core] { list [lindex [[lindex $entry 0] getLocation] 0] $entry }]]
-set share [expr {int(ceil([llength $core] / double($scan_chains)))}]
+set total [expr {[llength $core] + [tcl::mathop::+ {*}[dict values $chain_size]]}]
+set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set part [lrange $core [expr {$chain * $share}] [expr {($chain + 1) * $share - 1}]]
+    set goal [expr {round(($chain + 1) * $total / double($scan_chains))}]
+    set done [expr {$start + [tcl::mathop::+ {*}[lmap index [lrange [dict keys $chain_size] 0 $chain] { dict get $chain_size $index }]]}]
+    set take [expr {$chain == $scan_chains - 1 ? [llength $core] - $start : max(0, $goal - $done)}]
+    set part [lrange $core $start [expr {$start + $take - 1}]]
+    incr start $take
     dict lappend chain_segments $chain [list clk_core [by_band [lmap item $part { lindex $item 1 }]]]
 }
 
 # LINKS
+# A net left without loads loses its buffers and inverters back to the tie cell that fed the scan
+# output in synthesis; otherwise it would keep the port's name beside the port's new net.
+proc drop_dead_net {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} return }
+    if {[llength [$net getBTerms]]} return
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf* $master] && ![string match sg13g2_inv* $master]} continue
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        if {$input ne "NULL"} { drop_dead_net $input }
+    }
+    if {![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+
 proc q_net {inst} {
     global block
     set q [$inst findITerm Q]
@@ -168,7 +197,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     set old [$output getNet]
     $output disconnect
-    if {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} { odb::dbNet_destroy $old }
+    if {$old ne "NULL"} { drop_dead_net $old }
     $output connect $previous_net
     incr latches $chain_latches
     puts $report "$chain $count $chain_latches [join [lmap segment $segments { lindex $segment 0 }] ,]"

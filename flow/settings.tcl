@@ -47,7 +47,7 @@ set capture_rise_cells {u_rx.rise_low u_rx.rise_high u_rx.rise_valid}
 set capture_fall_cells {u_rx.fall_low u_rx.fall_high u_rx.fall_valid}
 set capture_pair_prefix u_rx.pair_fall_
 set delay_scope u_capture                 ;# delay line, buffers and inverters of the capture clocks
-set lane_clock_mux "g_lane\[%d\].u_clock_mux.u_mux"
+set lane_clock_mux "g_lane\[%d\].u_capture_mux.u_mux"
 
 # SCAN
 set scan_twins {
@@ -88,8 +88,9 @@ set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8                 ;# the kit's fanout limit
 set clock_cluster_diameter 60
-set clock_max_skew 0.5                   ;# of the 0.8 ns allowed, the rest kept for routing
+set clock_max_skew 0.3                   ;# of the 0.8 ns allowed; the first routed tree spread 0.69 ns
 set hold_margin 0.1                      ;# the SRAM inputs' long hold times
+set eco_hold_margin 0.05                 ;# on extracted wires
 set clock_insertion_limit 3.0
 set clock_skew_limit 0.8
 set capture_spread_limit 0.4

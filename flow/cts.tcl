@@ -1,0 +1,64 @@
+source [file dirname [info script]]/settings.tcl
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+# One corner a session: with both loaded the timer mixed their delays (hold buffers on lane inputs that
+# met hold, clock latencies twice the single-corner figures). Hold at the fast corner is repaired
+# before detailed routing.
+define_corners slow
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+read_db $previous
+read_sdc $constraints
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# TREE NETS
+# Trees are built from the output of every clock mux and every clock gate. The nets inside each lane's
+# delay line and behind it are left as they are, because their delay sets the capture window.
+set block [ord::get_db_block]
+set tree_nets {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp* $master]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    } elseif {[string match $clock_mux_pattern [$inst getName]]} {
+        lappend tree_nets [[[$inst findITerm X] getNet] getName]
+    }
+}
+puts "tree nets: [llength $tree_nets]"
+
+# CLOCK TREES
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_cells \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew
+source $platform/setRC.tcl
+
+# Port wires ahead of the clock muxes (the scan clock reaches every mux) get repeaters of their own.
+repair_clock_nets
+detailed_placement
+
+# TIMING AFTER THE TREE
+# Port budgets count from the mean clock arrival once the tree is built, so the constraints are read
+# again.
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+# The lane inputs reach their capture flops by design: padding them for hold would take setup margin.
+set_dont_touch [get_nets -of_objects [get_ports {lane*_data* lane*_valid}]]
+repair_design
+repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $out/cts.odb
+write_def $out/cts.def
+
+estimate_parasitics -placement
+report_design_area > $out/area.txt
+source [file dirname [info script]]/report_timing.tcl
+source [file dirname [info script]]/report_clocks.tcl

@@ -1,0 +1,67 @@
+source [file dirname [info script]]/settings.tcl
+
+# Hold on extracted wires, one corner a session. Placement estimates gave the SRAM inputs about 1 ns
+# more delay than extraction, so their hold (1.06 ns at the slow corner) is closed here.
+set corner $::env(FLOW_CORNER)
+set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners $corner
+foreach lib $libs { read_liberty -corner $corner $lib }
+read_db $previous
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [get_nets -of_objects [get_ports {lane*_data* lane*_valid}]]
+
+# REPAIR
+set block [ord::get_db_block]
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set places {}
+foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Nets of new or moved cells lose their wires and are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# FILL AND ROUTE
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -verbose 1
+global_connect
+write_db $out/route.odb
+write_def $out/route.def
+write_verilog $out/route.v
+
+set violations 0
+if {[file exists $out/drc.rpt]} {
+    set channel [open $out/drc.rpt]
+    while {[gets $channel line] >= 0} {
+        if {[regexp -nocase {^\s*violation type} $line]} { incr violations }
+    }
+    close $channel
+}
+set summary [open $out/route_drc.txt w]
+puts $summary "router_violations $violations"
+close $summary
