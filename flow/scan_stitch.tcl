@@ -58,9 +58,9 @@ proc mean_x {entries} {
 
 # SEGMENTS
 # Chain i starts in lane i with the falling capture set, then the rising set, then the rest of the lane.
-# Each set is clocked half a period after the one before it takes its bit and a delay line after the
-# rest of the lane samples it, so every flop holds a bit of its own and no step races for hold. The
-# bunch and register domains join the chain nearest to them.
+# Each set is clocked half a period after the one before it takes its bit, so every flop holds a bit of
+# its own. The capture sets hang on a clock mux of their own, so a lockup latch stands between them and
+# the rest of the lane. The bunch and register domains join the chain nearest to them.
 set chain_segments {}
 set chain_size {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -68,7 +68,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set rising [lsearch -all -inline -index 1 $lane_flops 1]
     set falling [lsearch -all -inline -index 1 $lane_flops 2]
     set rest [lsearch -all -inline -index 1 $lane_flops 0]
-    dict set chain_segments $chain [list [list clk_lane$chain [concat [by_band $falling] [by_band $rising] [by_band $rest]]]]
+    dict set chain_segments $chain [list [list clk_lane${chain}_capture [concat [by_band $falling] [by_band $rising]]] \
+        [list clk_lane$chain [by_band $rest]]]
     dict set chain_size $chain [llength $lane_flops]
 }
 
@@ -132,6 +133,37 @@ proc first_stage {inst root} {
     set source [[$driver getInst] getName]
     return [expr {[dict exists $flop_root $source] && [dict get $flop_root $source] ne $root}]
 }
+proc plain {name} { return [string map {\\[ [ \\] ]} $name] }
+
+# Synchronizer stages follow each other, so that a first stage feeds only its own next stage.
+proc stages_together {entries} {
+    set index {}
+    foreach entry $entries {
+        dict set index [regsub {\$.*$} [plain [[lindex $entry 0] getName]] ""] $entry
+    }
+    set placed {}
+    set ordered {}
+    foreach entry $entries {
+        set name [regsub {\$.*$} [plain [[lindex $entry 0] getName]] ""]
+        while {$name ne "" && ![dict exists $placed $name]} {
+            dict set placed $name 1
+            lappend ordered [dict get $index $name]
+            set next ""
+            if {[regexp {^(.*\.stage\[)([0-9]+)(\].*)$} $name -> head stage tail]} {
+                set candidate "$head[expr {$stage + 1}]$tail"
+                if {[dict exists $index $candidate]} { set next $candidate }
+            }
+            set name $next
+        }
+    }
+    return $ordered
+}
+dict for {chain segments} $chain_segments {
+    dict set chain_segments $chain [lmap segment $segments {
+        list [lindex $segment 0] [stages_together [lindex $segment 1]]
+    }]
+}
+
 set flop_root {}
 dict for {root entries} $flops {
     foreach entry $entries { dict set flop_root [[lindex $entry 0] getName] $root }

@@ -71,3 +71,14 @@ reason = "reset pins, asserted asynchronously and released through a reset synch
 scheme = "reset"
 from = ["g_lane[*].u_lane.lane_run", "u_core_reset_sync.stage[1]"]
 reason = "the lane resets, requested by core flops and released through each lane's own reset synchronizers"
+
+# Each lane's capture flops are clocked a delay line after the rest of the lane, so that the
+# edge-aligned words are sampled in their eye; their port timing is against the pin.
+[[timing.offset]]
+name = ["g_lane[*].u_lane.u_rx.rise_*", "g_lane[*].u_lane.u_rx.fall_*"]
+reason = "lane capture flops, clocked through the delay line by design (specification, lane capture)"
+
+# The outline that the RTL freeze fixes.
+[[goal]]
+figure = "die_area_um2"
+max = 7201732
