@@ -9,7 +9,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: test unit function slack routed model early signoff clean
+.PHONY: test unit function slack routed model early signoff lane-margins clean
 
 # CI ENTRY
 test: unit function reset-x flow-check slack routed scan-shift equiv early
@@ -52,8 +52,11 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF (outside CI)
-signoff: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+# The sign-off's verdict is kept while the project's own checks run on the same layout.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	$(MAKE) lane-margins routed scan-shift equiv || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
@@ -61,3 +64,17 @@ clean:
 # The scan shift and the equivalence check run on the routed netlist.
 scan-shift: $(FINAL_NETLIST)
 equiv: $(FINAL_NETLIST)
+
+# LANE MARGIN TABLE (outside CI)
+# Worst capture margins of every lane from the whole sign-off run's extracted parasitics.
+LANE_MARGINS := build/lane_margins
+
+lane-margins:
+	mkdir -p $(LANE_MARGINS)
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  MARGIN_DEF=$(FINAL_DEF) MARGIN_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$spef.spef MARGIN_CORNER=$$corner \
+	    MARGIN_OUT=$(LANE_MARGINS)/$$corner.txt $(OPENROAD) -no_init -exit scripts/lane_margins.tcl \
+	    > $(LANE_MARGINS)/$$corner.log 2>&1 || { tail -3 $(LANE_MARGINS)/$$corner.log; exit 1; }; \
+	done
+	cat $(LANE_MARGINS)/slow.txt $(LANE_MARGINS)/fast.txt

@@ -8,7 +8,7 @@ specification. A second review then checked four further cases against the desig
 (rows R1 to R4).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
-stage. A name marked (planned) does not exist yet.
+stage.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,9 @@ stage. A name marked (planned) does not exist yet.
      - In ``test_mode`` every internal reset comes from its pin through the mux in ``eoc_reset_sync``,
        the enable term is masked, lockup latches have no reset, and the shift SDC sets case analysis on
        ``test_mode``.
-     - scan shift simulation through every chain (planned), sign-off crossings and timing in ``shift``
+     - scan shift simulation through every chain (``make scan-shift``, on the routed netlist in CI),
+       sign-off crossings and timing in ``shift`` (whole sign-off, runs/sign_off.rst: two reset
+       synchronizers feed a lockup latch, and shift-mode hold misses remain)
    * - 9
      - A drain far behind started a 15-hit frame, the bucket had to close again after 8 reads, and the
        overrun rule cut the frame (header of 15, 8 hits, wrong CRC).
@@ -118,15 +120,16 @@ stage. A name marked (planned) does not exist yet.
      - minor
      - The specification derives the read path from the slow-corner Liberty. Each read register sits at
        its macro's pins on the macro's leaf, with the macro's clock at most 0.34 ns later.
-     - slow-corner timing of the twelve read paths (stage route and sign-off timing, planned), macro to
-       register clock offsets from the clock script (planned)
+     - slow-corner timing of the twelve read paths in the whole sign-off (runs/sign_off.rst); the read
+       registers are placed under their pins by the floorplan script (runs/placed_timing.rst)
    * - 13
      - A core tree from the notch corner over 4.0 x 1.33 mm read 2.83 to 2.93 ns at the slow corner,
        and a clock gate at the leaves gave 3.05 ns, over the 3.0 ns limit.
      - minor
      - An insertion budget set level by level (2.90 ns in all), the trunk on upper metal with a wide
        rule, and core clock gates only at the roots of their subtrees.
-     - insertion and skew from the clock script after clock tree synthesis (stage cts, planned)
+     - insertion and skew from scripts/clock_tree.tcl on the routed layout: 1.30 ns and 0.26 ns at the
+       slow corner (runs/routed.rst)
    * - 14
      - The plan's 62% counted the L shape (4.44 mm\ :sup:`2`), and sign-off's figure counts the bounding
        box (5.33 mm\ :sup:`2`), which read 51.6% for the same design.
@@ -170,5 +173,6 @@ stage. A name marked (planned) does not exist yet.
        cancels and the 3.357 ns start at the link register's clock pin. Sign-off keeps that register
        within 500 ps of the mean (300 ps without macros), which leaves about 2 ns of slack. The chip
        must balance the block's insertion delay against its serializer clock.
-     - post-tree timing with the SDC read again after the tree (stage cts, planned), sign-off slack and
-       clocks checks in ``func`` at the slow corner (planned)
+     - post-tree timing with the SDC read again after the tree (stage cts); on the sign-off's slow-corner
+       parasitics the worst link output has +2.235 ns against a reference clock latency of 2.27 ns
+       (runs/sign_off.rst)

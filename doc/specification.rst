@@ -632,6 +632,20 @@ capture flops of every lane are placed by script at the same offsets, within 40 
 The clock spread among each lane's capture flops is then a few tens of picoseconds, far under the
 specification's 0.4 ns.
 
+Capture line after layout
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed layout changed the line in two ways. A clock tree in front of the line spread the capture
+clocks of the lanes by up to 0.6 ns, so each line now has a clock mux of its own (``u_capture_mux``) and
+no tree stands ahead of it. The line in the RTL is a run of ``CELLS`` sg13g2_dlygate4sd3_1, one
+sg13g2_dlygate4sd2_1 trim cell, then two sg13g2_buf_2 for the rising set and two sg13g2_inv_2 for the
+falling set. With eight cells the extracted margins are the same in every lane within 0.03 ns: fast
+setup +0.40 ns, slow hold -0.12 ns (rising set) and -0.40 ns (falling set). The falling set's edge
+travels the line as a falling transition and passes an inverter, so it arrives about 0.25 ns later than
+the rising set's at the slow corner. One cell less (seven) moves both sets by about 0.62 ns at the slow
+corner and 0.23 ns at the fast corner, which leaves about +0.2 ns of slow hold on the falling set and
++0.17 ns of fast setup. That is the line's next and intended length.
+
 Lane constraints
 ~~~~~~~~~~~~~~~~
 
@@ -879,13 +893,15 @@ and the chains are balanced to within 1% of their mean length, about 1,966 flops
 at the first synthesis). A load of the chains takes about 1,966 x 40 ns = 79 us.
 
 - A lockup latch (sg13g2_dllrq_1, RESET_B tied high) sits wherever a chain passes from one clock tree to
-  another (core, bunch, register, each lane's tree). The capture sets share their lane's tree and
-  need none.
-- Inside a lane the chain runs from the falling capture set to the rising set and then to the rest of
-  the lane. In the shift mode the capture sets are clocked a delay-line delay late and the falling set
-  half a period after the rising one. Each step of that order is therefore taken up half a period or
-  a delay line after its launch, so every flop holds a bit of its own and no step needs a latch. The
-  opposite order (rising set first) would pass a bit through two flops in one period.
+  another (core, bunch, register, each lane's tree, and each lane's capture sets, which hang on a
+  clock mux of their own).
+- Inside a lane the chain runs from the falling capture set to the rising set and then, through a
+  lockup latch, to the rest of the lane. In the shift mode the capture sets are clocked a delay-line delay late and the falling set
+  half a period after the rising one. Each step of that order is therefore taken up half a period
+  after its launch, so every flop holds a bit of its own. The opposite order (rising set first) would
+  pass a bit through two flops in one period.
+- A synchronizer's stages follow each other in the chain, so that a first stage feeds only its own next
+  stage.
 - No chain ends on a synchronizer's first stage.
 - ``scan_en`` gets a buffer tree of its own.
 
@@ -1084,3 +1100,13 @@ Targets and how they are measured
    * - drain read to link pins
      - 7 core cycles
      - assertion in ``eoc_framer``, every bench run
+
+RTL freeze
+----------
+
+The RTL is frozen at the layout that the first whole sign-off judged. The outline it fixes is a die of
+4624.32 x 1557.36 um, a core of 4604.16 x 1534.68 um (10.08 um and 11.34 um margins) and the notch of
+2584.80 x 468.72 um in the lower right corner, east of x = 2039.52 um and below y = 468.72 um. An RTL
+change after the freeze names its reason (a report, a review finding or a failing test) in its commit.
+The first one due is the delay line's length (capture line after layout).
+

@@ -64,3 +64,48 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - not run
      - 2,948,208
      - placed_timing.rst
+   * - routed 1, two corners a session
+     - routed, 0 router violations
+     - not usable
+     - not usable
+     - not usable
+     - 7 gcell edges
+     - 0
+     - n/a
+     - routed.rst
+   * - routed 2, one corner a session
+     - routed
+     - +0.33 (flow's extraction)
+     - 0
+     - -0.68 (SRAM inputs)
+     - 7 gcell edges
+     - 0
+     - n/a
+     - routed.rst
+   * - routed 3, own capture mux, hold ECO (``0834f7e``)
+     - routed, GDS
+     - +0.33 (flow's extraction); -8.40 sign-off
+     - see sign_off.rst
+     - -0.65 flow; -0.37 sign-off
+     - none left
+     - 0
+     - n/a
+     - routed.rst, sign_off.rst
+   * - routed 4 and 5, seven delay cells
+     - global route stopped
+     - n/a
+     - n/a
+     - n/a
+     - 3,706 nets on 2,996 tracks
+     - n/a
+     - n/a
+     - routed.rst
+   * - routed 6, routability-driven placement
+     - routed with violations
+     - n/a
+     - n/a
+     - n/a
+     - left to the router
+     - 15,620
+     - n/a
+     - routed.rst

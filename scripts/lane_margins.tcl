@@ -27,7 +27,7 @@ set channel [open $::env(MARGIN_OUT) w]
 puts $channel [format "%-5s %-6s %-7s %6s %9s %9s" lane corner edge flops setup_ns hold_ns]
 for {set lane 0} {$lane < $lanes} {incr lane} {
     foreach edge {rise fall} {
-        set pins [get_pins "g_lane\\\[$lane\\\].u_lane.u_rx.${edge}_*/D"]
+        set pins [get_pins "g_lane\[$lane\].u_lane.u_rx.${edge}_*/D"]
         if {[llength $pins] != 13} { error "lane $lane: [llength $pins] $edge capture flops, expected 13" }
         set setup ""
         set hold ""

@@ -5,55 +5,68 @@ Solapur-EOC is the time-sorting readout periphery of a 130 nm hybrid pixel chip,
 64 buckets held in twelve 256 x 48 SRAMs, and sends every bucket as a CRC-protected frame on four 16-bit
 links from a 155 MHz core. It is one flat level, `solapur_eoc`.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/routed.png)
 
-The block is **not signed off**. It has been synthesized and placed at full size. The clock tree,
-routing, GDS and a whole sign-off run are still to come. Placed, every clock is within 5% of its period.
+The block is **not signed off**. It has been synthesized, placed, given clock trees, routed with no
+router violation and streamed to GDS at full size, and the whole sign-off has run once on that layout
+(commit `0834f7e`, `runs/sign_off.rst`). The sign-off fails: core setup at the slow corner, SRAM input
+hold, the lane capture window at the slow corner, slew and capacitance on long nets, the shift mode's
+hold, and more, each listed in signoff/pending. RTL freeze is declared (below) with one change
+already due, the delay line's length.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that adds each run record (the RTL changed last with `runs/placed_timing.rst`).
+Figures come from the runs named. The layout figures are from commit `0834f7e`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput on the links | at least 155 Mhit/s | 189.5 Mhit/s | bench `+test=workload +seed=1` |
-| bench runs on the RTL | all pass, under 40 s | 10 of 10 pass, 37.4 s one after another | bench, all runs |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 90%, 85% | `signoff run --only mutants` at `9ce5302` |
-| size | about 105,000 cells (size check up to 315,000) | 105,288 without synthesis buffers, 113,827 with | synthesis, `runs/first_placement.rst` |
-| lane buffer depth | 4 to 24, nearest 105,000 cells | 24 | `runs/lane_fifo_share.rst` |
-| starting utilization | 62% over the L shape | 64.8% placed (62% at floorplan) | `runs/placed_timing.rst` |
-| core clock, slow corner, placed | 6.451 ns, WNS within 5% (0.32 ns) | WNS -0.03 ns, TNS -0.13 ns | `runs/placed_timing.rst` |
-| lane clocks, slow corner, placed | 12.903 ns | WNS +4.00 ns worst lane | `runs/placed_timing.rst` |
-| bunch and register clocks | 25 ns, 100 ns | +11.41 ns, +46.43 ns | `runs/placed_timing.rst` |
-| core clock insertion and skew | at most 3.0 ns, 0.8 ns | not built yet | |
-| lane capture clock spread | at most 0.4 ns | not built yet | |
-| lane capture margins, both edges and corners | positive from extracted parasitics | not measured yet; 0.15 to 0.54 ns before wires | specification, lane capture |
-| signal layers | Metal1 to Metal5 | set in the flow, not routed yet | |
-| static IR drop | at most 3% per rail | not measured yet | |
+| bench runs on the RTL | all pass, under 40 s | 10 of 10 pass | whole sign-off, `runs/sign_off.rst` |
+| coverage | 90% of lines and branches | 98.9% of lines, 95.8% of branches | `signoff run --only coverage` at `b0de105` |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 86.7%, 95% | `signoff run --only mutants` at `b0de105` |
+| size | about 105,000 cells (size check up to 315,000) | 105,197 without synthesis buffers at depth 24 | synthesis, `runs/placed_timing.rst` |
+| starting utilization | 62% over the L shape | 64.6% placed | `runs/placed_timing.rst` |
+| core clock, placed | WNS within 5% of 6.451 ns | -0.03 ns at `37e7bfd`; -0.65 ns at `0834f7e` | `runs/placed_timing.rst`, `runs/routed.rst` |
+| core clock, routed, sign-off | 6.451 ns, slack at least 0 | setup -8.40 ns slow; hold -0.37 ns slow, -0.20 ns fast | `runs/sign_off.rst` |
+| core clock insertion and skew | at most 3.0 ns, 0.8 ns | 1.30 ns, 0.26 ns slow; 0.56 ns, 0.11 ns fast (flow's extraction) | `runs/routed.rst` |
+| lane capture clock spread | at most 0.4 ns | 0.26 ns slow, 0.04 ns fast | `runs/routed.rst` |
+| lane capture margins | positive from extracted parasitics | fast setup +0.40 ns; slow hold -0.12 (rising) and -0.40 ns (falling) | `runs/lane_margins.rst` |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, 0 router violations | `runs/routed.rst` |
+| static IR drop | at most 3% per rail | see the sign-off record | `runs/sign_off.rst` |
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit, one module per file, with the wrappers that hold the kit cells.
-- The bucket store's ordering rules, model-checked in Murphi before its RTL (`make model`, outside CI;
-  see doc/model_check.rst).
-- The self-checking testbench and its reference model (tb/, model/), all ten runs passing, and the
-  mutation check.
-- Unit simulations of the lane buffer at depths 4, 12, 16 and 24, the time synchronizer, the register
-  port, the framer and slot allocation (tests/).
-- Constraints for the functional and shift modes, synthesis, floorplan, scan swap, power grid,
-  placement and scan stitching; the floorplan check (scripts/check_floorplan.tcl).
+- The RTL of every unit, the bucket store's Murphi models (`make model`), the testbench and reference
+  model, unit simulations, coverage and the mutation check.
+- Constraints for both modes, synthesis, floorplan, scan swap and stitching (16 chains of 1,981 or 1,982
+  flops), power grid, placement, clock trees, routing, a hold ECO on extracted wires, and the GDS.
+- The project's own checks: floorplan and scan plan, placed and routed slack against signoff/pending,
+  router violations and clock tree limits, the scan shift simulation through every chain, the
+  four-state reset check, the equivalence proof of the routed netlist, and the lane margin table.
+- One whole sign-off run in both modes at every corner, recorded with its misses.
 
-Open (signoff/pending lists the misses that CI allows):
-- Placed core timing: -0.03 ns on the framer's CRC register, inside the 5% bound; hold is repaired
-  only with the clock tree.
-- Clock trees, routing, GDS, the lane margin table, the core insertion and skew measurement, IR drop,
-  and a whole sign-off run in both modes.
-- Coverage is not measured yet.
-- The lane capture multicycle paths rest on the derivation in the specification and the timer trial in
+Open (signoff/pending lists every miss; `runs/sign_off.rst` has the excerpts):
+- Core setup at the slow corner (-8.40 ns in the sign-off) and slew and capacitance limits on long
+  nets. The flow's own extraction, one corner a session, reads far more optimistic (+0.33 ns, no limit
+  broken); the cause of the difference is not found, so the flow's repairs fall short.
+- SRAM input hold at every corner: the hold ECO counts setup over the whole design and gives its
+  buffers back.
+- The lane capture window sits about 0.4 ns late at the slow corner; one delay cell less is due.
+- Shift-mode hold on the lane inputs and the register port outputs, and two reset synchronizers whose
+  first stage feeds a lockup latch in its scan chain.
+- Supply pins cut off in the first row above the notch, whose lower rail has no via up to TopMetal1.
+- Global routing of a second placement of the same design overflowed in the router band; the
+  routed layout depends on this placement.
+- The lane capture multicycle paths rest on the specification's derivation and the timer trial in
   `runs/lane_capture_exceptions.rst`; no testbench assertion covers them.
-- No gate-level simulation, equivalence proof or crossing check has been run yet.
-- Scan shift simulation through every chain and the four-state reset check.
+
+## RTL freeze
+
+The RTL is frozen at commit `0834f7e`, with the outline that it fixes: die 4624.32 x 1557.36 um, core
+4604.16 x 1534.68 um, and the notch of 2584.80 x 468.72 um in the lower right corner. From here an RTL
+change needs a reason from a report, a review finding or a failing test, named in its commit. The
+first such change is due: one delay cell less in `eoc_lane_delay`, from the lane margin table.
 
 ## Layout of the repository
 
@@ -63,8 +76,8 @@ Open (signoff/pending lists the misses that CI allows):
 | tb/, model/ | testbench and reference model; `model/protocol` holds the Murphi models |
 | tests/ | unit simulations, each with a `run.sh` |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | floorplan, scan, power grid and placement stages, in OpenROAD Tcl |
-| scripts/ | the project's own checks on the placed design |
+| flow/ | floorplan, scan, power grid, placement, clock tree, routing, ECO and report stages in OpenROAD Tcl; the GDS merge in KLayout |
+| scripts/ | the project's own checks and measurements |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review, model check |
 | runs/ | run table and records |
@@ -76,14 +89,17 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the flow through placement with
-the floorplan check, the placed slack against signoff/pending, and `signoff run --early` on the placed
-DEF. `make model` runs the protocol models, and `make signoff` will run the whole sign-off once the
-flow reaches GDS.
+It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown,
+the whole flow to the routed DEF, netlist and GDS with the floorplan check, the placed and routed
+slack, router violations and clock tree limits against signoff/pending, the scan shift through every
+chain on the routed netlist, the equivalence proof of that netlist against the RTL, and
+`signoff run --early` on the placed DEF. `make signoff` builds the layout and runs the whole sign-off
+(about an hour) and then the project's own checks on it, `make lane-margins` the lane margin table from
+its parasitics, and `make model` the protocol models.
 
 Stages keep a database each under `build/flow/` and rerun when the content of their inputs changes.
 `build/` may be a link to a cache folder.
 
-The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, the IHP SG13G2
-PDK under `$PDK_ROOT`, the OpenROAD flow's IHP platform under `$FLOW_HOME`, and the synthesis and
-place-and-route tools named in tools/README.rst.
+The project needs the machine's `signoff` command (the sign-off), Verilator, OpenROAD, KLayout, the
+IHP SG13G2 PDK under `$PDK_ROOT`, the OpenROAD flow's IHP platform under `$FLOW_HOME`, and the
+synthesis, place-and-route, simulation and equivalence tools named in tools/README.rst.
