@@ -9,7 +9,8 @@ links from a 155 MHz core. It is one flat level, `solapur_eoc`.
 
 The block is **not signed off**. It has been synthesized, placed, given clock trees, routed with no
 router violation and streamed to GDS at full size, and the whole sign-off has run once on that layout
-(commit `0834f7e`, `runs/sign_off.rst`). The sign-off fails: core setup at the slow corner, SRAM input
+(commit `0834f7e`, `runs/sign_off.rst`; its DRC deck had not finished when the record was written).
+The sign-off fails: core setup at the slow corner, SRAM input
 hold, the lane capture window at the slow corner, slew and capacitance on long nets, the shift mode's
 hold, and more, each listed in signoff/pending. RTL freeze is declared (below) with one change
 already due, the delay line's length.
