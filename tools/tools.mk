@@ -13,8 +13,10 @@ synth_run = SYNTH_TOP=$(TOP) SYNTH_FILES="$(1)" SYNTH_SDC=$(2) SYNTH_OUT=$(3) SY
 PNR := laypnr
 PNR_THREADS := 8
 
+PNR_SETTINGS := tools/pnr_settings.tcl
+
 # pnr_run: stage script, output folder
-pnr_run = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2)/log.txt $(1) > /dev/null 2>&1
+pnr_run = FLOW_TOOL_SETTINGS=$(PNR_SETTINGS) $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS) -log $(2)/log.txt $(1) > /dev/null 2>&1
 
 # TOOLS ON THIS MACHINE
 .PHONY: tools-check
