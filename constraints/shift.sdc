@@ -15,6 +15,9 @@ set_timing_derate -late -net_delay 1.05
 # Shift mode: every clock root takes the scan clock, every reset follows its pin, and every flop shifts.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# While shifting, a scan flop takes its scan input: the functional data pin is not captured, so its
+# checks are turned off, as the functional mode does for the scan pins.
+set_disable_timing -from CLK -to D [get_lib_cells {sg13g2_sdfrbpq_* sg13g2_sdfrbp_*}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -9,6 +9,7 @@ read_lef $sram_lef
 define_corners slow
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 read_db $previous
+tool_settings
 read_sdc $constraints
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -48,7 +49,7 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The lane inputs reach their capture flops by design: padding them for hold would take setup margin.
-set_dont_touch [get_nets -of_objects [get_ports {lane*_data* lane*_valid}]]
+set_dont_touch [lane_input_nets]
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -6,6 +6,7 @@ read_lef $sram_lef
 define_corners fast
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $previous
+tool_settings
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
@@ -14,7 +15,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # HOLD AT THE FAST CORNER
 estimate_parasitics -placement
-set_dont_touch [get_nets -of_objects [get_ports {lane*_data* lane*_valid}]]
+set_dont_touch [lane_input_nets]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 
-# Hold on extracted wires, one corner a session. Placement estimates gave the SRAM inputs about 1 ns
-# more delay than extraction, so their hold (1.06 ns at the slow corner) is closed here.
+# Repair on extracted wires, one corner a session: slew, capacitance, setup and hold at the slow
+# corner, hold at the fast one.
 set corner $::env(FLOW_CORNER)
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 
@@ -11,20 +11,28 @@ read_lef $sram_lef
 define_corners $corner
 foreach lib $libs { read_liberty -corner $corner $lib }
 read_db $previous
+tool_settings
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source [file dirname [info script]]/extract.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_touch [get_nets -of_objects [get_ports {lane*_data* lane*_valid}]]
+set_dont_touch [lane_input_nets]
 
 # REPAIR
 set block [ord::get_db_block]
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_wires $corner $out/$corner.spef
+
+# The estimates for the nets that repair makes are set again, since extraction put back the LEF's.
+source $platform/setRC.tcl
 set places {}
 foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
 global_route -start_incremental
+if {$corner eq "slow"} {
+    repair_design
+    repair_timing -setup -skip_pin_swap -repair_tns 100
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 

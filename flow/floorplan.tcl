@@ -7,6 +7,7 @@ read_lef $sram_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_verilog $netlist
 link_design $top
+tool_settings
 read_sdc $constraints
 
 set block [ord::get_db_block]
@@ -99,9 +100,11 @@ make_tracks TopMetal2
 # The notch holds the chip's bias block: no rows, no cells and no wires on any layer.
 set notch_left [expr {$core_right - $notch_width}]
 set notch_top [expr {$core_bottom + $notch_height}]
+# The first row above the notch is cut back too: its lower rail would lie on the notch's edge, where
+# the grid has no strap to reach it.
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[microns [$box yMin]] >= $notch_top - 0.001} continue
+    if {[microns [$box yMin]] >= $notch_top + $row_height - 0.001} continue
     set name [$row getName]
     set origin [$row getOrigin]
     set orient [$row getOrient]

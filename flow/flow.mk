@@ -3,7 +3,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/func.sdc
 LAYOUT_SDC := flow/flow.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SETTINGS := flow/settings.tcl flow/flow.sdc tools/tools.mk
+FLOW_SETTINGS := flow/settings.tcl flow/flow.sdc tools/tools.mk $(PNR_SETTINGS)
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb
@@ -118,14 +118,14 @@ $(DETAIL_DB): $(FLOW_BUILD)/detail/inputs.sha256
 	cat $(@D)/route_drc.txt
 
 # HOLD ECO ON EXTRACTED WIRES, SLOW CORNER THEN FAST
-$(FLOW_BUILD)/eco_slow/inputs.sha256: $(DETAIL_DB) $(FUNC_SDC) flow/eco.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_BUILD)/eco_slow/inputs.sha256: $(DETAIL_DB) $(FUNC_SDC) flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
 $(ECO_SLOW_DB): $(FLOW_BUILD)/eco_slow/inputs.sha256
 	FLOW_CORNER=slow $(call stage_env,$(@D),$(DETAIL_DB)) $(call pnr_run,flow/eco.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	cat $(@D)/route_drc.txt
 
-$(FLOW_BUILD)/eco_fast/inputs.sha256: $(ECO_SLOW_DB) $(FUNC_SDC) flow/eco.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_BUILD)/eco_fast/inputs.sha256: $(ECO_SLOW_DB) $(FUNC_SDC) flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
 $(ROUTED_DB): $(FLOW_BUILD)/eco_fast/inputs.sha256
@@ -135,7 +135,7 @@ $(ROUTED_DB): $(FLOW_BUILD)/eco_fast/inputs.sha256
 # ROUTED TIMING
 # Each corner is timed in a session of its own on extracted wires.
 
-$(FLOW_BUILD)/report/inputs.sha256: $(ROUTED_DB) $(FUNC_SDC) flow/report.tcl flow/report_timing.tcl scripts/clock_tree.tcl \
+$(FLOW_BUILD)/report/inputs.sha256: $(ROUTED_DB) $(FUNC_SDC) flow/report.tcl flow/extract.tcl flow/report_timing.tcl scripts/clock_tree.tcl \
 		$(FLOW_SETTINGS) FORCE
 	$(input_sums)
 

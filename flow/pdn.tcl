@@ -5,6 +5,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $previous
+tool_settings
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

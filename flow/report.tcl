@@ -10,11 +10,12 @@ read_lef $sram_lef
 define_corners $corner
 foreach lib $libs { read_liberty -corner $corner $lib }
 read_db $previous
+tool_settings
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source [file dirname [info script]]/extract.tcl
+extract_wires $corner $out/$corner.spef
 
 report_design_area > $out/area.txt
 source [file dirname [info script]]/report_timing.tcl

@@ -6,6 +6,7 @@ read_lef $sram_lef
 define_corners slow
 foreach lib $slow_libs { read_liberty -corner slow $lib }
 read_db $previous
+tool_settings
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
@@ -22,7 +23,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 # REPAIR AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
 global_route -start_incremental
-set_dont_touch [get_nets -of_objects [get_ports {lane*_data* lane*_valid}]]
+set_dont_touch [lane_input_nets]
 repair_design
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

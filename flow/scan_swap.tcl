@@ -5,6 +5,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $previous
+tool_settings
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -1,16 +1,25 @@
 # KIT
-# The layout views are the flow platform's, which the sign-off reads too; timing is the PDK's Liberty.
+# Layout views and cell timing are the flow platform's, which the sign-off reads too. The platform's
+# SRAM Liberty gives the read data's capacitance limit in farads, so the PDK's copy is read for it.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_lef $platform/lef/$sram_master.lef
-set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
-set fast_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set site CoreSite
+set extraction_rules $platform/rcx_patterns.rules
+set rc_spread {slow 1.12 fast 0.88}      ;# nominal rules against the kit's other rule sets
+
+# TOOL SETTINGS
+# Options of the place-and-route tool's own, beyond OpenROAD's commands, are kept with the tools.
+proc tool_settings {} {
+    if {[info exists ::env(FLOW_TOOL_SETTINGS)]} { uplevel #0 [list source $::env(FLOW_TOOL_SETTINGS)] }
+}
 
 # STAGE FILES
 proc stage_file {name} { return [expr {[info exists ::env($name)] ? $::env($name) : ""}] }
@@ -80,6 +89,20 @@ set sram_strap_pitch 20.0
 # PLACEMENT
 set place_density 0.62
 set place_seed 1
+set port_buffer_cell sg13g2_buf_4
+
+# LANE INPUTS
+# The lane data and valid nets, from the pins through their port buffers to the capture flops, carry
+# the delay that the delay line is matched to: repair leaves them alone.
+proc lane_input_nets {} {
+    set nets [get_nets -of_objects [get_ports {lane*_data* lane*_valid}]]
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set buffer [get_cells -of_objects $pin]
+        if {![string match port_buffer_* [get_name $buffer]]} continue
+        lappend nets {*}[get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+    }
+    return $nets
+}
 
 # CLOCK TREES
 set clock_mux_pattern {*clock_mux.u_mux}
