@@ -11,7 +11,7 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 read_db $previous
 tool_settings
 read_sdc $constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
@@ -31,11 +31,9 @@ foreach inst [$block getInsts] {
 puts "tree nets: [llength $tree_nets]"
 
 # CLOCK TREES
-set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew
-source $platform/setRC.tcl
 
 # Port wires ahead of the clock muxes (the scan clock reaches every mux) get repeaters of their own.
 repair_clock_nets

@@ -25,7 +25,7 @@ remove_fillers
 extract_wires $corner $out/$corner.spef
 
 # The estimates for the nets that repair makes are set again, since extraction put back the LEF's.
-source $platform/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set places {}
 foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
 global_route -start_incremental

@@ -3,7 +3,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FUNC_SDC := constraints/func.sdc
 LAYOUT_SDC := flow/flow.sdc
 SHIFT_SDC := constraints/shift.sdc
-FLOW_SETTINGS := flow/settings.tcl flow/flow.sdc tools/tools.mk $(PNR_SETTINGS)
+FLOW_SETTINGS := flow/settings.tcl flow/wire_rc.tcl flow/flow.sdc tools/tools.mk $(PNR_SETTINGS)
 
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 FLOORPLAN_DB := $(FLOW_BUILD)/floorplan/floorplan.odb

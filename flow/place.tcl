@@ -7,7 +7,7 @@ foreach lib $slow_libs { read_liberty $lib }
 read_db $previous
 tool_settings
 read_sdc $constraints
-source $platform/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT

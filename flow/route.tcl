@@ -10,7 +10,7 @@ tool_settings
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL ROUTE

@@ -106,7 +106,6 @@ proc lane_input_nets {} {
 
 # CLOCK TREES
 set clock_mux_pattern {*clock_mux.u_mux}
-set clock_wire_layer Metal4
 set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8                 ;# the kit's fanout limit
