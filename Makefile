@@ -6,10 +6,11 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: test unit function slack routed model early signoff lane-margins clean
+.PHONY: test unit function slack routed model early signoff lane-margins clock-figures views clean
 
 # CI ENTRY
 test: unit function reset-x flow-check slack routed scan-shift equiv early
@@ -40,7 +41,7 @@ slack: $(PLACED_DEF)
 routed: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	python3 scripts/check_slack.py routed_slow $(FLOW_BUILD)/report/slow/timing_clocks.txt signoff/pending --hold
 	python3 scripts/check_slack.py routed_fast $(FLOW_BUILD)/report/fast/timing_clocks.txt signoff/pending --hold
-	python3 scripts/check_routed.py $(FLOW_BUILD)/eco_fast/route_drc.txt $(FLOW_BUILD)/report/slow/clock_tree.txt \
+	python3 scripts/check_routed.py $(FLOW_BUILD)/eco_shift/route_drc.txt $(FLOW_BUILD)/report/slow/clock_tree.txt \
 		$(FLOW_BUILD)/report/fast/clock_tree.txt signoff/pending
 
 # PROTOCOL MODELS (outside CI)
@@ -55,7 +56,7 @@ early: $(PLACED_DEF)
 # The sign-off's verdict is kept while the project's own checks run on the same layout.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) lane-margins routed scan-shift equiv || status=1; \
+	$(MAKE) lane-margins clock-figures routed scan-shift equiv || status=1; \
 	exit $$status
 
 clean:
@@ -78,3 +79,19 @@ lane-margins:
 	    > $(LANE_MARGINS)/$$corner.log 2>&1 || { tail -3 $(LANE_MARGINS)/$$corner.log; exit 1; }; \
 	done
 	cat $(LANE_MARGINS)/slow.txt $(LANE_MARGINS)/fast.txt
+
+# CLOCK FIGURES (outside CI)
+# Core insertion and skew and the lanes' capture spread from the whole sign-off run's parasitics.
+CLOCK_FIGURES := build/clock_figures
+CLOCK_RUN ?= full
+
+clock-figures:
+	mkdir -p $(CLOCK_FIGURES)
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(SIGNOFF_OUT)/$(CLOCK_RUN)/parasitics/$$spef.spef CLOCK_CORNER=$$corner \
+	    CLOCK_OUT=$(CLOCK_FIGURES)/$$corner.txt $(OPENROAD) -no_init -exit scripts/clock_figures.tcl \
+	    > $(CLOCK_FIGURES)/$$corner.log 2>&1 || { tail -3 $(CLOCK_FIGURES)/$$corner.log; exit 1; }; \
+	done
+	cat $(CLOCK_FIGURES)/slow.txt $(CLOCK_FIGURES)/fast.txt
+	! grep -h '^MISS' $(CLOCK_FIGURES)/slow.txt $(CLOCK_FIGURES)/fast.txt

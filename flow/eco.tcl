@@ -1,8 +1,9 @@
 source [file dirname [info script]]/settings.tcl
 
-# Repair on extracted wires, one corner a session: slew, capacitance, setup and hold at the slow
-# corner, hold at the fast one.
+# Repair on extracted wires, one corner and one mode a session: slew, capacitance, setup and hold of the
+# functional mode at the slow corner, its hold at the fast one, and hold of the shift mode.
 set corner $::env(FLOW_CORNER)
+set mode $::env(FLOW_MODE)
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
 
 read_lef $tech_lef
@@ -12,24 +13,25 @@ define_corners $corner
 foreach lib $libs { read_liberty -corner $corner $lib }
 read_db $previous
 tool_settings
-set ::clock_tree_built 1
-read_sdc $constraints
-set_propagated_clock [all_clocks]
 source [file dirname [info script]]/extract.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_touch [lane_input_nets]
-
-# REPAIR
 set block [ord::get_db_block]
 remove_fillers
 extract_wires $corner $out/$corner.spef
 
+# Port budgets count from the mean clock arrival, so the constraints are read once the wires are.
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_touch [lane_input_nets]
+
+# REPAIR
 # The estimates for the nets that repair makes are set again, since extraction put back the LEF's.
 source [file dirname [info script]]/wire_rc.tcl
 set places {}
 foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
 global_route -start_incremental
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
     repair_design
     repair_timing -setup -skip_pin_swap -repair_tns 100
 }

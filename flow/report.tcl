@@ -11,11 +11,13 @@ define_corners $corner
 foreach lib $libs { read_liberty -corner $corner $lib }
 read_db $previous
 tool_settings
+source [file dirname [info script]]/extract.tcl
+extract_wires $corner $out/$corner.spef
+
+# Port budgets count from the mean clock arrival, so the constraints are read once the wires are.
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
-source [file dirname [info script]]/extract.tcl
-extract_wires $corner $out/$corner.spef
 
 report_design_area > $out/area.txt
 source [file dirname [info script]]/report_timing.tcl
