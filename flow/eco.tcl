@@ -36,6 +36,9 @@ if {$mode eq "func" && $corner eq "slow"} {
     repair_timing -setup -skip_pin_swap -repair_tns 100
 }
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Delay cells that hold repair puts ahead of SRAM inputs can pass slews over the macro's limit.
+repair_design
 detailed_placement
 
 # Nets of new or moved cells lose their wires and are routed again.
