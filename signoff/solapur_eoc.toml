@@ -82,3 +82,9 @@ reason = "lane capture flops, clocked through the delay line by design (specific
 [[goal]]
 figure = "die_area_um2"
 max = 7201732
+
+# DECKS
+# The kit's extra DRC rules are left out, as the sign-off's own release run does for a block of over
+# 10,000 cells: on this 7.2 mm2 die they had not finished after 105 minutes.
+[decks]
+extra_rules = false
