@@ -78,11 +78,6 @@ reason = "the lane resets, requested by core flops and released through each lan
 name = ["g_lane[*].u_lane.u_rx.rise_*", "g_lane[*].u_lane.u_rx.fall_*"]
 reason = "lane capture flops, clocked through the delay line by design (specification, lane capture)"
 
-# The outline that the RTL freeze fixes.
-[[goal]]
-figure = "die_area_um2"
-max = 7201732
-
 # DECKS
 # The kit's extra DRC rules are left out, as the sign-off's own release run does for a block of over
 # 10,000 cells: on this 7.2 mm2 die they had not finished after 105 minutes.
