@@ -15,7 +15,7 @@ SIM_NETLIST_MODELS := $(SIM_CELLS)/sg13g2_udp.v $(SIM_CELLS)/sg13g2_stdcell.v $(
 sim_run = timeout $(SIM_TIMEOUT) $(SIM) sim $(SIM_FLAGS) --top $(1) --seed $(3) $(4) > $(2)/sim.log 2>&1; \
 	status=$$?; tail -n 5 $(2)/sim.log; exit $$status
 
-.PHONY: scan-shift reset-x reset-x-netlist
+.PHONY: scan-shift reset-x reset-x-netlist lane-capture lane-capture-bad
 
 # SCAN SHIFT
 # The chains are derived from the netlist itself, and the simulation shifts through all of them at once.
@@ -58,3 +58,67 @@ reset-x-netlist:
 	$(call sim_run,reset_x_tb,$(RESET_NETLIST_OUT),$(RESET_SEED),-nospecify +seed=$(RESET_SEED) +scan_out_report \
 	  $(SIM_NETLIST_MODELS) $(RESET_NETLIST) tests/reset_x/reset_x_tb.sv)
 	@grep -q '^RESET X PASS' $(RESET_NETLIST_OUT)/sim.log
+
+# LANE CAPTURE
+# The routed netlist runs with the SDF of one corner at a time, written from that corner's extracted
+# parasitics. The kit's scan flops check SCD even while scan_en is 0, so those checks are taken out of
+# the SDF, as the functional constraints disable them.
+LANE_NETLIST ?= $(FINAL_NETLIST)
+LANE_PARASITICS ?= $(SIGNOFF_OUT)/full/parasitics
+LANE_OUT ?= build/lane_capture
+LANE_CYCLES ?= 400
+LANE_SEED ?= 1
+LANE_SPEF_slow := slow_1p08V_125C
+LANE_SPEF_fast := fast_1p32V_m40C
+STA ?= sta
+
+$(LANE_OUT)/%.sdf: $(LANE_NETLIST)
+	mkdir -p $(LANE_OUT)
+	SDF_NETLIST=$(LANE_NETLIST) SDF_SPEF=$(LANE_PARASITICS)/$(LANE_SPEF_$*).spef SDF_CORNER=$* \
+	  SDF_OUT=$(LANE_OUT)/$*_full.sdf $(STA) -no_init -exit scripts/write_sdf.tcl > $(LANE_OUT)/$*_sdf.log 2>&1 \
+	  || { tail -n 5 $(LANE_OUT)/$*_sdf.log; exit 1; }
+	grep -v -e '(posedge SCD)' -e '(negedge SCD)' $(LANE_OUT)/$*_full.sdf > $@
+
+$(LANE_OUT)/lane_probes.svh: $(LANE_NETLIST)
+	mkdir -p $(LANE_OUT)
+	python3 tests/lane_capture/probes.py $(LANE_NETLIST) $@
+
+# The netlist settles from x after time 0, and the checks take that for edges, so violations before the
+# earliest lane edge (one lane period, in ps) are not counted.
+LANE_SETTLE := 12903
+
+# lane_capture_run: corner, window start and end in ps, run name. The run passes only with its pass
+# line, every SDF cell and wire found and no timing check violated.
+lane_capture_run = folder=$(LANE_OUT)/$(4)_$(1); mkdir -p $$folder; \
+	timeout $(SIM_TIMEOUT) $(SIM) sim $(SIM_FLAGS) --top lane_capture_tb --seed $(LANE_SEED) +incdir+$(LANE_OUT) \
+	  -sdf lane_capture_tb.dut=$(LANE_OUT)/$(1).sdf -neg_tchk -tchk_xgen -tchk_report $$folder/violations.txt \
+	  +cycles=$(LANE_CYCLES) +window_start=$(2) +window_end=$(3) \
+	  $(SIM_NETLIST_MODELS) $(LANE_NETLIST) tests/lane_capture/lane_capture_tb.sv > $$folder/sim.log 2>&1; \
+	echo $$? > $$folder/exit_code; \
+	grep -E '^(LANE CAPTURE|lane +[0-9]+:|\[tchk\])' $$folder/sim.log | tail -n 20; \
+	grep -q '^LANE CAPTURE PASS' $$folder/sim.log \
+	  && grep -qE '^\[sdf\] .*\(0 not found, 0 CELLTYPE mismatch\).*0 unresolved.*parse errors 0.* 0 infeasible' $$folder/sim.log \
+	  && head -n 1 $$folder/violations.txt | grep -q '^t' \
+	  && [ "$$(awk -F'\t' 'NR > 1 && $$1 >= $(LANE_SETTLE)' $$folder/violations.txt | wc -l)" = 0 ] \
+	  && [ "$$(cat $$folder/exit_code)" = 0 ]
+
+lane-capture: $(LANE_OUT)/slow.sdf $(LANE_OUT)/fast.sdf $(LANE_OUT)/lane_probes.svh
+	@status=0; \
+	for corner in slow fast; do \
+	  if $(call lane_capture_run,$$corner,-1200,1200,eye); then echo "lane capture: $$corner PASS"; \
+	  else echo "lane capture: $$corner FAIL"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The same runs with the words unknown within 2.5 ns of each edge pass only if the bench reports
+# mismatches and exits 1.
+lane-capture-bad: $(LANE_OUT)/slow.sdf $(LANE_OUT)/fast.sdf $(LANE_OUT)/lane_probes.svh
+	@status=0; \
+	for corner in slow fast; do \
+	  $(call lane_capture_run,$$corner,-2500,2500,wide); \
+	  folder=$(LANE_OUT)/wide_$$corner; \
+	  if [ "$$(cat $$folder/exit_code)" = 1 ] && grep -qE '^LANE CAPTURE FAIL: [1-9][0-9]* mismatches' $$folder/sim.log; then \
+	    echo "lane capture bad: $$corner PASS, the wide window fails"; \
+	  else echo "lane capture bad: $$corner FAIL, the wide window was not caught"; status=1; fi; \
+	done; \
+	exit $$status
