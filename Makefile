@@ -56,7 +56,7 @@ early: $(PLACED_DEF)
 # The sign-off's verdict is kept while the project's own checks run on the same layout.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) lane-margins clock-figures routed scan-shift equiv || status=1; \
+	$(MAKE) lane-margins clock-figures lane-capture routed scan-shift equiv || status=1; \
 	exit $$status
 
 clean:

@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before any design work, by workin
 it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below is a case that failed, with the fix now in the
 specification. A second review then checked four further cases against the design as specified
-(rows R1 to R4).
+(rows R1 to R4), and a third the first routed layout and its whole sign-off (rows F1 to F11).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
 stage.
@@ -176,3 +176,68 @@ stage.
      - post-tree timing with the SDC read again after the tree (stage cts); on the sign-off's slow-corner
        parasitics the worst link output has +2.235 ns against a reference clock latency of 2.27 ns
        (runs/sign_off.rst)
+   * - F1
+     - On one routed layout the flow read setup +0.33 ns and no slew or capacitance miss, while the
+       sign-off read -8.40 ns, 180 slew and 78 capacitance misses and 2.3 ns of clock latency.
+     - serious
+     - The router's extraction reached its timer only through a SPEF read back, its ``set_layer_rc``
+       had put 0.002 ohms a via into the database, the nominal rules were not scaled by corner, and the
+       cell Liberty was a newer revision than the sign-off's. All four mended; estimates before routing
+       fitted to the extraction.
+     - runs/parasitics.rst (within 30 ps or 1% of the sign-off on layout A), ``make clock-figures``
+   * - F2
+     - Bank-port cells lie far from their own SRAM and slot allocation's registers in three places, so
+       nets cross SRAM rows.
+     - serious
+     - Open. Inclusive regions for the bank ports and slot allocation made placement worse (-7.16 ns),
+       because the placer keeps repair buffers out of a region.
+     - runs/unit_regions.rst
+   * - F3
+     - Global route overflows in the router band and at the SRAM rows' gaps.
+     - serious
+     - Open in part. Detailed routing ends with 0 violations on every layout since A. Soft blockages
+       over the gaps moved the overflow to the notch corner.
+     - runs/routed_closure.rst, runs/README.rst
+   * - F4
+     - The layout picture is a solid field in which the data flow can't be judged.
+     - minor
+     - ``flow/picture_units.py`` colours each unit's registers; its picture stands in the README.
+     - runs/placed_units.png
+   * - F5
+     - Placed core slack -0.65 ns, over the 5% bound.
+     - moderate
+     - Fixed: with the fitted estimates the placement reads +0.17 ns (layout C onwards).
+     - ``make slack`` in CI
+   * - F6
+     - SRAM input hold misses at every corner; the hold ECO gave its buffers back.
+     - serious
+     - Fixed: hold is repaired on extracted wires at each corner, with slew repaired after it. The
+       sign-off of layout E finds no hold miss in either mode.
+     - runs/routed_closure.rst
+   * - F7
+     - Lane capture hold misses at the slow corner by 0.13 (rising) and 0.39 ns (falling).
+     - serious
+     - Fixed without an RTL change: a port buffer at each lane input delays the data by about one
+       buffer, which centres the window with eight delay cells.
+     - ``make lane-margins``, ``make lane-capture`` (runs/lane_margins.rst, runs/lane_capture.rst)
+   * - F8
+     - The scan clock was never timed by the flow; 114 of 117 outputs missed output hold in shift.
+     - serious
+     - Fixed: an ECO stage repairs the shift mode's hold on extracted wires, and the shift constraints
+       turn off the scan flops' data-pin checks.
+     - runs/routed_closure.rst
+   * - F9
+     - The first row above the notch had no supply.
+     - serious
+     - Fixed: the row is cut back to the notch's width.
+     - sign-off grid, lvs and ir
+   * - F10
+     - Clock figures measured on the flow's extraction only.
+     - moderate
+     - Fixed: ``make clock-figures`` measures them on the sign-off's parasitics.
+     - runs/sign_off.rst
+   * - F11
+     - The first whole sign-off had no verdict: its DRC ran over 105 minutes.
+     - moderate
+     - The extra rules are left out, as the sign-off's release run does over 10,000 cells.
+     - runs/sign_off.rst

@@ -93,8 +93,8 @@ wires stay on Metal5 and below.
 Supply
 ------
 
-The block's grid ends in TopMetal1 vertical straps (VDD and VSS alternating, 4.0 um wide, a strap of each
-net every 75.6 um). The chip feeds them from its own TopMetal2, with TopVia2 arrays wherever a chip rail
+The block's grid ends in TopMetal1 vertical straps (VDD and VSS alternating, 2.2 um wide, a strap of each
+net every 50.4 um). The chip feeds them from its own TopMetal2, with TopVia2 arrays wherever a chip rail
 crosses a block strap of its net. The block's drop analysis assumes horizontal TopMetal2 rails, VDD and
 VSS alternating 100 um apart, so that each strap is fed every 200 um over the whole L shape. A coarser
 chip grid must be checked with the block's static drop run at its own feed points.
@@ -128,32 +128,40 @@ Modes
      - ``clk_scan`` alone, which reaches every flop through the clock muxes
 
 The chip must hold ``test_mode`` and ``scan_en`` static in each mode. In ``shift`` every internal reset
-follows its pin and the chains run from ``scan_in[i]`` to ``scan_out[i]``, 16 chains of about 1,440 flops.
+follows its pin and the chains run from ``scan_in[i]`` to ``scan_out[i]``, 16 chains of 1,981 or 1,982 flops
+and lockup latches. Shift runs at up to 25 MHz.
 
 Hand-off
 --------
 
+``make views`` builds every view into ``build/views`` from the routed layout, and ``make views-check``
+reads each back once: the abstract and GDS in KLayout, and the netlist, SPEF and written SDC of each
+mode and corner in the timer, against the sign-off's slack.
+
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
    * - view
      - contents
-   * - GDS
-     - the block's layout, cells and SRAMs merged
-   * - LEF
-     - the L-shaped abstract, signal pins, TopMetal1 supply pins and blockages
-   * - Liberty
-     - timing views at the slow, typical and fast corners, each written from its own corner
-   * - netlist
-     - the final Verilog netlist, with the scan chains
-   * - SPEF
-     - extracted parasitics at each corner
-   * - SDC
-     - one constraint set for ``func`` and one for ``shift``
+   * - ``solapur_eoc.gds``
+     - the block's layout as the sign-off judged it, cells and SRAMs merged
+   * - ``solapur_eoc.lef``
+     - the L-shaped abstract: signal pins as placed, VDD and VSS on TopMetal1, obstructions on Metal1 to
+       Metal5 and TopMetal1 over the L shape only
+   * - ``solapur_eoc_<corner>.lib``
+     - timing models of ``func`` at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, each
+       written in a session of its own corner from constraints without input drivers
+   * - ``solapur_eoc.v``, ``solapur_eoc.pg.v``
+     - the routed netlist with the scan chains, plain and with supply pins (fill cells left out)
+   * - ``solapur_eoc_<corner>.spef``
+     - the sign-off's extracted parasitics of each corner
+   * - ``solapur_eoc_<mode>_<corner>.sdc``
+     - the constraints of ``func`` and ``shift`` with every port budget resolved at that corner, since
+       budgets count from the mean clock arrival, which differs by corner
    * - lane margin table
      - for every lane, the setup and hold margin of the rising and falling capture sets at the slow and
-       fast corners, from the extracted parasitics
+       fast corners, from the sign-off's extracted parasitics (``make lane-margins``)
 
 The lane margin table holds 16 x 2 x 2 x 2 = 128 figures. The block is accepted when it signs off in
 both modes and every figure of that table is positive. The table depends on the chip keeping the lane
