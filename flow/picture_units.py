@@ -1,8 +1,9 @@
 """Placement picture of a DEF with the cells coloured by unit.
 
-usage: picture_units.py CELLS.lef LAYOUT.def PICTURE.png
+usage: picture_units.py CELLS.lef LAYOUT.def PICTURE.png [CONGESTION.rpt]
 Synthesis names only the registers by their unit, so those are coloured; logic cells, repair buffers
-and clock trees are drawn in grey, and the SRAMs in outline.
+and clock trees are drawn in grey, and the SRAMs in outline. With a global route's congestion report,
+its overflowed gcells are drawn over the cells in black instead.
 """
 import re
 import sys
@@ -29,7 +30,7 @@ def cell_sizes(path):
 
 
 def main():
-    if len(sys.argv) != 4:
+    if len(sys.argv) not in (4, 5):
         sys.exit(__doc__)
     sizes = cell_sizes(sys.argv[1])
     layout = db.Layout()
@@ -81,6 +82,14 @@ def main():
             top.shapes(other).insert(box)
     if not units:
         sys.exit("no cell of any unit found")
+    congested = layout.layer(103, 0)
+    overflowed = 0
+    if len(sys.argv) == 5:
+        for box in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(sys.argv[4]).read()):
+            top.shapes(congested).insert(db.Box(*[int(float(value) * 1000) for value in box]))
+            overflowed += 1
+        if not overflowed:
+            sys.exit(f"no congested gcell in {sys.argv[4]}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -102,11 +111,14 @@ def main():
     for index, (_, _, colour) in enumerate(UNITS):
         add(layers[index], colour)
     add(macro, "#404040", "#000000", fill=False)
+    add(congested, "#000000")
     view.max_hier()
     view.zoom_fit()
     view.save_image(sys.argv[3], 1600, 560)
     for (unit, _, _), count in zip(UNITS, counts):
         print(f"{unit}: {count} registers")
+    if overflowed:
+        print(f"congested gcells: {overflowed}")
 
 
 if __name__ == "__main__":

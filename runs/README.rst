@@ -109,3 +109,93 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 15,620
      - n/a
      - routed.rst
+   * - L0, rebuild of f2e5b91 with the notch row cut back
+     - routed, GDS
+     - +0.33 flow; -5.164 sign-off
+     - n/a
+     - -0.64 flow; -0.373 sign-off
+     - n/a
+     - 0
+     - n/a
+     - parasitics.rst
+   * - A, repair on extracted wires
+     - routed, GDS
+     - -0.70 flow; -0.672 sign-off
+     - -250
+     - -0.483 sign-off (lane capture)
+     - n/a
+     - 0
+     - n/a
+     - parasitics.rst, routed_closure.rst
+   * - C, port buffers, fitted estimates
+     - routed, GDS
+     - -0.89
+     - -540
+     - +0.10 (lane capture)
+     - n/a
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - D, unit regions, registers only
+     - placed, stopped
+     - -4.39
+     - -4,459
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unit_regions.rst
+   * - D2, unit regions with logic
+     - placed, stopped
+     - -7.16
+     - -8,473
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - unit_regions.rst
+   * - E, high effort, shift-mode hold ECO
+     - routed, GDS
+     - -0.99 flow; -0.939 sign-off
+     - -81
+     - +0.038 sign-off, all modes
+     - n/a
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - F, slew repair after hold repair
+     - routed, GDS
+     - -0.99
+     - -82
+     - -0.02 (lane 4, fast)
+     - 12,317
+     - 0
+     - 3,595,000 routed
+     - routed_closure.rst
+   * - G, soft blockages over the SRAM gaps
+     - global route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 21,090
+     - n/a
+     - n/a
+     - routed_closure.rst
+   * - G2, routing adjustments 0.5 and 0.4 (``ffc481c``)
+     - routed, GDS
+     - -0.58
+     - -76
+     - +0.06 (fast)
+     - 9,452
+     - 0
+     - 2,984,000 placed; 3,589,000 routed
+     - routed_closure.rst, sign_off.rst
+   * - G2, placer seed 2
+     - global route stopped
+     - n/a
+     - n/a
+     - n/a
+     - 19,394; 2,718 nets on 2,302 tracks
+     - n/a
+     - n/a
+     - routed_closure.rst
