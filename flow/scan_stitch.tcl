@@ -145,6 +145,12 @@ proc stages_together {entries} {
     set ordered {}
     foreach entry $entries {
         set name [regsub {\$.*$} [plain [[lindex $entry 0] getName]] ""]
+        # Start from the synchronizer's first stage, whichever stage comes first in the segment.
+        while {[regexp {^(.*\.stage\[)([0-9]+)(\].*)$} $name -> head stage tail] && $stage > 0} {
+            set candidate "$head[expr {$stage - 1}]$tail"
+            if {![dict exists $index $candidate] || [dict exists $placed $candidate]} break
+            set name $candidate
+        }
         while {$name ne "" && ![dict exists $placed $name]} {
             dict set placed $name 1
             lappend ordered [dict get $index $name]
