@@ -35,6 +35,13 @@ if {$mode eq "func" && $corner eq "slow"} {
     repair_design
     repair_timing -setup -skip_pin_swap -repair_tns 100
 }
+if {$mode eq "shift"} {
+    source [file dirname [info script]]/scan_balance.tcl
+
+    # The port budgets count from the mean arrival, which the balance moved.
+    read_sdc $constraints
+    set_propagated_clock [all_clocks]
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Delay cells that hold repair puts ahead of SRAM inputs can pass slews over the macro's limit.

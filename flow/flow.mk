@@ -134,7 +134,8 @@ $(ECO_FAST_DB): $(FLOW_BUILD)/eco_fast/inputs.sha256
 	cat $(@D)/route_drc.txt
 
 # HOLD ECO OF THE SHIFT MODE AT THE SLOW CORNER
-$(FLOW_BUILD)/eco_shift/inputs.sha256: $(ECO_FAST_DB) $(SHIFT_SDC) flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
+$(FLOW_BUILD)/eco_shift/inputs.sha256: $(ECO_FAST_DB) $(SHIFT_SDC) flow/eco.tcl flow/extract.tcl flow/scan_balance.tcl \
+		scripts/clock_tree.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
 $(ROUTED_DB): $(FLOW_BUILD)/eco_shift/inputs.sha256
