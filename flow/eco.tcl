@@ -44,8 +44,12 @@ if {$mode eq "shift"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
-# Delay cells that hold repair puts ahead of SRAM inputs can pass slews over the macro's limit.
-repair_design
+# Delay cells that hold repair puts ahead of SRAM inputs can pass slews over the macro's limit at the
+# slow corner. At the fast corner repair would judge the slow corner's repeaters by fast slews and take
+# some out, so it runs only in slow-corner sessions.
+if {$corner eq "slow"} {
+    repair_design
+}
 detailed_placement
 
 # Nets of new or moved cells lose their wires and are routed again.
