@@ -55,7 +55,7 @@ early: $(PLACED_DEF)
 # WHOLE SIGN-OFF (outside CI)
 # The sign-off's verdict is kept while the project's own checks run on the same layout.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full; status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) lane-margins clock-figures lane-capture routed scan-shift equiv || status=1; \
 	exit $$status
 

@@ -48,7 +48,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # The lane inputs reach their capture flops by design: padding them for hold would take setup margin.
 set_dont_touch [lane_input_nets]
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

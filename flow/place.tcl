@@ -42,7 +42,7 @@ foreach bterm [$block getBTerms] {
 
 # REPAIR AND LEGALIZE
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100
 detailed_placement
 check_placement -verbose

@@ -24,7 +24,7 @@ global_route -congestion_report_file $out/congestion.rpt -verbose
 estimate_parasitics -global_routing
 global_route -start_incremental
 set_dont_touch [lane_input_nets]
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -90,6 +90,9 @@ set sram_strap_pitch 20.0
 set place_density 0.62
 set place_seed 1
 set port_buffer_cell sg13g2_buf_4
+set max_wire_length 1000                 ;# um; a repeater at least every millimetre
+set slew_margin 20                       ;# percent of the limits kept in hand before routing
+set cap_margin 20
 
 # LANE INPUTS
 # The lane data and valid nets, from the pins through their port buffers to the capture flops, carry
