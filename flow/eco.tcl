@@ -1,7 +1,8 @@
 source [file dirname [info script]]/settings.tcl
 
 # Repair on extracted wires, one corner and one mode a session: slew, capacitance, setup and hold of the
-# functional mode at the slow corner, its hold at the fast one, and hold of the shift mode.
+# functional mode at the slow corner, its hold at the fast one, and the shift mode's scan clock
+# balance, setup and hold at the slow corner and its hold at the fast one.
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
@@ -35,12 +36,14 @@ if {$mode eq "func" && $corner eq "slow"} {
     repair_design
     repair_timing -setup -skip_pin_swap -repair_tns 100
 }
-if {$mode eq "shift"} {
+if {$mode eq "shift" && $corner eq "slow"} {
     source [file dirname [info script]]/scan_balance.tcl
 
-    # The port budgets count from the mean arrival, which the balance moved.
+    # The port budgets count from the mean arrival, which the balance moved. The scan inputs then have
+    # half a scan period to reach the falling capture sets at the start of each chain.
     read_sdc $constraints
     set_propagated_clock [all_clocks]
+    repair_timing -setup -skip_pin_swap
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 
