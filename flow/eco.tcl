@@ -2,7 +2,8 @@ source [file dirname [info script]]/settings.tcl
 
 # Repair on extracted wires, one corner and one mode a session: slew, capacitance, setup and hold of the
 # functional mode at the slow corner, its hold at the fast one, and the shift mode's scan clock
-# balance, setup and hold at the slow corner and its hold at the fast one.
+# balance, setup and hold at the slow corner. Shift hold is not repaired at the fast corner: there it
+# put 1,274 buffers on lane-to-core crossings and broke their functional maximum delay by 0.90 ns.
 set corner $::env(FLOW_CORNER)
 set mode $::env(FLOW_MODE)
 set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]

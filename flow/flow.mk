@@ -18,8 +18,7 @@ GLOBAL_DB := $(FLOW_BUILD)/route/global.odb
 DETAIL_DB := $(FLOW_BUILD)/detail/route.odb
 ECO_SLOW_DB := $(FLOW_BUILD)/eco_slow/route.odb
 ECO_FAST_DB := $(FLOW_BUILD)/eco_fast/route.odb
-ECO_SHIFT_DB := $(FLOW_BUILD)/eco_shift/route.odb
-ROUTED_DB := $(FLOW_BUILD)/eco_shift_fast/route.odb
+ROUTED_DB := $(FLOW_BUILD)/eco_shift/route.odb
 FINAL_DEF := $(FLOW_BUILD)/final/$(TOP).def
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(TOP).v
@@ -134,21 +133,13 @@ $(ECO_FAST_DB): $(FLOW_BUILD)/eco_fast/inputs.sha256
 	FLOW_MODE=func FLOW_CORNER=fast $(call stage_env,$(@D),$(ECO_SLOW_DB)) $(call pnr_run,flow/eco.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	cat $(@D)/route_drc.txt
 
-# SHIFT MODE: SCAN CLOCK BALANCE, SETUP AND HOLD AT THE SLOW CORNER, HOLD AT THE FAST ONE
+# SHIFT MODE: SCAN CLOCK BALANCE, SETUP AND HOLD AT THE SLOW CORNER
 $(FLOW_BUILD)/eco_shift/inputs.sha256: $(ECO_FAST_DB) $(SHIFT_SDC) flow/eco.tcl flow/extract.tcl flow/scan_balance.tcl \
 		scripts/clock_tree.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
-$(ECO_SHIFT_DB): $(FLOW_BUILD)/eco_shift/inputs.sha256
+$(ROUTED_DB): $(FLOW_BUILD)/eco_shift/inputs.sha256
 	FLOW_MODE=shift FLOW_CORNER=slow $(call stage_env,$(@D),$(ECO_FAST_DB)) FLOW_SDC=$(SHIFT_SDC) \
-		$(call pnr_run,flow/eco.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
-	cat $(@D)/route_drc.txt
-
-$(FLOW_BUILD)/eco_shift_fast/inputs.sha256: $(ECO_SHIFT_DB) $(SHIFT_SDC) flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
-	$(input_sums)
-
-$(ROUTED_DB): $(FLOW_BUILD)/eco_shift_fast/inputs.sha256
-	FLOW_MODE=shift FLOW_CORNER=fast $(call stage_env,$(@D),$(ECO_SHIFT_DB)) FLOW_SDC=$(SHIFT_SDC) \
 		$(call pnr_run,flow/eco.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	cat $(@D)/route_drc.txt
 
@@ -168,8 +159,8 @@ $(FLOW_BUILD)/report/%/timing_clocks.txt: $(FLOW_BUILD)/report/inputs.sha256
 # The routed stage writes the DEF and netlist; the GDS is streamed by KLayout with the kit's layouts.
 $(FINAL_DEF) $(FINAL_NETLIST): $(ROUTED_DB)
 	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/eco_shift_fast/route.def $(FINAL_DEF)
-	cp $(FLOW_BUILD)/eco_shift_fast/route.v $(FINAL_NETLIST)
+	cp $(FLOW_BUILD)/eco_shift/route.def $(FINAL_DEF)
+	cp $(FLOW_BUILD)/eco_shift/route.v $(FINAL_NETLIST)
 
 $(FLOW_BUILD)/final/gds_inputs.sha256: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(input_sums)
