@@ -121,6 +121,6 @@ set clock_skew_limit 0.8
 set capture_spread_limit 0.4
 
 # ROUTING
-set route_adjustments {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
+set route_adjustments {Metal2 0.4 Metal3 0.25 Metal4 0.15 Metal5 0.15}
 set route_seed 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
