@@ -26,6 +26,9 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_touch [lane_input_nets]
+if {$mode eq "shift"} {
+    set_dont_touch [reset_input_nets]
+}
 
 # REPAIR
 # The estimates for the nets that repair makes are set again, since extraction put back the LEF's.

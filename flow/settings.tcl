@@ -94,6 +94,26 @@ set max_wire_length 1000                 ;# um; a repeater at least every millim
 set slew_margin 20                       ;# percent of the limits kept in hand before routing
 set cap_margin 20
 
+# RESET INPUTS
+# Nets from each reset pin through its buffers, which the functional constraints bound to a core
+# period; the shift mode's hold repair leaves them alone.
+proc reset_input_nets {} {
+    set nets {}
+    set front [get_nets -of_objects [get_ports {rst_core_n rst_bunch_n rst_reg_n}]]
+    while {[llength $front]} {
+        set net [lindex $front end]
+        set front [lrange $front 0 end-1]
+        lappend nets $net
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {![string match sg13g2_buf* [get_property [get_lib_cells -of_objects $cell] name]] &&
+                ![string match sg13g2_dlygate* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+            lappend front {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        }
+    }
+    return $nets
+}
+
 # LANE INPUTS
 # The lane data and valid nets, from the pins through their port buffers to the capture flops, carry
 # the delay that the delay line is matched to: repair leaves them alone.
