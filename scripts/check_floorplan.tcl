@@ -165,7 +165,16 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
     foreach port [concat [lmap bit [lsearch -all -inline [lmap b [$block getBTerms] { $b getName }] lane${lane}_data*] { set bit }] lane${lane}_valid] {
         set bterm [$block findBTerm $port]
         lassign [side $bterm] - px py
-        foreach iterm [[$bterm getNet] getITerms] {
+        # The capture flops hang on the pin's net or behind the port's buffer.
+        set loads [[$bterm getNet] getITerms]
+        foreach iterm $loads {
+            if {[string match port_buffer_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal]} { lappend loads {*}[[$output getNet] getITerms] }
+                }
+            }
+        }
+        foreach iterm $loads {
             set inst [$iterm getInst]
             set name [plain [$inst getName]]
             if {![regexp "^[string map {[ \\[ ] \\]} $scope]\\.u_rx\\.(rise|fall)_" $name]} continue
