@@ -218,14 +218,17 @@ stage.
      - Lane capture hold misses at the slow corner by 0.13 (rising) and 0.39 ns (falling).
      - serious
      - Fixed without an RTL change: a port buffer at each lane input delays the data by about one
-       buffer, which centres the window with eight delay cells.
+       buffer, which centres the window with eight delay cells. Release table: slow hold +0.113 ns and
+       fast setup +0.178 ns at least; the timed simulation passes at both corners.
      - ``make lane-margins``, ``make lane-capture`` (runs/lane_margins.rst, runs/lane_capture.rst)
    * - F8
      - The scan clock was never timed by the flow; 114 of 117 outputs missed output hold in shift.
      - serious
-     - Fixed: an ECO stage repairs the shift mode's hold on extracted wires, and the shift constraints
-       turn off the scan flops' data-pin checks.
-     - runs/routed_closure.rst
+     - Fixed in part: the scan clock is balanced at every tree before an ECO stage repairs the shift
+       mode's setup and hold, and the shift constraints turn off the scan flops' data-pin checks. Hold,
+       output hold and port skew pass; shift setup from ``scan_in[15]`` to lane 15 (-3.83 ns) and the
+       removal of ``rst_reg_n`` (-0.66 ns) stay open.
+     - runs/routed_closure.rst, runs/sign_off.rst
    * - F9
      - The first row above the notch had no supply.
      - serious
@@ -234,10 +237,12 @@ stage.
    * - F10
      - Clock figures measured on the flow's extraction only.
      - moderate
-     - Fixed: ``make clock-figures`` measures them on the sign-off's parasitics.
+     - Fixed: ``make clock-figures`` measures them on the sign-off's parasitics: insertion 2.204 ns
+       and skew 0.292 ns slow, capture spread 0.234 ns.
      - runs/sign_off.rst
    * - F11
      - The first whole sign-off had no verdict: its DRC ran over 105 minutes.
      - moderate
-     - The extra rules are left out, as the sign-off's release run does over 10,000 cells.
+     - The extra rules are left out, as the sign-off's release run does over 10,000 cells. The release
+       run's verdict is SIGNOFF OPEN, DRC clean.
      - runs/sign_off.rst

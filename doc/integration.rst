@@ -105,7 +105,7 @@ leaves 2% to the chip's TopMetal2 grid and pads. The block's estimate is about 1
 Notch
 -----
 
-The notch is a sixth of the block's bounding box (about 2.2 x 0.43 mm, fixed at RTL freeze). It holds no
+The notch is a sixth of the block's bounding box (2584.80 x 468.72 um, fixed at RTL freeze). It holds no
 cell, wire, pin or strap of the block, and is a blockage on every layer in the block's database. The LEF
 abstract's outline is the L shape without it, so the bias DAC and bandgap can abut the block on the notch's
 two inner edges. The chip's TopMetal2 may pass over it.

@@ -635,16 +635,21 @@ specification's 0.4 ns.
 Capture line after layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed layout changed the line in two ways. A clock tree in front of the line spread the capture
+The routed layout changed the line in three ways. A clock tree in front of the line spread the capture
 clocks of the lanes by up to 0.6 ns, so each line now has a clock mux of its own (``u_capture_mux``) and
 no tree stands ahead of it. The line in the RTL is a run of ``CELLS`` sg13g2_dlygate4sd3_1, one
 sg13g2_dlygate4sd2_1 trim cell, then two sg13g2_buf_2 for the rising set and two sg13g2_inv_2 for the
-falling set. With eight cells the extracted margins are the same in every lane within 0.03 ns: fast
-setup +0.40 ns, slow hold -0.12 ns (rising set) and -0.40 ns (falling set). The falling set's edge
-travels the line as a falling transition and passes an inverter, so it arrives about 0.25 ns later than
-the rising set's at the slow corner. One cell less (seven) moves both sets by about 0.62 ns at the slow
-corner and 0.23 ns at the fast corner, which leaves about +0.2 ns of slow hold on the falling set and
-+0.17 ns of fast setup. That is the line's next and intended length.
+falling set. With eight cells and no buffer at the data pins, the extracted margins were the same in
+every lane within 0.03 ns: fast setup +0.40 ns, slow hold -0.12 ns (rising set) and -0.40 ns (falling
+set). Every port then got a buffer (sg13g2_buf_4) beside its pin, because the sign-off wants one at
+each switching port, and that buffer delays each word by about as much as the hold margin lacked. On
+the sign-off's parasitics of layout G2 the table reads slow hold +0.30 to +0.34 ns (rising) and +0.09
+to +0.13 ns (falling) and fast setup +0.19 ns or more, so the line keeps eight cells.
+
+The falling set keeps about 0.22 ns less hold than the rising set at the slow corner. Its edge
+travels the line as a falling transition, which is slower in these cells, and passes an inverter. A
+shorter tail for the falling set would move that set's window alone, but it would need an RTL change
+and the margins are positive as they are.
 
 Lane constraints
 ~~~~~~~~~~~~~~~~
@@ -837,7 +842,7 @@ Power grid
 ----------
 
 The grid has Metal1 rails in every row (0.44 um, the kit's row pitch of 3.78 um, so a rail of each net
-every 7.56 um), TopMetal1 vertical straps 4.0 um wide with a strap of each net every 75.6 um, and Metal5
+every 7.56 um), TopMetal1 vertical straps 2.2 um wide with a strap of each net every 50.4 um, and Metal5
 horizontal straps over every SRAM (2.0 um, three of each net across the macro's height) that reach its
 VDD!, VDDARRAY! and VSS! pins on Metal4. Every crossing of a Metal1 rail with a TopMetal1 strap of its net
 gets a via stack. Signals use Metal1 to Metal5, and TopMetal2 stays with the chip.
@@ -860,15 +865,15 @@ drop we take twice that density in the busiest band, J = 53 mA/mm\ :sup:`2`.
    * - segment
      - derivation
      - drop (mV)
-   * - Metal1 rail between straps 75.6 um apart
-     - J x 7.56 um x (0.135/0.44 ohm/um) x 75.6\ :sup:`2`/8
-     - 0.09
+   * - Metal1 rail between straps 50.4 um apart
+     - J x 7.56 um x (0.135/0.44 ohm/um) x 50.4\ :sup:`2`/8
+     - 0.04
    * - via stack Metal1 to TopMetal1, single cuts
      - 30 uA through about 8.4 ohm
      - 0.25
    * - TopMetal1 strap between feeds 200 um apart
-     - J x 75.6 um x (0.021/4.0 ohm/um) x 200\ :sup:`2`/8
-     - 0.11
+     - J x 50.4 um x (0.021/2.2 ohm/um) x 200\ :sup:`2`/8
+     - 0.13
    * - TopVia2 array at a feed point (four cuts or more)
      - 0.8 mA through 0.055 ohm
      - 0.04
@@ -884,13 +889,18 @@ drops of the levels add, so we give the block 1% (12 mV), counted from the TopMe
 leave 2% to the chip's TopMetal2 grid and pads. A feed pitch of 400 um would keep the block at about
 0.15%, and a block fed only at its top and bottom edges would read about 6 mV.
 
+The sign-off's static analysis feeds each net over its whole TopMetal1 straps, not at the assumed
+TopMetal2 crossings, at the power of its workload run (108.3 mW at the typical corner). On layout G2 it
+read 0.114% (1.37 mV) on VDD and 0.108% on VSS, worst in the router band at the notch corner under
+bank 5. The crossings every 200 um were not modelled.
+
 Scan
 ----
 
 Scan covers every flop in 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the left edge. The flops
 are swapped for scan flops after the floorplan and stitched by location after a first global placement,
-and the chains are balanced to within 1% of their mean length, about 1,966 flops each (31,456 flops
-at the first synthesis). A load of the chains takes about 1,966 x 40 ns = 79 us.
+and the chains are balanced to within 1% of their mean length, 1,981 or 1,982 flops each in the routed
+layout. A load of the chains takes about 1,982 x 40 ns = 79 us.
 
 - A lockup latch (sg13g2_dllrq_1, RESET_B tied high) sits wherever a chain passes from one clock tree to
   another (core, bunch, register, each lane's tree, and each lane's capture sets, which hang on a
@@ -904,6 +914,11 @@ at the first synthesis). A load of the chains takes about 1,966 x 40 ns = 79 us.
   stage.
 - No chain ends on a synchronizer's first stage.
 - ``scan_en`` gets a buffer tree of its own.
+- The scan clock reaches each tree through that tree's clock mux. Before the shift-mode hold repair,
+  delay cells on each mux's scan input bring the mean arrival of every tree to within 0.3 ns of the
+  latest one, which is a lane's capture set behind its delay line (about 11.5 ns at the slow corner).
+  Port budgets in shift count from the mean arrival, and the sign-off holds every port register to
+  within 1.2 ns of it. The functional clocks do not pass these cells.
 
 In ``test_mode`` every internal reset comes straight from its pin through the mux in
 ``eoc_reset_sync``, the lane-enable term is masked out of the lane resets, and the lockup latches have no

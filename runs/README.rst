@@ -199,3 +199,102 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - n/a
      - n/a
      - routed_closure.rst
+   * - H, setup repair at area price 30 and close_reachable
+     - routed, GDS
+     - -0.98
+     - -288
+     - +0.24
+     - n/a
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - I2, stitch order fix, scan clock balance
+     - routed, GDS
+     - -3.16
+     - -608
+     - +0.26
+     - n/a
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - I3, no slew repair at the fast corner
+     - routed, GDS
+     - -3.10
+     - -624
+     - +0.26
+     - n/a
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - J, repair margins and 1 mm repeaters (``306865b``)
+     - routed, GDS
+     - -1.05
+     - -157
+     - +0.23
+     - 7,888
+     - 0
+     - 3,567,000 routed
+     - routed_closure.rst, sign_off.rst
+   * - J, placer seed 2
+     - global route stopped
+     - n/a
+     - n/a
+     - n/a
+     - 2,731 nets on 2,302 tracks
+     - n/a
+     - n/a
+     - routed_closure.rst
+   * - J, seed 2, band density 50%
+     - placed, stopped
+     - -12.74
+     - -8,595
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - routed_closure.rst
+   * - J, placer seed 3
+     - global route stopped
+     - n/a
+     - n/a
+     - n/a
+     - 2,487 nets on 2,304 tracks
+     - n/a
+     - n/a
+     - routed_closure.rst
+   * - J, placer seed 2, routing adjustments 0.4 and 0.25
+     - routed (stopped after the detailed route)
+     - n/a
+     - n/a
+     - n/a
+     - 10,374
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - L, shift setup repair and a fast-corner shift hold stage
+     - routed, GDS
+     - -1.05; maximum delay -0.90
+     - -161
+     - +0.28
+     - 7,888
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - M2, no fast-corner shift stage, adjustments 0.4 and 0.25
+     - routed, GDS
+     - -1.00; maximum delay -1.68
+     - -212
+     - +0.24
+     - n/a
+     - 0
+     - n/a
+     - routed_closure.rst
+   * - M3, reset pin trees kept from shift hold repair (``97a0e51``, release)
+     - routed, GDS
+     - -1.00
+     - -214
+     - +0.24
+     - see sign_off.rst
+     - 0
+     - n/a
+     - routed_closure.rst, sign_off.rst

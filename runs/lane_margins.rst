@@ -2,10 +2,11 @@ Lane margin table
 =================
 
 The worst setup and hold slack (ns) of each lane's 13 rising-edge and 13 falling-edge capture flops,
-from the extracted parasitics of the whole sign-off run on the layout of commit ``0834f7e``
+from the extracted parasitics of the whole sign-off run on the release layout of commit ``97a0e51``
 (``sign_off.rst``). The table is written by ``scripts/lane_margins.tcl`` (``make lane-margins``), one
 corner a session, with the functional constraints, clocks propagated and 5% derates; it was copied
-here from that run's output.
+here from that run's output. Every figure is positive. The earlier table of commit ``0834f7e``, without
+port buffers, read slow-corner hold -0.13 (rising) and -0.39 ns (falling).
 
 .. list-table::
    :header-rows: 1
@@ -20,157 +21,146 @@ here from that run's output.
      - fast fall setup
      - fast fall hold
    * - 0
-     - +3.025
-     - -0.129
-     - +3.271
-     - -0.388
-     - +0.408
-     - +2.902
-     - +0.448
-     - +2.862
+     - +2.501
+     - +0.339
+     - +2.709
+     - +0.127
+     - +0.194
+     - +3.103
+     - +0.222
+     - +3.079
    * - 1
-     - +3.032
-     - -0.134
-     - +3.268
-     - -0.387
-     - +0.409
-     - +2.900
-     - +0.448
-     - +2.863
+     - +2.516
+     - +0.338
+     - +2.728
+     - +0.128
+     - +0.199
+     - +3.103
+     - +0.228
+     - +3.079
    * - 2
-     - +3.043
-     - -0.140
-     - +3.278
-     - -0.396
-     - +0.412
-     - +2.899
-     - +0.450
-     - +2.860
+     - +2.505
+     - +0.341
+     - +2.724
+     - +0.129
+     - +0.196
+     - +3.104
+     - +0.227
+     - +3.080
    * - 3
-     - +3.040
-     - -0.139
-     - +3.278
-     - -0.394
-     - +0.412
-     - +2.900
-     - +0.450
-     - +2.861
+     - +2.509
+     - +0.336
+     - +2.719
+     - +0.127
+     - +0.197
+     - +3.102
+     - +0.225
+     - +3.079
    * - 4
-     - +3.036
-     - -0.134
-     - +3.274
-     - -0.389
-     - +0.410
-     - +2.901
-     - +0.450
-     - +2.863
+     - +2.516
+     - +0.325
+     - +2.733
+     - +0.116
+     - +0.199
+     - +3.098
+     - +0.230
+     - +3.075
    * - 5
-     - +3.032
-     - -0.132
-     - +3.271
-     - -0.386
-     - +0.409
-     - +2.901
-     - +0.448
-     - +2.863
+     - +2.493
+     - +0.350
+     - +2.710
+     - +0.127
+     - +0.191
+     - +3.107
+     - +0.222
+     - +3.081
    * - 6
-     - +3.034
-     - -0.131
-     - +3.268
-     - -0.387
-     - +0.410
-     - +2.902
-     - +0.447
-     - +2.863
+     - +2.506
+     - +0.331
+     - +2.727
+     - +0.118
+     - +0.196
+     - +3.101
+     - +0.229
+     - +3.076
    * - 7
-     - +3.023
-     - -0.122
-     - +3.256
-     - -0.376
-     - +0.407
-     - +2.904
-     - +0.444
-     - +2.866
+     - +2.480
+     - +0.333
+     - +2.695
+     - +0.115
+     - +0.187
+     - +3.102
+     - +0.217
+     - +3.075
    * - 8
-     - +3.022
-     - -0.119
-     - +3.257
-     - -0.372
-     - +0.406
-     - +2.905
-     - +0.444
-     - +2.868
+     - +2.508
+     - +0.343
+     - +2.720
+     - +0.128
+     - +0.197
+     - +3.105
+     - +0.225
+     - +3.079
    * - 9
-     - +3.032
-     - -0.118
-     - +3.267
-     - -0.379
-     - +0.410
-     - +2.906
-     - +0.447
-     - +2.865
+     - +2.504
+     - +0.335
+     - +2.707
+     - +0.124
+     - +0.195
+     - +3.102
+     - +0.222
+     - +3.078
    * - 10
-     - +3.039
-     - -0.129
-     - +3.270
-     - -0.388
-     - +0.411
-     - +2.902
-     - +0.448
-     - +2.862
+     - +2.510
+     - +0.328
+     - +2.718
+     - +0.113
+     - +0.197
+     - +3.100
+     - +0.226
+     - +3.074
    * - 11
-     - +3.028
-     - -0.133
-     - +3.262
-     - -0.384
-     - +0.408
-     - +2.901
-     - +0.446
-     - +2.864
+     - +2.505
+     - +0.334
+     - +2.719
+     - +0.125
+     - +0.195
+     - +3.102
+     - +0.225
+     - +3.078
    * - 12
-     - +3.014
-     - -0.122
-     - +3.258
-     - -0.380
-     - +0.405
-     - +2.904
-     - +0.445
-     - +2.865
+     - +2.451
+     - +0.344
+     - +2.665
+     - +0.128
+     - +0.178
+     - +3.105
+     - +0.208
+     - +3.079
    * - 13
-     - +3.024
-     - -0.123
-     - +3.262
-     - -0.377
-     - +0.408
-     - +2.904
-     - +0.446
-     - +2.866
+     - +2.507
+     - +0.327
+     - +2.722
+     - +0.116
+     - +0.195
+     - +3.098
+     - +0.225
+     - +3.075
    * - 14
-     - +3.013
-     - -0.119
-     - +3.255
-     - -0.372
-     - +0.404
-     - +2.905
-     - +0.444
-     - +2.867
+     - +2.502
+     - +0.342
+     - +2.719
+     - +0.118
+     - +0.195
+     - +3.103
+     - +0.226
+     - +3.076
    * - 15
-     - +3.013
-     - -0.118
-     - +3.255
-     - -0.370
-     - +0.404
-     - +2.905
-     - +0.444
-     - +2.868
-
-Every lane is alike within 0.03 ns, since each delay line now has a clock mux of its own and its
-cells and capture flops stand at the same offsets. Setup binds at the fast corner (+0.40 ns at worst)
-and hold at the slow corner, where every lane misses: -0.12 to -0.14 ns on the rising set and -0.37 to
--0.40 ns on the falling set, whose clock passes an inverter and travels the line as a falling edge.
-The capture clock therefore comes about 0.4 ns too late at the slow corner. One delay cell less moves
-it by about 0.62 ns at the slow corner and 0.23 ns at the fast one, which would leave about +0.2 ns on
-both binding checks. That change is open (signoff/pending).
-
-The check was seen to fail: with a pin pattern that matched no flop it stopped with "lane 0: 0 rise
-capture flops, expected 13" and exit 1.
+     - +2.510
+     - +0.344
+     - +2.723
+     - +0.126
+     - +0.197
+     - +3.104
+     - +0.226
+     - +3.080

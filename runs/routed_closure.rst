@@ -45,6 +45,36 @@ timing check on the same DEF.
      - whole sign-off, ``sign_off.rst``
      - flow: +0.06 (fast); lane capture +0.09 (slow hold), +0.19 (fast setup)
      - flow: none
+   * - I2, I3
+     - scan stitch keeps synchronizer stages in order; scan clock balance; no slew repair at the fast corner
+     - -3.16, -3.10 (-608, -624)
+     - not run
+     - flow: none
+     - flow: 7 slew misses (3.6 ns) on a 0.95 pF net
+   * - J
+     - repair before routing keeps 20% of the slew and capacitance limits in hand and buffers wires over 1 mm
+     - -1.05 (-157, 1,113)
+     - whole sign-off, ``sign_off.rst``
+     - flow: none
+     - flow: none
+   * - L
+     - shift setup repair after the balance; shift hold repaired at the fast corner too
+     - -1.05 (-161, 1,138); maximum delay of lane crossings -0.90
+     - not run
+     - flow: none
+     - flow: none
+   * - M2
+     - fast-corner shift stage dropped; global-route adjustments 0.4 (Metal2) and 0.25 (Metal3)
+     - -1.00 (-212); maximum delay of rst_core_n -1.68
+     - not run
+     - flow: none
+     - flow: none
+   * - M3
+     - the reset pins' buffer trees kept from the shift-mode hold repair (release layout)
+     - -1.00 (-214, 1,137)
+     - whole sign-off, ``sign_off.rst``
+     - flow: none
+     - flow: none
 
 Port buffers
 ------------
@@ -88,8 +118,25 @@ The same flow with the placer's seed 2 stopped in global routing: 2,718 nets mus
 router band between x = 1,822 and 2,938 um, where the router counts 2,302 tracks. The band is closed
 above and below by the SRAM rows, and the drain, which reads all twelve banks, sits in the lower band
 west of the notch, so its read data cross the lower row through two gaps or over the SRAMs on Metal5.
-Routability therefore still depends on the placement (design review F3); moving the drain next to the
-banks' pins is the next step.
+With the flow of layout J the placer's seeds 2 and 3 stopped the same way (2,731 nets on 2,302
+tracks between x = 1,822 and 2,938 um; 2,487 on 2,304 between x = 1,145 and 2,124 um), while seed 1
+routes with 7,888 overflowed tracks and 0 router violations. A partial placement blockage over the band
+(at most 50% density) made the placement read -12.74 ns and was dropped. With Metal2 and Metal3 derated less again (0.4 and 0.25), seed 2
+routed globally with 10,374 overflowed tracks and its detailed route ended with 0 violations; that run
+was stopped before its ECO stages, so its timing is not known. Global routing still ends with overflow
+on every placement, so routability keeps depending on the placement (design review F3); moving the drain
+next to the banks' pins and giving the band fewer cells that talk across the SRAM rows are the next
+steps.
+
+Stability of the flow
+---------------------
+
+A small change upstream moves the routed setup by up to 2.5 ns: the scan stitch order of a few
+synchronizers (G2 to I2) took it from -0.58 to -3.16 ns, through a different repair at placement, a
+different clock tree (skew 0.30 against 0.78 ns) and one long net left on a small inverter. Keeping a
+margin on the slew and capacitance limits and a repeater every millimetre before routing (J) brought
+it back to -1.05 ns. Layout results within 0.5 ns of each other are therefore not told apart by a
+single run.
 
 What is left
 ------------

@@ -175,3 +175,122 @@ lock, design, size, bench, placement, structure, antenna, coverage, macros, equi
 corners, power, rtl, gatesim, routing, constrained, exceptions and sdc. The sign-off notes that the
 lane capture multicycle paths at constraints/func.sdc lines 59 and 61 still need the project's proof or
 assertion.
+
+Second whole sign-off, layout G2
+================================
+
+``make signoff`` ran on commit ``ffc481c`` (layout G2 of ``routed_closure.rst``), with the kit's extra
+DRC rules left out as its release run does over 10,000 cells. The whole run took 40 minutes, DRC 39 of
+them. Verdict: SIGNOFF FAIL, 25 checks passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - check
+     - result
+     - what failed, or the figure
+   * - grid, lvs, ir
+     - pass
+     - the cut-back row above the notch is on the grid; static drop 0.114% on VDD (1.37 mV at
+       ``clkbuf_7_22__f__000982_``, 1653.8, 484.3 um) and 0.108% on VSS, fed over the 91 TopMetal1
+       pin shapes of each net
+   * - drc
+     - pass
+     - 590 rules of the kit's deck, 0 markers (extra rules left out)
+   * - routing, antenna
+     - pass
+     - 0 violations, 0 opens, 0 shorts
+   * - electrical
+     - pass
+     - every mode and corner, port buffers included
+   * - slack
+     - open
+     - setup -0.527 ns slow (``u_time_sync.now`` to ``u_slot_alloc.stored_events``), 295 endpoints;
+       link outputs -0.429 ns (63 of 117), after the shift-mode hold repair put four delay cells on
+       each; every hold check of both modes passes
+   * - clocks
+     - fail
+     - shift-mode port skew: registers up to 4.2 ns from the scan clock's mean arrival (slow), 2.5 ns
+       (typical), 1.6 ns (fast), against 1.2 ns
+   * - crossings
+     - fail
+     - the register port's reset synchronizer ended a scan segment on its first stage
+   * - gatesim
+     - fail
+     - ``test=overload,seed=5`` on the routed netlist: five delay cells from the shift-mode hold repair
+       on each ``ts_gray`` output, modelled at 0.45 ns each, outlast the bench's shortest wait after a
+       bunch clock edge (1 ns)
+   * - record
+     - error
+     - the run was not started with ``--record``
+   * - the rest
+     - pass
+     - lock, design, size, bench, placement, structure, coverage, equiv, macros, mutants, parasitics,
+       corners, power (108.3 mW on the workload at the typical corner), rtl, constrained, exceptions,
+       sdc, goals
+
+The lane margin table from this run's parasitics was positive in every lane: slow-corner hold +0.30 to
++0.34 ns (rising) and +0.09 to +0.13 ns (falling), fast-corner setup +0.19 ns or more.
+
+Three fixes followed: the scan stitch keeps a synchronizer's stages in order; a scan clock balance
+brings every tree's arrival to within 0.3 ns before the shift-mode hold repair, so that the outputs
+need little delay; and the constraints are read again after it. Each changed the layout.
+
+Release sign-off, layout M3
+===========================
+
+``make signoff`` ran on commit ``97a0e51`` (layout M3 of ``routed_closure.rst``), with ``--record``.
+The sign-off took 45 minutes. Verdict: SIGNOFF OPEN, 28 checks passed, slack open, and every item of
+slack is listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - check
+     - result
+     - what failed, or the figure
+   * - slack
+     - open
+     - ``func``: setup -0.967 ns slow (``u_slot_alloc.c3_hit`` to ``u_slot_alloc.late_events``, 926
+       endpoints), +0.972 typical, +0.178 fast; hold +0.113 slow, +0.136 typical, +0.035 fast.
+       ``shift``: setup -3.829 ns slow and -1.370 typical (``scan_in[15]`` to lane 15's falling capture
+       set, a half-cycle path from the left edge to the east end), +0.113 fast; removal -0.643, -0.625
+       and -0.665 ns from ``rst_reg_n`` to the register port's reset synchronizer, which the shift-mode
+       hold repair may no longer delay because the pin's functional bound of one core period would break;
+       hold and output hold pass at every corner
+   * - clocks
+     - pass
+     - shift-mode port skew 0.95 ns (at most 1.2) after the scan clock balance; clock slew 92 ps
+   * - gatesim
+     - pass
+     - 20 of 20, the ``ts_gray`` outputs now carry fewer delay cells
+   * - crossings
+     - pass
+     -
+   * - electrical
+     - pass
+     - every mode and corner
+   * - ir
+     - pass
+     - 0.114% (1.37 mV) on VDD at ``_137789_`` (1664.1, 574.7 um), 0.096% on VSS, fed over the TopMetal1
+       pin shapes
+   * - drc, lvs
+     - pass
+     - 590 rules, 0 markers (extra rules left out); 0 opens, 0 shorts, 0 port faults
+   * - routing, antenna, grid
+     - pass
+     - 0 router violations on 164,873 signal nets
+   * - the rest
+     - pass
+     - lock, design, size (103,910 cells without buffers and ties), bench (189.5 Mhit/s), placement
+       (62.7% routed), structure, coverage (98.9% lines, 95.8% branches), equiv, macros, mutants (26 of
+       30, 19 of 20), parasitics, corners, power (108.2 mW), rtl, constrained, exceptions, sdc, goals
+
+The project's own checks on the same layout, run by ``make signoff``: lane margin table positive in
+every lane (``lane_margins.rst``: slow hold +0.113 ns at least, fast setup +0.178 ns at least); clock
+figures on the sign-off's parasitics, core insertion 1.911 to 2.204 ns and skew 0.292 ns slow, 0.830 to
+0.973 ns and 0.143 ns fast, capture spread 0.234 ns at most; the timed lane capture simulation passes at
+both corners (``lane_capture.rst``); routed slack against the pending list, the scan shift through
+every chain and the equivalence proof pass.
