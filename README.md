@@ -56,7 +56,8 @@ Closed:
   router violations and clock limits, the scan shift through every chain, the four-state reset check,
   the equivalence proof of the routed netlist, the lane margin table, the clock figures on the
   sign-off's parasitics and the timed lane capture simulation (`runs/lane_capture.rst`).
-- The hand-off views (`make views`, read back by `make views-check`).
+- The hand-off views (`make views`, read back by `make views-check`: 47 checks pass, the timer's slack
+  from the views equals the sign-off's in both modes at every corner, `runs/views.rst`).
 
 Open (signoff/pending lists each miss):
 - Core setup at the slow corner: -0.967 ns, 926 endpoints, on slot allocation's loop, its event and
