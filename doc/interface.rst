@@ -297,10 +297,13 @@ All registers are 16 bits. Reads of unlisted addresses return 0 and writes to th
      - 0
      - frames started on the links, modulo 2\ :sup:`16`
 
-Counters from 0x10 to 0x34 saturate at 0xFFFF. A write of any value to a counter clears it. Events of the
-core cycle in which the write takes effect are counted after the clear, so no event is lost or counted
-twice. A read returns the value of one core cycle. Lane counters reach the core about four core cycles
-after their events.
+Counters from 0x10 to 0x34 saturate at 0xFFFF. A write of any value to a counter clears it. Events that
+reach the counter in the core cycle in which the write takes effect are counted after the clear, so no
+event is lost or counted twice. A read returns the value of one core cycle. Lane counters reach the core
+about four core cycles after their events. ``LATE``, ``EARLY``, ``OVERFLOW`` and ``HITS`` count a hit
+four core cycles after the cycle in which slot allocation decides its outcome, ``OVERRUN`` counts a
+discarded bucket three cycles after its discard, and ``RESTART`` counts a restart four cycles after the
+time synchronizer detects it. A read can therefore miss the events of the last four core cycles (26 ns).
 
 Where requests meet
 -------------------
@@ -317,10 +320,10 @@ Where requests meet
      - dropped and counted as late
    * - a bank write and a bank read in one cycle
      - not visible outside: the read goes first and the write lands later, before the drain can read it
-   * - a register write to a counter that counts in the same cycle
-     - the counter holds that cycle's events after the clear
-   * - a read of a counter that counts in the same cycle
-     - returns the value before that cycle's events
+   * - a register write to a counter that events reach in the same cycle
+     - the counter holds those events after the clear
+   * - a read of a counter that events reach in the same cycle
+     - returns the value before those events
    * - a lane disabled while it receives a hit
      - the hit is discarded and not counted
    * - a write to ``LANE_ENABLE`` that enables a lane in mid-burst

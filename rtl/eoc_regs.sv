@@ -9,12 +9,12 @@ module eoc_regs (
   output logic [15:0]      access_read_data,
   input  logic [15:0][3:0] lane_drop_count,
   input  logic [15:0][3:0] lane_align_count,
-  input  logic [2:0]       late_events,
-  input  logic [2:0]       early_events,
-  input  logic [2:0]       overflow_events,
-  input  logic [2:0]       stored_events,
-  input  logic [5:0]       overrun_events,
-  input  logic             restart_event,
+  input  logic [2:0]       late_count,
+  input  logic [2:0]       early_count,
+  input  logic [2:0]       overflow_count,
+  input  logic [2:0]       stored_count,
+  input  logic [5:0]       overrun_count,
+  input  logic             restart_count,
   input  logic             frame_event,
   input  logic [15:0]      now,
   output logic [15:0]      lane_enable
@@ -113,6 +113,34 @@ module eoc_regs (
           lane_align[lane] <= align_sum[lane][15:0];
         end
       end
+    end
+  end
+
+  // EVENT STAGE
+  // Slot allocation lies across the die, so its event counts are registered here before they are
+  // added.
+  logic [2:0] late_events;
+  logic [2:0] early_events;
+  logic [2:0] overflow_events;
+  logic [2:0] stored_events;
+  logic [5:0] overrun_events;
+  logic       restart_event;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      late_events <= '0;
+      early_events <= '0;
+      overflow_events <= '0;
+      stored_events <= '0;
+      overrun_events <= '0;
+      restart_event <= 1'b0;
+    end else begin
+      late_events <= late_count;
+      early_events <= early_count;
+      overflow_events <= overflow_count;
+      stored_events <= stored_count;
+      overrun_events <= overrun_count;
+      restart_event <= restart_count;
     end
   end
 

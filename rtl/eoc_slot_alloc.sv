@@ -7,9 +7,9 @@ module eoc_slot_alloc
   input  logic [3:0]             group_valid,
   input  logic [3:0][47:0]       group_hit,
   output logic                   group_ready,
-  input  logic [15:0]            now,
-  input  logic                   time_step,
-  input  logic                   time_restart,
+  input  logic [15:0]            sync_now,
+  input  logic                   sync_step,
+  input  logic                   sync_restart,
   output logic [15:0]            window_next,    // each group select keeps its own registered copy
   output logic [63:0]            bucket_busy_next,
   output logic [3:0]             write_valid,
@@ -34,6 +34,20 @@ module eoc_slot_alloc
 
   localparam logic [5:0] FULL = 6'(SLOTS);
   localparam logic [5:0] LAST_DEPTH = 6'(BUCKETS - 1);
+
+  // TIME STAGE
+  // The time synchronizer lies across the die, so its time is registered here first and every
+  // check in this unit sees it one cycle later. These flops have no reset: they copy the
+  // synchronizer's reset values in the first core cycle of a reset.
+  logic [15:0] now;
+  logic        time_step;
+  logic        time_restart;
+
+  always_ff @(posedge clock) begin
+    now <= sync_now;
+    time_step <= sync_step;
+    time_restart <= sync_restart;
+  end
 
   // WINDOW STATE
   logic [5:0]  depth;          // ages 0 to depth are in the window
@@ -528,15 +542,41 @@ module eoc_slot_alloc
   end
 
   // EVENTS
-  logic [3:0] late_hit;
-  logic [3:0] early_hit;
+  // The per-hit outcomes are registered first and counted a cycle later, so that the adders stay
+  // off the C3 paths.
+  logic       fire_flag;
+  logic [3:0] late_flags;
+  logic [3:0] early_flags;
+  logic [3:0] full_flags;
+  logic [3:0] store_flags;
 
-  always_comb begin
-    for (int hit = 0; hit < 4; hit++) begin
-      late_hit[hit] = c3_fire && c3_valid[hit] && !c3_ok[hit] && (c3_drop || !c3_early[hit]);
-      early_hit[hit] = c3_fire && c3_valid[hit] && !c3_drop && c3_early[hit];
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fire_flag <= 1'b0;
+      late_flags <= '0;
+      early_flags <= '0;
+      full_flags <= '0;
+      store_flags <= '0;
+    end else begin
+      fire_flag <= c3_fire;
+      for (int hit = 0; hit < 4; hit++) begin
+        late_flags[hit] <= c3_valid[hit] && !c3_ok[hit] && (c3_drop || !c3_early[hit]);
+        early_flags[hit] <= c3_valid[hit] && !c3_drop && c3_early[hit];
+        full_flags[hit] <= c3_full[hit];
+        store_flags[hit] <= c3_store[hit];
+      end
     end
   end
+
+  logic [3:0] late_hit;
+  logic [3:0] early_hit;
+  logic [3:0] full_hit;
+  logic [3:0] store_hit;
+
+  assign late_hit = fire_flag ? late_flags : 4'b0000;
+  assign early_hit = fire_flag ? early_flags : 4'b0000;
+  assign full_hit = fire_flag ? full_flags : 4'b0000;
+  assign store_hit = fire_flag ? store_flags : 4'b0000;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -549,8 +589,8 @@ module eoc_slot_alloc
     end else begin
       late_events <= 3'(late_hit[0]) + 3'(late_hit[1]) + 3'(late_hit[2]) + 3'(late_hit[3]);
       early_events <= 3'(early_hit[0]) + 3'(early_hit[1]) + 3'(early_hit[2]) + 3'(early_hit[3]);
-      overflow_events <= c3_fire ? 3'(c3_full[0]) + 3'(c3_full[1]) + 3'(c3_full[2]) + 3'(c3_full[3]) : 3'd0;
-      stored_events <= c3_fire ? 3'(c3_store[0]) + 3'(c3_store[1]) + 3'(c3_store[2]) + 3'(c3_store[3]) : 3'd0;
+      overflow_events <= 3'(full_hit[0]) + 3'(full_hit[1]) + 3'(full_hit[2]) + 3'(full_hit[3]);
+      stored_events <= 3'(store_hit[0]) + 3'(store_hit[1]) + 3'(store_hit[2]) + 3'(store_hit[3]);
       overrun_events <= discard ? fill[closing_bucket] : 6'd0;
       restart_event <= time_restart;
     end

@@ -99,12 +99,12 @@ module reg_port_tb;
     .access_read_data (access_read_data),
     .lane_drop_count  (lane_drop_count),
     .lane_align_count (lane_align_count),
-    .late_events      (late_events),
-    .early_events     (early_events),
-    .overflow_events  (overflow_events),
-    .stored_events    (stored_events),
-    .overrun_events   (overrun_events),
-    .restart_event    (restart_event),
+    .late_count       (late_events),
+    .early_count      (early_events),
+    .overflow_count   (overflow_events),
+    .stored_count     (stored_events),
+    .overrun_count    (overrun_events),
+    .restart_count    (restart_event),
     .frame_event      (frame_event),
     .now              (now),
     .lane_enable      (lane_enable)
@@ -163,6 +163,33 @@ module reg_port_tb;
     now <= 16'($urandom());
   end
 
+  // EVENT STAGE
+  // The registers take the core event counts through a register stage of their own.
+  logic [2:0] late_staged;
+  logic [2:0] early_staged;
+  logic [2:0] overflow_staged;
+  logic [2:0] stored_staged;
+  logic [5:0] overrun_staged;
+  logic       restart_staged;
+
+  always @(posedge clock_core or negedge reset_core_n) begin
+    if (!reset_core_n) begin
+      late_staged <= '0;
+      early_staged <= '0;
+      overflow_staged <= '0;
+      stored_staged <= '0;
+      overrun_staged <= '0;
+      restart_staged <= 1'b0;
+    end else begin
+      late_staged <= late_events;
+      early_staged <= early_events;
+      overflow_staged <= overflow_events;
+      stored_staged <= stored_events;
+      overrun_staged <= overrun_events;
+      restart_staged <= restart_event;
+    end
+  end
+
   // REFERENCE MODEL
   // The model follows the accesses that the port hands to the registers, and each of them is
   // checked against the request that the user made.
@@ -209,12 +236,12 @@ module reg_port_tb;
       return int'(4'(lane_align_count[address[3:0]] - model_align_previous[address[3:0]]));
     end
     case (address)
-      8'h30: return int'(late_events);
-      8'h31: return int'(early_events);
-      8'h32: return int'(overflow_events);
-      8'h33: return int'(overrun_events);
-      8'h34: return int'(restart_event);
-      8'h35: return int'(stored_events);
+      8'h30: return int'(late_staged);
+      8'h31: return int'(early_staged);
+      8'h32: return int'(overflow_staged);
+      8'h33: return int'(overrun_staged);
+      8'h34: return int'(restart_staged);
+      8'h35: return int'(stored_staged);
       8'h36: return int'(frame_event);
       default: return 0;
     endcase

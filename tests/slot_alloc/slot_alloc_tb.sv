@@ -42,7 +42,12 @@ module slot_alloc_tb;
   logic [5:0]        overrun_events;
   logic              restart_event;
 
-  eoc_slot_alloc dut (.*);
+  eoc_slot_alloc dut (
+    .*,
+    .sync_now    (now),
+    .sync_step   (time_step),
+    .sync_restart(time_restart)
+  );
 
   // CHECK BOOKKEEPING
   int errors = 0;
@@ -391,9 +396,9 @@ module slot_alloc_tb;
     group_hit <= hits;
     @(posedge clock);
     group_valid <= '0;
-    @(posedge clock);
+    // slot allocation sees the step a cycle later, as the hits reach C3
     step();
-    cycles(3);
+    cycles(4);
     check(late_total == 1, $sformatf("age 63 at a step: %0d late", late_total));
     check(stored_total == 1, $sformatf("age 63 at a step: %0d stored", stored_total));
     run_steps(66);
