@@ -15,6 +15,10 @@ set_timing_derate -late -net_delay 1.05
 # Shift mode: every clock root takes the scan clock, every reset follows its pin, and every flop shifts.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset pin high while it shifts, because in test_mode each pin reaches its flops
+# straight through the reset bypass and would clear the chains. The pins change only with scan_en low
+# and the scan clock stopped, so no recovery or removal check against the scan clock applies.
+set_case_analysis 1 [get_ports {rst_core_n rst_bunch_n rst_reg_n}]
 # While shifting, a scan flop takes its scan input: the functional data pin is not captured, so its
 # checks are turned off, as the functional mode does for the scan pins.
 set_disable_timing -from CLK -to D [get_lib_cells {sg13g2_sdfrbpq_* sg13g2_sdfrbp_*}]

@@ -124,12 +124,19 @@ Modes
      - ``test_mode`` = 0, ``scan_en`` = 0
      - ``clk_core``, ``clk_lane0`` to ``clk_lane15``, ``clk_bunch``, ``clk_reg``
    * - ``shift``
-     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_core_n`` = ``rst_bunch_n`` = ``rst_reg_n`` = 1
      - ``clk_scan`` alone, which reaches every flop through the clock muxes
 
 The chip must hold ``test_mode`` and ``scan_en`` static in each mode. In ``shift`` every internal reset
-follows its pin and the chains run from ``scan_in[i]`` to ``scan_out[i]``, 16 chains of 1,981 or 1,982 flops
-and lockup latches. Shift runs at up to 25 MHz.
+follows its pin, so the tester must hold all three reset pins high for the whole load and unload. A reset
+pin may change only while ``scan_en`` is low and ``clk_scan`` is stopped, and it clears the chains'
+flops when it is low. The shift constraints hold the reset pins at 1 for that reason, so they carry no
+recovery or removal check against ``clk_scan``.
+
+The chains run from ``scan_in[i]`` to ``scan_out[i]``, 16 chains of flops and lockup latches. Each
+chain begins with an input stage, a scan flop on lane i's rising capture clock placed beside that lane's
+capture flops, whose functional input is tied high. It takes the bit from the pin on the rising edge and
+passes it to the falling capture set half a period later. Shift runs at up to 25 MHz.
 
 Hand-off
 --------

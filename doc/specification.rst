@@ -117,7 +117,17 @@ Core pipeline
 
 C3 is the only loop. C2 computes everything that does not depend on the fill counts, and the bucket
 one-hot and the per-bucket increments are registered between C2 and C3, so the loop holds a 6-bit add
-and a saturation per counter. The second window check in C3 is needed because now can step
+and a saturation per counter.
+
+Slot allocation registers the time synchronizer's ``now``, step and restart in a time stage of its own
+before C2 and C3 use them, because the synchronizer sits across the die. Every check in slot allocation
+and the group selects' copies therefore see the time one core cycle after the synchronizer takes it.
+That cycle adds to the delay with which the core takes a time (three synchronizer stages and one
+agreeing sample), and it changes no outcome that the interface states, because every age is judged
+against slot allocation's own copy of now. The outcome of each hit in C3 (late, early, stored, overflow) is registered as one flag a hit
+and counted in the next cycle, and the register block registers the counts once more before it adds
+them, so the event adders and the long wire to the register block stay off the C3 paths. A counter
+shows a hit four core cycles after C3 decides its outcome (``Register map`` in the interface note). The second window check in C3 is needed because now can step
 while a hit waits in C2 (held by a stall) or moves from C2 to C3, and a hit whose bucket closed in the
 meantime is dropped and counted as late. No hit is allocated to a bucket in the cycle in which it closes.
 
@@ -905,8 +915,14 @@ layout. A load of the chains takes about 1,982 x 40 ns = 79 us.
 - A lockup latch (sg13g2_dllrq_1, RESET_B tied high) sits wherever a chain passes from one clock tree to
   another (core, bunch, register, each lane's tree, and each lane's capture sets, which hang on a
   clock mux of their own).
-- Inside a lane the chain runs from the falling capture set to the rising set and then, through a
-  lockup latch, to the rest of the lane. In the shift mode the capture sets are clocked a delay-line delay late and the falling set
+- Chain i starts with an input stage: a scan flop (sg13g2_sdfrbpq_1, functional input and reset tied
+  high) on lane i's rising capture clock, on the branch with six flops, placed beside the capture sets.
+  ``scan_in[i]`` on the left edge is up to 4.6 mm from lane i, and the falling capture set would take
+  its bit half a period after the tester's edge, which leaves the long path 20 ns less the port budget.
+  The input stage takes it on the rising edge, so the pin's path gets a whole period, and the half-period
+  step to the falling set stays inside the lane.
+- Inside a lane the chain runs from the input stage to the falling capture set, to the rising set and
+  then, through a lockup latch, to the rest of the lane. In the shift mode the capture sets are clocked a delay-line delay late and the falling set
   half a period after the rising one. Each step of that order is therefore taken up half a period
   after its launch, so every flop holds a bit of its own. The opposite order (rising set first) would
   pass a bit through two flops in one period.
@@ -923,6 +939,9 @@ layout. A load of the chains takes about 1,982 x 40 ns = 79 us.
 In ``test_mode`` every internal reset comes straight from its pin through the mux in
 ``eoc_reset_sync``, the lane-enable term is masked out of the lane resets, and the lockup latches have no
 reset, so that scan data in the reset synchronizers and enable bits never reset anything during shift.
+A reset pin low during shift would clear the chains, so the tester holds all three high while it shifts
+and changes them only with ``scan_en`` low and the scan clock stopped. The shift constraints hold the pins
+at 1 by case analysis for that reason.
 The project's scan shift simulation flushes patterns with zeros in those flops through every chain.
 
 Resets
@@ -971,8 +990,10 @@ Minimum lengths
 The interface note gives 400 ns for ``rst_core_n`` and ``rst_reg_n`` and 100 ns for ``rst_bunch_n``.
 The following shows that they suffice. Every flop on a reset clears at the assertion, within the reset
 tree's delay and the flop's minimum reset pulse (0.18 to 0.85 ns at the slow corner, depending on the
-slew). What a reset must also clear is any state that another domain holds about it, through a
-synchronizer that this reset does not clear.
+slew). Slot allocation's time stage has no reset: it copies the time synchronizer's cleared values at
+the first core edge of the reset, and the core reset synchronizer releases the core only two edges after
+the pin, so the stage holds them before the core leaves reset. What a reset must also clear is any state
+that another domain holds about it, through a synchronizer that this reset does not clear.
 
 .. list-table::
    :header-rows: 1

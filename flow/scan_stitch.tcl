@@ -176,7 +176,9 @@ dict for {root entries} $flops {
 }
 
 set latches 0
+set input_stages 0
 set tie_high [$db findMaster $tie_high_master]
+set input_stage [$db findMaster $input_stage_master]
 set lockup [$db findMaster $lockup_master]
 set report [open $out/scan_chains.txt w]
 puts $report "chain flops latches domains"
@@ -191,6 +193,38 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set count 0
     set chain_latches 0
     set segments [lsearch -all -inline -not -index 1 [dict get $chain_segments $chain] {}]
+
+    # INPUT STAGE
+    # The pin lies on the left edge, up to 4.6 mm from its lane, and the falling capture set would take
+    # its bit half a period after the tester's edge. A flop on the rising capture clock beside the set
+    # takes the bit first, so that the pin's path gets a whole period and the half-period step stays in
+    # the lane. It goes on the rising branch with fewer flops, and its functional input is tied.
+    set rising [lsearch -all -inline -index 1 [expr {[dict exists $flops clk_lane$chain] ? [dict get $flops clk_lane$chain] : {}}] 1]
+    if {[llength $rising]} {
+        set branches {}
+        foreach entry $rising { dict lappend branches [[[lindex $entry 0] findITerm CLK] getNet] [lindex $entry 0] }
+        set branch [lindex [lsort -integer -index 1 [lmap net [dict keys $branches] {
+            list $net [llength [$net getITerms]]
+        }]] 0 0]
+        set name "scan_input_$chain"
+        set stage [odb::dbInst_create $block $input_stage $name]
+        set tie [odb::dbInst_create $block $tie_high "${name}_tie"]
+        set tie_net [odb::dbNet_create $block "${name}_tie_hi"]
+        [$tie findITerm L_HI] connect $tie_net
+        foreach pin {D RESET_B} { [$stage findITerm $pin] connect $tie_net }
+        [$stage findITerm SCE] connect [[$block findBTerm scan_en] getNet]
+        [$stage findITerm CLK] connect $branch
+        [$stage findITerm SCD] connect $previous_net
+        set anchor [lindex [dict get $branches $branch] 0]
+        foreach cell [list $stage $tie] {
+            $cell setLocation {*}[$anchor getLocation]
+            $cell setPlacementStatus PLACED
+        }
+        set previous_net [q_net $stage]
+        set previous_inst $stage
+        incr count
+        incr input_stages
+    }
 
     # A chain must not end on a synchronizer's first stage: move such a flop back in its segment.
     set last [lindex $segments end]
@@ -255,6 +289,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-puts $report "total [llength [dict keys $flop_root]] $latches"
+puts $report "total [expr {[llength [dict keys $flop_root]] + $input_stages}] $latches"
 close $report
-puts "scan stitch: $scan_chains chains, [llength [dict keys $flop_root]] flops, $latches lockup latches"
+puts "scan stitch: $scan_chains chains, [llength [dict keys $flop_root]] flops, $input_stages input stages, $latches lockup latches"

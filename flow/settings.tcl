@@ -67,6 +67,7 @@ set scan_twins {
 }
 set scan_chains 16
 set lockup_master sg13g2_dllrq_1
+set input_stage_master sg13g2_sdfrbpq_1
 set tie_high_master sg13g2_tiehi
 
 # ROUTING
