@@ -47,8 +47,8 @@ foreach inst [$block getInsts] {
 if {[llength $macros] != $banks} { error "found [llength $macros] macros, expected $banks" }
 
 # OUTLINE
-# The core is an L: a box of the given aspect with a notch of notch_share of it, so its area is
-# (1 - notch_share) * aspect * height^2.
+# The outline was frozen at RTL freeze: an L-shaped core of 4,604.16 by 1,534.68 um with the notch cut
+# from its lower right corner. The cells only have to fit it at the starting utilization.
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} { set core_site [$lib findSite $site] }
 }
@@ -57,19 +57,19 @@ set row_height [microns [$core_site getHeight]]
 set sram_width [microns [[[lindex $macros 0] getMaster] getWidth]]
 set sram_height [microns [[[lindex $macros 0] getMaster] getHeight]]
 
-set core_l_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_l_area / ((1 - $notch_share) * $aspect))}] $row_height]
-set core_width [snap [expr {$aspect * $core_height}] $site_width]
-
-# Rows of six banks set a least width; a smaller design keeps its area and grows a little wider.
-set row_width [expr {$row_banks * $sram_width + ($row_banks - 1) * $bank_gap}]
-set least_width [expr {$row_width + 2 * ($sram_halo + $bank_gap)}]
-if {$core_width < $least_width} {
-    set core_width [expr {ceil($least_width / $site_width) * $site_width}]
-    set core_height [snap [expr {$core_l_area / ((1 - $notch_share) * $core_width)}] $row_height]
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+set notch_width $frozen_notch_width
+set notch_height $frozen_notch_height
+set core_l_area [expr {$core_width * $core_height - $notch_width * $notch_height}]
+if {($cell_area + $macro_area) / $core_l_area > $utilization_start + 0.02} {
+    error "cells fill [format %.1f [expr {100 * ($cell_area + $macro_area) / $core_l_area}]]% of the frozen core"
 }
-if {$core_width / $core_height > 1.2 * $aspect} {
-    error "rows of $row_banks banks stretch the core to [format %.2f [expr {$core_width / $core_height}]] to 1"
+
+# Rows of six banks and their gaps must fit the core's width.
+set row_width [expr {$row_banks * $sram_width + ($row_banks - 1) * $bank_gap}]
+if {$row_width + 2 * ($sram_halo + $bank_gap) > $core_width} {
+    error "rows of $row_banks banks need [format %.2f $row_width] um, more than the core gives"
 }
 
 set free_height [expr {$core_height - 2 * ($sram_height + 2 * $sram_halo)}]
@@ -77,8 +77,9 @@ set share_sum [tcl::mathop::+ {*}[dict values $band_shares]]
 foreach {band share} $band_shares {
     dict set band_height $band [snap [expr {$free_height * $share / $share_sum}] $row_height]
 }
-set notch_height [dict get $band_height lower]
-set notch_width [snap [expr {$core_width * $core_height * $notch_share / $notch_height}] $site_width]
+if {abs([dict get $band_height lower] - $notch_height) > 0.01} {
+    error "the lower band ([dict get $band_height lower] um) does not match the frozen notch ($notch_height um)"
+}
 
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]

@@ -31,9 +31,10 @@ set previous [stage_file FLOW_IN]
 
 # FLOORPLAN
 set utilization_start 0.62               ;# cells and macros over the L-shaped core
-set utilization [expr {[info exists ::env(FLOW_UTILIZATION)] ? $::env(FLOW_UTILIZATION) : $utilization_start}]
-set aspect 3.0                           ;# bounding box width over height
-set notch_share [expr {1.0 / 6}]         ;# notch over bounding box
+set frozen_core_width 4604.16            ;# outline frozen at RTL freeze, from 62% of that netlist
+set frozen_core_height 1534.68
+set frozen_notch_width 2574.72
+set frozen_notch_height 457.38
 set core_margin_x 10.08                  ;# 21 sites
 set core_margin_y 11.34                  ;# 3 rows
 set band_shares {lane 0.45 router 0.30 lower 0.43}
