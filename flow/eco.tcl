@@ -43,8 +43,8 @@ if {$mode eq "func" && $corner eq "slow"} {
 if {$mode eq "shift" && $corner eq "slow"} {
     source [file dirname [info script]]/scan_balance.tcl
 
-    # The port budgets count from the mean arrival, which the balance moved. The scan inputs then have
-    # half a scan period to reach the falling capture sets at the start of each chain.
+    # The port budgets count from the mean arrival, which the balance moved, so the constraints are
+    # read again before the shift mode's setup repair.
     read_sdc $constraints
     set_propagated_clock [all_clocks]
     repair_timing -setup -skip_pin_swap

@@ -57,9 +57,9 @@ proc mean_x {entries} {
 }
 
 # SEGMENTS
-# Chain i starts in lane i with the falling capture set, then the rising set, then the rest of the lane.
-# Each set is clocked half a period after the one before it takes its bit, so every flop holds a bit of
-# its own. The capture sets hang on a clock mux of their own, so a lockup latch stands between them and
+# Chain i starts in lane i with its input stage (below), the falling capture set, the rising set and the
+# rest of the lane. Each set is clocked half a period after the one before it takes its bit, so every flop
+# holds a bit of its own. The capture sets hang on a clock mux of their own, so a lockup latch stands between them and
 # the rest of the lane. The bunch and register domains join the chain nearest to them.
 set chain_segments {}
 set chain_size {}
