@@ -5,7 +5,12 @@ The plan was reviewed against the requirements before any design work, by workin
 it: area and pins against the floorplan, timing budgets across boundaries and corners, the clock and power
 plans, and the design's own hazards. Each finding below is a case that failed, with the fix now in the
 specification. A second review then checked four further cases against the design as specified
-(rows R1 to R4), and a third the first routed layout and its whole sign-off (rows F1 to F11).
+(rows R1 to R4), a third the first routed layout and its whole sign-off (rows F1 to F11), and a fourth
+the release 1.0 layout and its sign-off (rows G1 to G8). The changes that the fourth review called for
+in slot allocation, the scan structure and the shift constraints were reviewed in turn before they were
+built, by working a counter read in the cycle after an event, a clear while events are in flight, a hit
+in C3 at a step or restart, the first cycles after a core reset and each shift step of a chain through
+them (rows S1 and S2).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
 stage.
@@ -246,3 +251,91 @@ stage.
      - The extra rules are left out, as the sign-off's release run does over 10,000 cells. The release
        run's verdict is SIGNOFF OPEN, DRC clean.
      - runs/sign_off.rst
+   * - G1
+     - Core setup missed by 0.967 ns at the slow corner on 926 endpoints, worst on slot allocation's
+       event counts (``now`` to ``late_events`` -0.939 ns, ``c3_bucket`` to ``overflow_events``
+       -0.764 ns, ``overrun_events`` to ``u_regs.overrun`` -0.729 ns), none of them on the allocation
+       loop.
+     - serious
+     - RTL change: a time stage registers ``now``, step and restart inside slot allocation, the
+       per-hit outcome flags are registered and counted a cycle later, and the register block
+       registers the counts before it adds them. A counter now shows a hit four core cycles after C3
+       decides it (interface note). The whole sign-off of 6d42284 misses core setup by 0.087 ns on 15
+       endpoints (slot allocation's write broadcast to bank 3), against 0.967 ns on 926; open, listed.
+     - ``tests/slot_alloc``, ``tests/reg_port``, sign-off bench and mutants, runs/sign_off.rst
+   * - G2
+     - Slot allocation lay in three places and the drain read all twelve banks across the lower row;
+       global routing overflowed on every placement (7,888 tracks on the release layout).
+     - serious
+     - Still open. Fourteen floorplans were tried (rows split into blocks with planned channels,
+       regions, register blocks, closed gaps, a lower-band density limit). The best global route had
+       460 overflowed tracks, and a routed channel floorplan (3,158 tracks, 0 router violations) missed
+       core setup by 1.85 ns against 0.12 ns for the release floorplan, because the core clock's
+       branches across the upper row came out 0.78 ns late. The release floorplan is kept; slot
+       allocation still has no place of its own.
+     - runs/floorplan_channels.rst
+   * - G3
+     - Shift setup missed by 3.83 ns (slow) from ``scan_in[15]`` to lane 15's falling capture set, a
+       half-period path of 4.6 mm.
+     - serious
+     - Each chain starts with an input stage, a scan flop on its lane's rising capture clock beside
+       the capture sets, so the pin's path gets a whole period. Fixed: shift setup +14.21 ns slow in
+       the sign-off of 6d42284, and the scan shift passes through all 16 chains.
+     - ``make scan-shift``, runs/sign_off.rst
+   * - G4
+     - Shift removal missed by 0.64 to 0.67 ns at ``rst_reg_n``: the shift constraints timed the reset
+       pins as data of the scan clock.
+     - serious
+     - The tester holds every reset pin high while it shifts (integration note), and the shift
+       constraints hold them at 1 by case analysis. Fixed: no recovery or removal miss in either mode
+       in the sign-off of 6d42284.
+     - runs/sign_off.rst
+   * - G5
+     - Every tree's scan clock is padded to the capture sets' arrival, about 11.5 ns at the slow corner,
+       so the 5% derate acts on 11.5 ns in shift.
+     - moderate
+     - Not changed. The input stage did not touch the capture clock, and shift hold and port skew
+       pass with the padding.
+     - runs/sign_off.rst
+   * - G6
+     - A small upstream change moved routed setup by up to 2.5 ns, through a core tree whose skew went
+       from 0.30 to 0.78 ns and a long net on a small inverter.
+     - moderate
+     - Still open. On the channel floorplans the tree came out 9 to 11 or 14 to 17 levels deep
+       depending only on the placement, the routed skew reached 0.78 ns against 0.23 ns at the tree
+       stage because the tree builder estimates straight wires across the SRAM rows, and the worst
+       path ran through one sg13g2_inv_1 left by timing repair on 0.10 pF (1.96 ns). A 0.5 ns
+       transition limit on the layout stages made the tree worse and was dropped. No fix in the tree
+       stage has been found.
+     - runs/floorplan_channels.rst
+   * - G7
+     - The bench read ``ts_gray`` 1 ns after a bunch clock edge, before its output budget; five
+       mutants survived.
+     - serious
+     - The bench samples ``ts_gray`` 17.5 ns after each edge. New runs kill the busy-bucket mutant
+       that the corrected bench had let through and the control mutant. 26 of 30 and 20 of 20 are
+       caught. Of the four survivors, two are equivalent at the ports (group 1's load one cycle later
+       after a stall; lane 6's run flop, which the first core edge after reset clears), one is the scan
+       clock input of a capture mux, which only the netlist's scan shift exercises, and one
+       (``pushed_before[16]`` stuck at 0) has no failing case found.
+     - ``+test=buckets``, ``tests/read_to_link``, sign-off bench and mutants, tb/README.rst
+   * - G8
+     - The README named release 1.0 by a tag that did not come with the repository.
+     - minor
+     - Releases are named by commit hash in the README.
+     - README
+   * - S1
+     - The reference model assumed that the core's time trails the port's by less than one bunch
+       period; with the time stage it trails by up to seven core cycles (45 ns).
+     - minor
+     - The bound still holds at sorting, because a hit needs about 58 ns from its first word to slot
+       allocation; the model's comment now says so and keeps one period of allowance.
+     - sign-off bench
+   * - S2
+     - Comments in the scan stitch and ECO scripts, and the chain lengths in the specification, still
+       described chains without the input stage; the reset section did not say that the time stage
+       has no reset.
+     - minor
+     - Updated.
+     - not applicable
+

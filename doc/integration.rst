@@ -133,7 +133,8 @@ pin may change only while ``scan_en`` is low and ``clk_scan`` is stopped, and it
 flops when it is low. The shift constraints hold the reset pins at 1 for that reason, so they carry no
 recovery or removal check against ``clk_scan``.
 
-The chains run from ``scan_in[i]`` to ``scan_out[i]``, 16 chains of flops and lockup latches. Each
+The chains run from ``scan_in[i]`` to ``scan_out[i]``, 16 chains of 1,985 or 1,986 flops and two or
+three lockup latches each. Each
 chain begins with an input stage, a scan flop on lane i's rising capture clock placed beside that lane's
 capture flops, whose functional input is tied high. It takes the bit from the pin on the rising edge and
 passes it to the falling capture set half a period later. Shift runs at up to 25 MHz.

@@ -909,8 +909,8 @@ Scan
 
 Scan covers every flop in 16 chains, from ``scan_in[i]`` to ``scan_out[i]`` on the left edge. The flops
 are swapped for scan flops after the floorplan and stitched by location after a first global placement,
-and the chains are balanced to within 1% of their mean length, 1,981 or 1,982 flops each in the routed
-layout. A load of the chains takes about 1,982 x 40 ns = 79 us.
+and the chains are balanced to within 1% of their mean length, 1,985 or 1,986 flops each (the input
+stage included) in the routed layout. A load of the chains takes about 1,986 x 40 ns = 79 us.
 
 - A lockup latch (sg13g2_dllrq_1, RESET_B tied high) sits wherever a chain passes from one clock tree to
   another (core, bunch, register, each lane's tree, and each lane's capture sets, which hang on a

@@ -294,3 +294,71 @@ figures on the sign-off's parasitics, core insertion 1.911 to 2.204 ns and skew 
 0.973 ns and 0.143 ns fast, capture spread 0.234 ns at most; the timed lane capture simulation passes at
 both corners (``lane_capture.rst``); routed slack against the pending list, the scan shift through
 every chain and the equivalence proof pass.
+
+Sign-off of 6d42284
+-------------------
+
+``make signoff`` on commit 6d42284 (the time stage and event registers in slot allocation, the scan
+input stages, the reset pins held in shift, the frozen outline; release floorplan) took 53 minutes.
+Verdict: SIGNOFF FAIL, 27 checks pass, electrical fails and slack is open; both items stand in
+signoff/pending.
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 1 pins over; worst load_slew69440/A 2.973 ns (at most 2.507)
+   OPEN  slack        35 of 36 items passed
+         fail setup/func/slow_1p08V_125C: -0.086674 ns, u_slot_alloc.write_hit[139]/Q to
+         g_bank[3].u_port.queue_hit[91]/D; 15 of 32863 endpoints miss, by 0.3255 ns in all
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (97a0e51)
+     - 6d42284
+   * - func setup, slow / typical / fast (ns)
+     - -0.967 / +0.972 / +0.178
+     - -0.087 / +0.994 / +0.192
+   * - func hold, slow / typical / fast (ns)
+     - +0.113 / +0.136 / +0.035
+     - +0.095 / +0.135 / +0.076
+   * - shift setup, slow / typical / fast (ns)
+     - -3.829 / -1.370 / +0.113
+     - +14.207 / +16.334 / +17.282
+   * - shift hold, slow / typical / fast (ns)
+     - +0.228 / +0.122 / +0.035
+     - +0.217 / +0.110 / +0.035
+   * - shift removal at rst_reg_n (ns)
+     - -0.64 to -0.66
+     - not timed (pins held at 1 in shift)
+   * - port skew in shift (ns)
+     - 0.95
+     - 0.33
+   * - IR drop
+     - 0.114%
+     - 0.136% (1.63 mV)
+   * - power on the workload (mW, typical)
+     - 108.2
+     - 109.2
+   * - utilization
+     - 62.7%
+     - 62.3%
+   * - mutants caught
+     - 26 of 30, 19 of 20
+     - 26 of 30, 20 of 20
+
+The slew miss is a two-pin net from ``rebuffer51603`` (sg13g2_inv_4, above the upper row at x = 2,102 um)
+to the repair buffer ``load_slew69440`` in the router band, which the shift round's router took on
+Metal5 far east and down to y = 474 um around the crowded row; the flow's own report shows it too
+(2.86 ns). The setup miss is slot allocation's write broadcast crossing the router band to bank 3.
+A closing ECO round on the routed wires and a CRC stage in the drain were prepared after this run
+but not run through the sign-off, so they are not in the repository.
+
+The project's own checks on this layout passed: floorplan and scan plan, routed slack against the
+pending list, clock figures (core insertion 2.512 to 2.877 ns and skew 0.365 ns slow, 1.037 to 1.228
+ns and 0.191 ns fast; capture spread at most 0.223 ns), the lane margin table (slow hold at least
++0.095 ns falling and +0.306 ns rising, fast setup at least +0.192 ns rising and +0.216 ns falling),
+the timed lane capture simulation at both corners (25,216 checks each), the scan shift through 16
+chains of 1,985 or 1,986 flops (128,326 bits, none unknown) and the equivalence proof of the routed
+netlist. The views were not rebuilt for this layout.

@@ -11,44 +11,47 @@ Registers by unit: lanes (blue), group select (orange), slot allocation (red), b
 (green), framer (yellow), register block (purple), timestamp (pink); logic and clock cells grey, SRAMs
 in outline. The notch for the bias block is the empty lower right corner.
 
-**Release 1.0 is not signed off.** Its whole sign-off (`make signoff` on commit `97a0e51`, whose
-layout the release commit keeps) gives SIGNOFF OPEN: 28 checks pass and only slack is open, every item of it listed in signoff/pending. The layout is routed with no router violation,
-passes DRC (without the kit's extra rules, as the sign-off's own release run does for a block of over
-10,000 cells), LVS, the power grid and IR drop checks, and meets hold in both modes at every corner.
-It misses core setup at the slow corner by 0.967 ns, and the items listed under "Open" below.
+**The block is not signed off.** The whole sign-off of commit `6d42284` (`make signoff`,
+`runs/sign_off.rst`) gives SIGNOFF FAIL: 27 checks pass, and two items miss, both listed in
+signoff/pending. Core setup misses by 0.087 ns at the slow corner on 15 endpoints (release 1.0: 0.967
+ns on 926), and one net's slew is 2.973 ns against 2.507 ns. The shift mode now passes at every
+corner. The layout routes with no router violation, passes DRC (without the kit's extra rules, as the
+sign-off's release run does for a block of over 10,000 cells), LVS, the power grid and IR drop, and
+meets hold in both modes at every corner. Release 1.1 has not been made: `--release` was not run.
 
 ## Targets and results
 
-Figures come from the whole sign-off of `97a0e51` (`runs/sign_off.rst`) unless another run is
+Figures come from the whole sign-off of `6d42284` (`runs/sign_off.rst`) unless another run is
 named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput on the links | at least 155 Mhit/s | 189.5 Mhit/s | bench `+test=workload +seed=1` |
+| throughput on the links | at least 155 Mhit/s | 190.7 Mhit/s | bench `+test=workload +seed=1` |
 | bench on the RTL | every run passes | 32 of 32 items | sign-off bench |
-| coverage | 90% of lines and branches | 98.9% of lines, 95.8% of branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 86.7 (26 of 30)%, 95 (19 of 20)% | sign-off mutants |
-| size | about 105,000 cells (size check up to 315,000) | 112,191 synthesized, 103,910 without buffers and ties | sign-off size |
-| utilization | 62% at the start | placed at 62% target density; 62.7% routed | sign-off placement |
+| coverage | 90% of lines and branches | 98.9% of lines, 95.9% of branches | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20) | sign-off mutants |
+| size | about 105,000 cells (size check up to 315,000) | 112,387 synthesized, 104,711 without buffers and ties | sign-off size |
+| utilization | 62% at the start | 62.3% routed | sign-off placement |
 | die area | at most 7,201,732 um2 (the frozen outline) | 7,201,731 um2 | sign-off goals |
-| core setup, `func` | slack at least 0, slow, typical and fast | -0.967 ns slow (926 endpoints); +0.972 typical; +0.178 fast | sign-off slack |
-| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.113 slow, +0.136 typical, +0.035 fast; `shift` hold +0.228, +0.122, +0.035 and output hold +1.61, +1.02, +0.74; `shift` removal -0.643, -0.625, -0.665 at `rst_reg_n` (open) | sign-off slack |
-| `shift` setup and port timing | slack at least 0 | setup -3.829 slow, -1.370 typical from `scan_in[15]` to lane 15 (open), +0.113 fast; port skew 0.95 ns (at most 1.2) | sign-off slack |
-| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 1.911 to 2.204 ns, skew 0.292 ns slow; 0.830 to 0.973 ns, 0.143 ns fast | `make clock-figures` on the sign-off's parasitics |
-| lane capture clock spread | at most 0.4 ns | 0.234 ns at most (slow), 0.036 ns (fast) | `make clock-figures` |
-| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.113 ns (falling), +0.325 ns (rising) at least; fast setup +0.178 ns at least; timed simulation passes at both corners | `make lane-margins` (`runs/lane_margins.rst`) |
-| static IR drop | at most 3% per rail (1% given to the block) | 0.114% (1.37 mV) VDD, 0.096% VSS, fed over the TopMetal1 straps | sign-off ir |
-| routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 11.9 m of wire; global route ends with overflow (open) | sign-off routing |
-| DRC and LVS | no marker; clean | 0 markers of 590 rules (extra rules left out); LVS clean | sign-off drc, lvs |
-| power on the workload | (no limit) | 108.2 mW at the typical corner | sign-off power |
+| core setup, `func` | slack at least 0, slow, typical and fast | -0.087 ns slow (15 endpoints, open); +0.994 typical; +0.192 fast | sign-off slack |
+| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.095 slow, +0.135 typical, +0.076 fast; `shift` +0.217, +0.110, +0.035 | sign-off slack |
+| `shift` setup and port timing | slack at least 0 | setup +14.207 slow, +16.334 typical, +17.282 fast; port skew 0.33 ns (at most 1.2) | sign-off slack |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | one slew over (2.973 ns at `load_slew69440/A`, at most 2.507; open) | sign-off electrical |
+| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 2.512 to 2.877 ns, skew 0.365 ns slow; 1.037 to 1.228 ns, 0.191 ns fast | `make clock-figures` on the sign-off's parasitics |
+| lane capture clock spread | at most 0.4 ns | 0.223 ns at most (slow), 0.031 ns (fast) | `make clock-figures` |
+| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.095 ns (falling), +0.306 ns (rising) at least; fast setup +0.192 ns at least; timed simulation passes at both corners | `make lane-margins`, `make lane-capture` |
+| static IR drop | at most 3% per rail (1% given to the block) | 0.136% (1.63 mV), fed over the TopMetal1 straps | sign-off ir |
+| routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 11.8 m of wire; global route ends with 5,180 overflowed tracks (open) | sign-off routing, flow |
+| DRC and LVS | no marker; clean | 0 markers (extra rules left out); LVS clean | sign-off drc, lvs |
+| power on the workload | (no limit) | 109.2 mW at the typical corner | sign-off power |
 
 ## What is closed and what is open
 
 Closed:
 - The RTL of every unit, the bucket store's Murphi models (`make model`), the testbench and reference
   model, unit simulations, coverage and the mutation check.
-- Constraints for both modes; synthesis, floorplan, scan swap and stitching (16 chains of 1,981 or 1,982
-  flops), power grid, placement, clock trees, routing, four ECO stages on extracted wires (slew,
+- Constraints for both modes; synthesis, floorplan, scan swap and stitching (16 chains of 1,985 or 1,986
+  flops, each starting with an input stage beside its lane), power grid, placement, clock trees, routing, four ECO stages on extracted wires (slew,
   capacitance, setup and hold of `func` at the slow corner, its hold at the fast corner, and the scan
   clock balance, setup and hold of `shift`), and the GDS.
 - The flow's timing correlates with the sign-off's within 30 ps (`runs/parasitics.rst`).
@@ -60,43 +63,39 @@ Closed:
   from the views equals the sign-off's in both modes at every corner, `runs/views.rst`).
 
 Open (signoff/pending lists each miss):
-- Core setup at the slow corner: -0.967 ns, 926 endpoints, on slot allocation's loop, its event and
-  overflow counts and the bank ports' counts into it. Slot allocation's registers lie on both sides of
-  the SRAM rows (`runs/unit_regions.rst`), so its own paths cross a row; placement regions were tried and
-  failed (design review F2). Results vary by about 0.5 ns from layout to layout (`runs/routed_closure.rst`).
-- Shift-mode setup at the slow and typical corners from `scan_in[15]` to lane 15's falling capture set
-  (half a scan period less the 16 ns input budget for a path across the die), and shift-mode removal of
-  `rst_reg_n` (-0.66 ns), which the shift hold repair may not delay without breaking the pin's functional
-  bound of one core period.
-- Global routing ends with overflow on every placement (7,888 tracks on the release layout), in the
-  western gaps of the SRAM rows; detailed routing clears it, and seed 2 routes only since the latest
-  routing adjustments (design review F3).
-- The testbench reads `ts_gray` 1 ns after a bunch clock edge, earlier than the output budget promises.
-  A corrected bench passes the gate-level run but lets one mutant survive (25 of 30, under the bar), so
-  it is not in; the release layout passes as it stands.
-- Four of 30 mutants and one of 20 in control logic survive the bench, as in earlier runs.
+- Core setup at the slow corner: -0.087 ns on 15 endpoints, slot allocation's write broadcast to bank
+  3's queue. The flow's own report shows -0.12 ns on the drain's transfer register to the framer's CRC.
+- One slew miss (2.973 ns) on a net that the last ECO round's router took around the upper SRAM row.
+- Global routing ends with overflow (5,180 tracks on this layout). Fourteen floorplans with planned
+  channels were tried; the best reached 460 tracks, but a routed channel floorplan missed core setup by
+  1.85 ns, so the release floorplan is kept (`runs/floorplan_channels.rst`, design review G2).
+- The core tree's depth and routed skew follow the placement (design review G6).
+- Four of 30 mutants survive the bench; tb/README.rst gives the reason for each.
+- The hand-off views were not rebuilt for this layout; `runs/views.rst` belongs to release 1.0.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `release-1.0`. Its layout is that of `97a0e51`: the commits after it
-change a check script, documents and run records only. Since RTL freeze (`0834f7e`) the RTL is unchanged; the flow
-changed as follows:
-- the routed stages time and repair on extracted wires that match the sign-off's (four causes of the
-  flow's optimism found and mended, `runs/parasitics.rst`), with estimates before routing fitted to them;
-- every port has a buffer, which also centred the lane capture windows with eight delay cells;
-- the first row above the notch is cut back, so the whole grid is connected;
-- the shift mode is repaired in a stage of its own, after a balance of the scan clock's arrival at
-  every tree;
-- scan segments keep each synchronizer's stages in order;
-- global routing keeps more of Metal2 and Metal3, so that other placements also route.
+Release 1.0 is commit `82c72ed`, whose layout is that of `97a0e51`; it was not signed off (SIGNOFF OPEN,
+core setup -0.967 ns and the shift mode open). No later release has been made. Changes since release
+1.0, each for a line of the release sign-off:
+- RTL: slot allocation registers the time synchronizer's time in a stage of its own, registers each
+  hit's outcome flags and counts them a cycle later, and the register block registers the event counts
+  before adding them (release sign-off: `now` to `late_events` -0.939 ns, `c3_bucket` to
+  `overflow_events` -0.764 ns, `overrun_events` to `u_regs.overrun` -0.729 ns). A counter shows a hit
+  four core cycles after slot allocation decides it (doc/interface.rst).
+- Scan: each chain starts with an input stage on its lane's rising capture clock (shift setup -3.83 ns
+  from `scan_in[15]`).
+- Shift constraints: the reset pins are held high while shifting (shift removal -0.66 ns at
+  `rst_reg_n`); doc/integration.rst tells the tester.
+- Floorplan: the outline comes from its frozen figures, not from the cell area.
+- Testbench: `ts_gray` is sampled inside its output budget; new runs and the drain-read-to-link check.
 
 ## RTL freeze
 
 The RTL is frozen at commit `0834f7e`, with the outline that it fixes: die 4624.32 x 1557.36 um, core
 4604.16 x 1534.68 um, and the notch of 2584.80 x 468.72 um in the lower right corner. From here an RTL
-change needs a reason from a report, a review finding or a failing test, named in its commit. None has
-been needed: the lane margin table is positive with the eight-cell delay line once each lane input has
-its port buffer.
+change needs a reason from a report, a review finding or a failing test, named in its commit. The one
+made since is listed under Releases.
 
 ## Layout of the repository
 
