@@ -298,3 +298,93 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 0
      - n/a
      - routed_closure.rst, sign_off.rst
+   * - P1b, rows split into blocks with channels of 300 and 250 um
+     - global route
+     - +0.08 placed
+     - 0
+     - -0.50 placed
+     - 1,803
+     - n/a
+     - n/a
+     - floorplan_channels.rst
+   * - P2, upper channel 500 um, gaps closed on Metal1 to Metal4
+     - global route
+     - +0.05 placed
+     - 0
+     - -0.50 placed
+     - 1,382
+     - n/a
+     - n/a
+     - floorplan_channels.rst
+   * - P3, region for the drain during global placement
+     - global route
+     - -4.26 placed
+     - n/a
+     - n/a
+     - 32,463
+     - n/a
+     - n/a
+     - floorplan_channels.rst
+   * - P4, drain registers in a block
+     - global route
+     - -0.57 placed
+     - -26.7
+     - -0.52 placed
+     - 8,970
+     - n/a
+     - n/a
+     - floorplan_channels.rst
+   * - P5, P4 at a placement density of 0.70
+     - global route
+     - -1.47 placed
+     - -118.9
+     - -0.51 placed
+     - 8,012
+     - n/a
+     - n/a
+     - floorplan_channels.rst
+   * - P7, lower channel 400 um
+     - global route
+     - -1.43 placed
+     - -2.8
+     - -0.50 placed
+     - 460
+     - n/a
+     - n/a
+     - floorplan_channels.rst
+   * - P11, gaps open, core clock mux at the centre (F1 routed)
+     - routed
+     - -1.85
+     - -199
+     - +0.21
+     - 3,158
+     - 0
+     - n/a
+     - floorplan_channels.rst
+   * - F2, P11 with a 0.5 ns transition limit
+     - routed
+     - -2.00
+     - -1,511
+     - +0.29
+     - 3,158
+     - 0
+     - n/a
+     - floorplan_channels.rst
+   * - P14, lower band held to 40%
+     - global route stopped
+     - -9.67 placed
+     - -2,411
+     - n/a
+     - 67,700
+     - n/a
+     - n/a
+     - floorplan_channels.rst
+   * - F3/F4, release floorplan with the new RTL, scan input stages and shift constraints (``6d42284``)
+     - routed, GDS, whole sign-off
+     - -0.12
+     - -1.7
+     - +0.22
+     - 5,180
+     - 0
+     - n/a
+     - floorplan_channels.rst, sign_off.rst
