@@ -41,7 +41,8 @@ slack: $(PLACED_DEF)
 routed: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	python3 scripts/check_slack.py routed_slow $(FLOW_BUILD)/report/slow/timing_clocks.txt signoff/pending --hold
 	python3 scripts/check_slack.py routed_fast $(FLOW_BUILD)/report/fast/timing_clocks.txt signoff/pending --hold
-	python3 scripts/check_routed.py $(FLOW_BUILD)/eco_shift/route_drc.txt $(FLOW_BUILD)/report/slow/clock_tree.txt \
+	python3 scripts/check_routed.py $(FLOW_BUILD)/close/route_drc.txt $(FLOW_BUILD)/close/close.txt \
+		$(FLOW_BUILD)/report/slow/clock_tree.txt \
 		$(FLOW_BUILD)/report/fast/clock_tree.txt signoff/pending
 
 # PROTOCOL MODELS (outside CI)

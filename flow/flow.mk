@@ -18,7 +18,8 @@ GLOBAL_DB := $(FLOW_BUILD)/route/global.odb
 DETAIL_DB := $(FLOW_BUILD)/detail/route.odb
 ECO_SLOW_DB := $(FLOW_BUILD)/eco_slow/route.odb
 ECO_FAST_DB := $(FLOW_BUILD)/eco_fast/route.odb
-ROUTED_DB := $(FLOW_BUILD)/eco_shift/route.odb
+ECO_SHIFT_DB := $(FLOW_BUILD)/eco_shift/route.odb
+ROUTED_DB := $(FLOW_BUILD)/close/route.odb
 FINAL_DEF := $(FLOW_BUILD)/final/$(TOP).def
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(TOP).v
@@ -26,7 +27,7 @@ ROUTED_REPORTS := $(FLOW_BUILD)/report/slow/timing_clocks.txt $(FLOW_BUILD)/repo
 
 OPENROAD := openroad
 
-.PHONY: synth floorplan scan-swap pdn place cts route report final flow-picture routed-picture flow-check FORCE
+.PHONY: synth floorplan scan-swap pdn place cts route close report final flow-picture routed-picture flow-check FORCE
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -35,6 +36,7 @@ pdn: $(PDN_DB)
 place: $(PLACED_DB)
 cts: $(CTS_DB)
 route: $(ROUTED_DB)
+close: $(ROUTED_DB)
 report: $(ROUTED_REPORTS)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
@@ -138,10 +140,18 @@ $(FLOW_BUILD)/eco_shift/inputs.sha256: $(ECO_FAST_DB) $(SHIFT_SDC) flow/eco.tcl 
 		scripts/clock_tree.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
-$(ROUTED_DB): $(FLOW_BUILD)/eco_shift/inputs.sha256
+$(ECO_SHIFT_DB): $(FLOW_BUILD)/eco_shift/inputs.sha256
 	FLOW_MODE=shift FLOW_CORNER=slow $(call stage_env,$(@D),$(ECO_FAST_DB)) FLOW_SDC=$(SHIFT_SDC) \
 		$(call pnr_run,flow/eco.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	cat $(@D)/route_drc.txt
+
+# CLOSING ROUNDS: FUNCTIONAL MODE AT THE SLOW CORNER UNTIL NO SLEW, CAPACITANCE OR SETUP MISS IS LEFT
+$(FLOW_BUILD)/close/inputs.sha256: $(ECO_SHIFT_DB) $(FUNC_SDC) flow/close.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(ROUTED_DB): $(FLOW_BUILD)/close/inputs.sha256
+	$(call stage_env,$(@D),$(ECO_SHIFT_DB)) $(call pnr_run,flow/close.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	cat $(@D)/route_drc.txt $(@D)/close.txt
 
 # ROUTED TIMING
 # Each corner is timed in a session of its own on extracted wires.
@@ -159,8 +169,8 @@ $(FLOW_BUILD)/report/%/timing_clocks.txt: $(FLOW_BUILD)/report/inputs.sha256
 # The routed stage writes the DEF and netlist; the GDS is streamed by KLayout with the kit's layouts.
 $(FINAL_DEF) $(FINAL_NETLIST): $(ROUTED_DB)
 	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/eco_shift/route.def $(FINAL_DEF)
-	cp $(FLOW_BUILD)/eco_shift/route.v $(FINAL_NETLIST)
+	cp $(FLOW_BUILD)/close/route.def $(FINAL_DEF)
+	cp $(FLOW_BUILD)/close/route.v $(FINAL_NETLIST)
 
 $(FLOW_BUILD)/final/gds_inputs.sha256: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(input_sums)

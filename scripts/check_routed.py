@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Fails on router violations and clock tree misses of the routed stage that signoff/pending does not list."""
+"""Fails on router violations, slew and capacitance misses and clock tree misses of the routed stage that
+signoff/pending does not list."""
 
 import re
 import sys
@@ -11,9 +12,9 @@ def pending_keys(path):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: check_routed.py ROUTE_DRC CLOCK_TREE... PENDING")
-    route_drc, clock_trees, pending = sys.argv[1], sys.argv[2:-1], sys.argv[-1]
+    if len(sys.argv) < 5:
+        sys.exit("usage: check_routed.py ROUTE_DRC CLOSE CLOCK_TREE... PENDING")
+    route_drc, close, clock_trees, pending = sys.argv[1], sys.argv[2], sys.argv[3:-1], sys.argv[-1]
     listed = pending_keys(pending)
     failed = 0
     found = set()
@@ -27,6 +28,22 @@ def main():
     print(f"router violations: {violations}")
     if violations:
         found.add("routed_router_violations")
+
+    # SLEW AND CAPACITANCE AFTER THE CLOSING ROUNDS
+    figures = {}
+    with open(close) as text:
+        for line in text.read().splitlines():
+            match = re.fullmatch(r"(rounds|slew_violations|capacitance_violations|setup_slack|hold_slack) (-?[\d.]+)", line)
+            if not match:
+                sys.exit(f"{close}: cannot read the line '{line}'")
+            figures[match.group(1)] = match.group(2)
+    for key in ("slew_violations", "capacitance_violations"):
+        if key not in figures:
+            sys.exit(f"{close}: no {key} line")
+    print(f"closing rounds: {figures.get('rounds')}, slew misses {figures['slew_violations']}, "
+          f"capacitance misses {figures['capacitance_violations']}")
+    if int(figures["slew_violations"]) or int(figures["capacitance_violations"]):
+        found.add("routed_electrical")
 
     # CLOCK TREES
     # Each table holds the core tree and the 16 lanes' capture sets at one corner.
@@ -51,7 +68,7 @@ def main():
     for key in sorted(found - listed):
         failed += 1
         print(f"FAIL {key}: not listed in {pending}")
-    for key in sorted(k for k in listed if k in ("routed_router_violations", "routed_clock_tree") and k not in found):
+    for key in sorted(k for k in listed if k in ("routed_router_violations", "routed_electrical", "routed_clock_tree") and k not in found):
         failed += 1
         print(f"FAIL {key}: listed in {pending}, but the routed stage has no such miss; remove the row")
     print(f"routed: {'FAIL' if failed else 'PASS'}")
