@@ -1,0 +1,38 @@
+#!/bin/bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${BUILD_DIR:-$root/build/tests/group_select}
+rtl=${RTL_DIR:-$root/rtl}
+mkdir -p "$out"
+rm -f "$out"/seed*.log
+
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$out/obj" --top-module group_select_tb -o group_select_tb \
+  "$rtl/eoc_group_select.sv" "$root/tests/group_select/group_select_tb.sv" > "$out/build.log" 2>&1
+if [ $? -ne 0 ]; then
+  tail -20 "$out/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+for seed in ${SEEDS:-1 2 3 4 5}; do
+  "$out/obj/group_select_tb" +seed=$seed "$@" > "$out/seed$seed.log" 2>&1
+  status=$?
+  grep -E '^FAIL|Assertion|%Error' "$out/seed$seed.log" | head -10
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/seed$seed.log" | tail -1)
+  if [ $status -ne 0 ] || [ -z "$line" ] || grep -qE 'Assertion failed|%Error' "$out/seed$seed.log"; then
+    echo "seed $seed: run did not finish cleanly (exit $status)"
+    failed=$((failed + 1))
+  fi
+  if [ -n "$line" ]; then
+    echo "seed $seed: $(grep -E '^[0-9]+ hits,' "$out/seed$seed.log" | tail -1); $line"
+    passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
