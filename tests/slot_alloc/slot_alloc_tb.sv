@@ -168,6 +168,13 @@ module slot_alloc_tb;
       bucket_release <= 1'b0;
       if (closure_take) begin
         check(closure_bucket == closure_time[5:0], "closure bucket is not its time's bucket");
+        for (int bank = 0; bank < 12; bank++) begin
+          for (int entry = 0; entry < queue_count[bank]; entry++) begin
+            check(queue_word[bank][entry][7:2] != closure_bucket,
+                  $sformatf("closure of time %0d taken while bank %0d still queues word %0d of its bucket", closure_time,
+                            bank, queue_word[bank][entry]));
+          end
+        end
         frame_serial++;
         frame_times.push_back(closure_time);
         frame_counts.push_back(int'(closure_count));
@@ -542,6 +549,49 @@ module slot_alloc_tb;
     check(overrun_total == 0, "started closure discarded");
   endtask
 
+  // The start guard counts bank 5's writes while the bank is held, as by drain reads. The closing bucket's
+  // write waits second in its queue when two writes to the bank arrive in one cycle, and one write later
+  // the guard must still wait for it.
+  task automatic double_writes_at_barrier();
+    logic [3:0][47:0] hits;
+    int guard;
+    start(16'd8004);
+    bank_hold[5] <= 1'b1;
+    hits = '0;
+    // times 7941, 7953, 7977 and 7989 are buckets 5, 17, 41 and 53, whose slot 0 is in bank 5
+    hits[0] = make_hit(16'd7953, 40);
+    expected_hits[7953].push_back(hits[0]);
+    offer(4'b0001, hits);
+    hits[0] = make_hit(16'd7941, 41);
+    expected_hits[7941].push_back(hits[0]);
+    offer(4'b0001, hits);
+    cycles(6);
+    check(queue_count[5] == 2, $sformatf("bank 5 queues %0d writes before the closure", queue_count[5]));
+    step();
+    cycles(3);
+    hits[0] = make_hit(16'd7977, 42);
+    hits[1] = make_hit(16'd7989, 43);
+    expected_hits[7977].push_back(hits[0]);
+    expected_hits[7989].push_back(hits[1]);
+    offer(4'b0011, hits);
+    guard = 0;
+    while (queue_count[5] < 4 && guard < 20) begin
+      @(posedge clock);
+      guard++;
+    end
+    check(queue_count[5] == 4, "the two writes to bank 5 did not arrive");
+    cycles(2);
+    bank_hold[5] <= 1'b0;
+    @(posedge clock);
+    bank_hold[5] <= 1'b1;
+    cycles(12);
+    check(frame_times.size() == 0, "closure of time 7941 offered while its write waits in bank 5");
+    bank_hold[5] <= 1'b0;
+    run_steps(70);
+    wait_drain();
+    check(stored_total == 4, $sformatf("double writes at a barrier: %0d stored", stored_total));
+  endtask
+
   // MAIN
   initial begin
     if ($test$plusargs("wrong")) begin
@@ -561,6 +611,8 @@ module slot_alloc_tb;
     overrun();
     frames_checked = 0;
     started_closure_kept();
+    frames_checked = 0;
+    double_writes_at_barrier();
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
