@@ -315,10 +315,13 @@ stage.
      - The bench samples ``ts_gray`` 17.5 ns after each edge. New runs kill the busy-bucket mutant
        that the corrected bench had let through and the control mutant. 26 of 30 and 20 of 20 are
        caught. Of the four survivors, two are equivalent at the ports (group 1's load one cycle later
-       after a stall; lane 6's run flop, which the first core edge after reset clears), one is the scan
-       clock input of a capture mux, which only the netlist's scan shift exercises, and one
-       (``pushed_before[16]`` stuck at 0) has no failing case found.
-     - ``+test=buckets``, ``tests/read_to_link``, sign-off bench and mutants, tb/README.rst
+       after a stall; lane 6's run flop, which the first core edge after the reset's assertion clears),
+       one is the scan clock input of a capture mux, which only the netlist's scan shift exercises, and
+       one (``pushed_before[16]`` stuck at 0) has no failing case at the ports. Each of the four fails a
+       unit test or a check bound into the bench.
+     - ``+test=buckets``, ``tests/read_to_link``, ``tests/group_select``, ``tests/lane_reset``,
+       ``tests/clock_mux``, ``tests/bank_writes``, ``tests/slot_alloc``, sign-off bench and mutants,
+       tb/README.rst
    * - G8
      - The README named release 1.0 by a tag that did not come with the repository.
      - minor
