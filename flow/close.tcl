@@ -50,6 +50,7 @@ proc strengthen_drivers {report} {
         if {$pin eq ""} { error "close: no pin $name" }
         dict set nets [get_full_name [get_nets -of_objects $pin]] 1
     }
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
     foreach name [dict keys $nets] {
         set net [get_nets $name]
         set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -59,13 +60,34 @@ proc strengthen_drivers {report} {
             puts "close: [get_full_name $cell] $master to sg13g2_${kind}_16 on $name"
             replace_cell [get_full_name $cell] sg13g2_${kind}_16
             set_dont_touch $cell
-        } else {
+        } elseif {![regexp {^sg13g2_(buf|inv)_16$} $master]} {
             set inst [[ord::get_db_block] findInst [get_full_name $cell]]
             lassign [$inst getLocation] x y
-            set micron [[ord::get_db_block] getDbUnitsPerMicron]
             puts "close: strong buffer after [get_full_name $cell] ($master) on $name"
             set buffer [insert_buffer -net $name -buffer_cell sg13g2_buf_16 -location [list \
                 [expr {$x / double($micron)}] [expr {$y / double($micron)}]] -buffer_name close_buffer -net_name close_net]
+            set_dont_touch [get_cells [$buffer getName]]
+        } else {
+            # The strongest driver still misses, so the wire itself is too long: a second buffer at the
+            # loads' centre drives them, and the long wire ends on its single input.
+            set loads [get_pins -of_objects $net -filter "direction == input"]
+            if {[llength [get_cells -quiet -of_objects $loads -filter "name =~ close_buffer*"]]} {
+                puts "close: no further remedy for $name, which a closing buffer already ends"
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            foreach load $loads {
+                set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $load]]]
+                lassign [$inst getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set count [llength $loads]
+            puts "close: strong buffer ahead of the $count loads of $name"
+            set buffer [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_16 -location [list \
+                [expr {$sum_x / $count / double($micron)}] [expr {$sum_y / $count / double($micron)}]] \
+                -buffer_name close_buffer -net_name close_net]
             set_dont_touch [get_cells [$buffer getName]]
         }
     }
