@@ -388,3 +388,21 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 0
      - n/a
      - floorplan_channels.rst, sign_off.rst
+   * - closing stage on the layout of ``6d42284`` (``dc36abb``, release 1.1)
+     - routed, GDS, whole sign-off, release run
+     - -0.040
+     - -0.18
+     - +0.093
+     - 5,180
+     - 0
+     - n/a
+     - closing.rst, sign_off.rst
+   * - CRC stage in the drain, with the closing stage
+     - routed, closing stage
+     - -0.365
+     - n/a
+     - +0.099
+     - n/a
+     - 0
+     - n/a
+     - closing.rst
