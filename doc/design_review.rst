@@ -10,7 +10,8 @@ the release 1.0 layout and its sign-off (rows G1 to G8). The changes that the fo
 in slot allocation, the scan structure and the shift constraints were reviewed in turn before they were
 built, by working a counter read in the cycle after an event, a clear while events are in flight, a hit
 in C3 at a step or restart, the first cycles after a core reset and each shift step of a chain through
-them (rows S1 and S2).
+them (rows S1 and S2). A fifth review took the sign-off of ``6d42284`` and the bench's surviving
+mutants (rows H1 to H4).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
 stage.
@@ -341,4 +342,51 @@ stage.
      - minor
      - Updated.
      - not applicable
-
+   * - H1
+     - Core setup missed by 0.087 ns at the slow corner on 15 endpoints, worst from
+       ``u_slot_alloc.write_hit[139]`` to bank 3's queue; the flow's own report read -0.12 ns on the
+       drain's transfer register to the framer's CRC.
+     - serious
+     - The worst path ran through one net, which the shift mode's ECO router took 5,198 um round the
+       upper SRAM row for 402 um between its pins (0.90 pF on an sg13g2_inv_4, 2.18 ns in the next
+       buffer). The closing stage makes that driver an sg13g2_inv_16 and keeps it: the path has +2.008
+       ns and every broadcast path at least +0.145 ns (flow's extraction), so no copies of the
+       broadcast register were built. A CRC stage in the drain was built and routed once, and its
+       layout came out worse (-0.937 ns before closing, -0.365 ns after), so it was not taken. Sign-off
+       of ``dc36abb``: core setup +0.027 ns slow, on the framer's CRC, which is thinner than the 0.1 ns
+       that moves from layout to layout; the flow's own extraction reads -0.040 ns there, listed.
+     - runs/closing.rst, runs/sign_off.rst, sign-off slack
+   * - H2
+     - One slew of 2.973 ns (at most 2.507) at ``load_slew69440/A``, on the net of H1: repair had judged
+       the net by its estimated wire.
+     - serious
+     - A closing stage after the last ECO round extracts the routed database, strengthens the driver of
+       each net that misses on its extracted wire (or buffers it at the driver, or at the loads where
+       the strongest driver still misses), keeps that cell from later repair, repairs setup and hold,
+       routes, and judges again, for up to four rounds. Its report shows 0 slew and 0 capacitance
+       misses on ``dc36abb``, and the routed check fails on any that the pending list does not name.
+       Fixed: sign-off electrical passes at every corner in both modes.
+     - ``make routed``, runs/closing.rst, sign-off electrical
+   * - H3
+     - Four mutants survived the bench (G7): ``pushed_before`` of bank 5, lane 6's ``lane_run``
+       without reset, ``!group_valid`` in group 1's load, and lane 10's capture mux scan clock.
+     - serious
+     - Each has a test that fails on a hand-mutated copy of the RTL and passes on the RTL: a check of
+       slot allocation's per-bank write count against each bank's SRAM write strobe and a directed
+       barrier case; a lane-side check that no word is taken between the fall of ``rst_core_n`` and the
+       next enable, with core resets in traffic; a unit simulation of the group select against a cycle
+       model of C1; a unit simulation of every clock root mux in both modes. The sign-off's own score
+       stays 26 of 30 and 20 of 20, since it judges mutants with the bench runs alone.
+     - ``tests/bank_writes``, ``tests/slot_alloc``, ``tests/lane_reset``, ``tests/group_select``,
+       ``tests/clock_mux``, tb/README.rst
+   * - H4
+     - Release 1.1 needed SIGNOFF PASS, the release run, the views rebuilt and read back, and the
+       project's own checks on one layout.
+     - moderate
+     - Done on commit ``dc36abb``: ``make signoff`` from a clean checkout gives SIGNOFF PASS (29 checks,
+       5 with nothing to judge) and the project's own checks pass on that layout (scan shift through 16
+       chains, equivalence of the routed netlist, clock figures with core insertion 2.883 ns at most,
+       lane capture simulation at both corners, lane margin table all positive); the release run gives
+       SIGNOFF PASS (30 checks); the views were rebuilt and read back (47 checks). Open: the CRC path's
+       thin margin (H1), G2, G5 and G6.
+     - runs/sign_off.rst, runs/views.rst, runs/lane_margins.rst

@@ -174,3 +174,10 @@ mode and corner in the timer, against the sign-off's slack.
 The lane margin table holds 16 x 2 x 2 x 2 = 128 figures. The block is accepted when it signs off in
 both modes and every figure of that table is positive. The table depends on the chip keeping the lane
 inputs within 1.2 ns of their clock edges at the block's pins.
+
+Release 1.1, commit ``dc36abb``, signs off in both modes (whole sign-off and release run), and its
+views were built and read back on that layout (runs/views.rst). Every figure of its lane margin table
+is positive, the smallest being the falling-edge hold at the slow corner (+0.095 ns) and the
+rising-edge setup at the fast corner (+0.192 ns), in runs/lane_margins.rst. Its core clock arrives
+2.515 to 2.883 ns after the pin at the slow corner (1.037 to 1.228 ns fast), within the 3.0 ns that the
+link budget counts on.

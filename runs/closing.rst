@@ -79,9 +79,14 @@ the stage wrote a byte-identical DEF and netlist.
 
 On the closed layout, commit ``dc36abb``, the broadcast path through ``rebuffer51603`` has +2.008 ns
 and the worst of all broadcast paths +0.145 ns (``write_hit`` to bank 9's queue, flow's extraction).
-Copies of the broadcast register for each SRAM row were therefore not built. The worst setup path is
+The broadcast's buffer trees are deep, since its registers sit on slot allocation's side of the
+upper row: ``write_hit[129]`` reaches bank 11's queue through seven repeaters, 4.95 ns from clock to
+input, with +0.330 ns. Copies of the broadcast register for each SRAM row were not built, since every
+broadcast path now has more than 0.1 ns. The worst setup path is
 the framer's CRC, -0.040 ns in the flow and +0.027 ns at sign-off (``sign_off.rst``), so its row stays
-in signoff/pending.
+in signoff/pending. The sign-off shows that path itself, ending at ``u_framer.header_crc[8]``: -0.040
+ns from ``u_drain.xfer_hit[33]`` on ``6d42284`` and +0.027 ns from ``u_drain.xfer_hit[47]`` on
+``dc36abb``.
 
 CRC stage in the drain
 ----------------------

@@ -362,3 +362,95 @@ ns and 0.191 ns fast; capture spread at most 0.223 ns), the lane margin table (s
 the timed lane capture simulation at both corners (25,216 checks each), the scan shift through 16
 chains of 1,985 or 1,986 flops (128,326 bits, none unknown) and the equivalence proof of the routed
 netlist. The views were not rebuilt for this layout.
+
+Sign-off of release 1.1, dc36abb
+--------------------------------
+
+``make signoff`` ran from a clean checkout of commit ``dc36abb`` (the layout of ``6d42284`` with the
+closing stage of ``closing.rst``), with the stages' databases taken from the build cache by their
+inputs' sums. The sign-off's checks took 44 minutes and the project's own checks another 23, beside
+the release run. Verdict: SIGNOFF PASS, 29 checks pass and 5 have nothing to judge (frozen,
+rebuilt, levels, faults, record).
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 788 s
+   PASS  slack        36 of 36 items passed, 807 s
+   PASS  drc          3 of 3 items passed, 2309 s
+         note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+   SIGNOFF PASS solapur_eoc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 6d42284
+     - dc36abb (release 1.1)
+   * - func setup, slow / typical / fast (ns)
+     - -0.087 / +0.994 / +0.192
+     - +0.027 / +0.994 / +0.192
+   * - func hold, slow / typical / fast (ns)
+     - +0.095 / +0.135 / +0.076
+     - +0.095 / +0.069 / +0.019
+   * - shift setup, slow / typical / fast (ns)
+     - +14.207 / +16.334 / +17.282
+     - +14.209 / +16.339 / +17.265
+   * - shift hold, slow / typical / fast (ns)
+     - +0.217 / +0.110 / +0.035
+     - +0.159 / +0.069 / +0.020
+   * - slew misses
+     - 1 (2.973 ns at ``load_slew69440/A``)
+     - 0
+   * - port skew in shift (ns)
+     - 0.33
+     - 0.33
+   * - IR drop
+     - 0.136%
+     - 0.136% (1.63 mV)
+   * - power on the workload (mW, typical)
+     - 109.2
+     - 109.2
+   * - utilization
+     - 62.3%
+     - 62.3%
+   * - mutants caught
+     - 26 of 30, 20 of 20
+     - 26 of 30, 20 of 20
+
+The worst setup path is the framer's CRC, ``u_drain.xfer_hit[47]`` to ``u_framer.header_crc[8]``, at
++0.027 ns; the flow's own extraction reads -0.040 ns there, so its row stays in signoff/pending. The
+path of the last sign-off's slew and setup misses has +2.0 ns. Hold at the fast corner fell from
++0.076 to +0.019 ns (``func``) and from +0.035 to +0.020 ns (``shift``), both on
+``g_bank[9].u_port.queue_word[24]`` to bank 9's SRAM address pin, which the closing rounds' setup
+repair at the slow corner sped up; the closing stage judges hold at the slow corner only.
+
+The project's own checks on this layout passed (``make signoff``, exit 0): routed slack against the
+pending list (73 items at each corner), 0 router violations and 0 slew or capacitance misses after the
+closing rounds, clock figures (core insertion 2.515 to 2.883 ns and skew 0.368 ns slow, 1.037 to 1.228
+ns and 0.191 ns fast; capture spread at most 0.223 ns), the lane margin table (``lane_margins.rst``;
+slow hold at least +0.095 ns falling and +0.306 ns rising, fast setup at least +0.192 ns rising and
++0.216 ns falling), the timed lane capture simulation at both corners (25,216 checks each), the scan
+shift through 16 chains, 31,770 flops (128,326 bits, none unknown), and the equivalence proof of the
+routed netlist (29 s).
+
+Sign-off's notes on this run: the rtl check compared 64 of its 97,979 points (``u_framer.header_crc``
+bits) on 20,000 random cycles and not by proof, while the project's own proof of the routed netlist
+(``make equiv``) passed in full; the multicycle paths at constraints/func.sdc lines 59 and 61 need the
+project's proof, which is the timed lane capture simulation of the routed netlist (``lane_capture.rst``,
+passed at both corners on this layout); the kit's extra DRC rules
+were not run, as over 10,000 cells.
+
+Release run
+~~~~~~~~~~~
+
+``signoff run signoff/solapur_eoc.toml --release --out build/signoff/release`` then ran on the same
+checkout and layout, in 40 minutes, with the project's own checks beside it. Nothing is open in it,
+and the recorded figures of the whole run (runs/signoff.csv) were compared.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 637 s
+   PASS  drc          3 of 3 items passed, 1987 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS solapur_eoc: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -1,10 +1,12 @@
 Hand-off views
 ==============
 
-``make views views-check`` ran on the release layout (commit ``97a0e51``) after its whole sign-off, in
-10 minutes with four jobs. It built the GDS (209 MB), the LEF abstract, Liberty models of ``func`` at the
-slow, typical and fast corners, the netlist plain and with supply pins, the sign-off's SPEF of each
-corner, and both modes' constraints resolved at each corner, and read each back: 47 checks, all pass.
+``make views`` and then ``make views-check`` ran on the layout of release 1.1 (commit ``dc36abb``)
+after its whole sign-off, from that sign-off's parasitics, in 31 and 7 minutes with one job, beside the
+release run. They built the GDS (206 MB), the LEF abstract, Liberty models of ``func`` at the slow,
+typical and fast corners, the netlist plain and with supply pins, the sign-off's SPEF of each corner,
+and both modes' constraints resolved at each corner, and read each back: 47 checks, all pass. Each
+Liberty model was written in a session of its own corner.
 
 - KLayout: the abstract has 394 pins (as the DEF), VDD and VSS on TopMetal1 only, every signal pin on
   the die edge, nothing on any layer inside the notch (2039.52, 0 to 4624.32, 468.72 um), TopMetal2 empty,
@@ -19,23 +21,23 @@ corner, and both modes' constraints resolved at each corner, and read each back:
      - setup, views / sign-off (ns)
      - hold, views / sign-off (ns)
    * - func, slow
-     - -0.967 / -0.967
-     - +0.113 / +0.113
+     - +0.027 / +0.027
+     - +0.095 / +0.095
    * - func, typical
-     - +0.972 / +0.972
-     - +0.136 / +0.136
+     - +0.994 / +0.994
+     - +0.069 / +0.069
    * - func, fast
-     - +0.178 / +0.178
-     - +0.035 / +0.035
+     - +0.192 / +0.192
+     - +0.019 / +0.019
    * - shift, slow
-     - -3.828 / -3.828
-     - -0.643 / -0.643 (the removal miss at ``rst_reg_n``)
+     - +14.209 / +14.209
+     - +0.159 / +0.159
    * - shift, typical
-     - -1.370 / -1.370
-     - -0.625 / -0.625
+     - +16.339 / +16.339
+     - +0.069 / +0.069
    * - shift, fast
-     - +0.113 / +0.113
-     - -0.665 / -0.665
+     - +17.265 / +17.265
+     - +0.020 / +0.020
 
 - Each Liberty model reads in the timer as one cell with 394 pins (the 392 ports, VDD and VSS).
 

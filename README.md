@@ -11,17 +11,16 @@ Registers by unit: lanes (blue), group select (orange), slot allocation (red), b
 (green), framer (yellow), register block (purple), timestamp (pink); logic and clock cells grey, SRAMs
 in outline. The notch for the bias block is the empty lower right corner.
 
-**The block is not signed off.** The whole sign-off of commit `6d42284` (`make signoff`,
-`runs/sign_off.rst`) gives SIGNOFF FAIL: 27 checks pass, and two items miss, both listed in
-signoff/pending. Core setup misses by 0.087 ns at the slow corner on 15 endpoints (release 1.0: 0.967
-ns on 926), and one net's slew is 2.973 ns against 2.507 ns. The shift mode now passes at every
-corner. The layout routes with no router violation, passes DRC (without the kit's extra rules, as the
-sign-off's release run does for a block of over 10,000 cells), LVS, the power grid and IR drop, and
-meets hold in both modes at every corner. Release 1.1 has not been made: `--release` was not run.
+**Release 1.1, commit `dc36abb`, is signed off.** The whole sign-off of that commit (`make signoff`
+from a clean checkout, `runs/sign_off.rst`) gives SIGNOFF PASS: 29 checks pass and 5 have nothing to
+judge. The release run (`signoff run signoff/solapur_eoc.toml --release`) gives SIGNOFF PASS as
+well (30 checks pass). The project's own checks pass on the same layout. One own figure stays open: the flow's own extraction
+reads -0.040 ns at the slow corner on the framer's CRC path, where the sign-off reads +0.027 ns
+(signoff/pending).
 
 ## Targets and results
 
-Figures come from the whole sign-off of `6d42284` (`runs/sign_off.rst`) unless another run is
+Figures come from the whole sign-off of `dc36abb` (`runs/sign_off.rst`) unless another run is
 named.
 
 | target | specification | measured | run |
@@ -29,17 +28,17 @@ named.
 | throughput on the links | at least 155 Mhit/s | 190.7 Mhit/s | bench `+test=workload +seed=1` |
 | bench on the RTL | every run passes | 32 of 32 items | sign-off bench |
 | coverage | 90% of lines and branches | 98.9% of lines, 95.9% of branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20) | sign-off mutants |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20); each of the four survivors fails a unit test or a bound check (tb/README.rst) | sign-off mutants |
 | size | about 105,000 cells (size check up to 315,000) | 112,387 synthesized, 104,711 without buffers and ties | sign-off size |
 | utilization | 62% at the start | 62.3% routed | sign-off placement |
 | die area | at most 7,201,732 um2 (the frozen outline) | 7,201,731 um2 | sign-off goals |
-| core setup, `func` | slack at least 0, slow, typical and fast | -0.087 ns slow (15 endpoints, open); +0.994 typical; +0.192 fast | sign-off slack |
-| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.095 slow, +0.135 typical, +0.076 fast; `shift` +0.217, +0.110, +0.035 | sign-off slack |
-| `shift` setup and port timing | slack at least 0 | setup +14.207 slow, +16.334 typical, +17.282 fast; port skew 0.33 ns (at most 1.2) | sign-off slack |
-| slew, capacitance, fanout | Liberty's and the SDC's limits | one slew over (2.973 ns at `load_slew69440/A`, at most 2.507; open) | sign-off electrical |
-| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 2.512 to 2.877 ns, skew 0.365 ns slow; 1.037 to 1.228 ns, 0.191 ns fast | `make clock-figures` on the sign-off's parasitics |
+| core setup, `func` | slack at least 0, slow, typical and fast | +0.027 ns slow (the framer's CRC); +0.994 typical; +0.192 fast | sign-off slack |
+| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.095 slow, +0.069 typical, +0.019 fast; `shift` +0.159, +0.069, +0.020 | sign-off slack |
+| `shift` setup and port timing | slack at least 0 | setup +14.209 slow, +16.339 typical, +17.265 fast; port skew 0.33 ns (at most 1.2) | sign-off slack, clocks |
+| slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over, both modes, every corner | sign-off electrical |
+| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 2.515 to 2.883 ns, skew 0.368 ns slow; 1.037 to 1.228 ns, 0.191 ns fast | `make clock-figures` on the sign-off's parasitics |
 | lane capture clock spread | at most 0.4 ns | 0.223 ns at most (slow), 0.031 ns (fast) | `make clock-figures` |
-| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.095 ns (falling), +0.306 ns (rising) at least; fast setup +0.192 ns at least; timed simulation passes at both corners | `make lane-margins`, `make lane-capture` |
+| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.095 ns (falling), +0.306 ns (rising) at least; fast setup +0.192 ns at least; timed simulation passes at both corners | `make lane-margins` (`runs/lane_margins.rst`), `make lane-capture` |
 | static IR drop | at most 3% per rail (1% given to the block) | 0.136% (1.63 mV), fed over the TopMetal1 straps | sign-off ir |
 | routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 11.8 m of wire; global route ends with 5,180 overflowed tracks (open) | sign-off routing, flow |
 | DRC and LVS | no marker; clean | 0 markers (extra rules left out); LVS clean | sign-off drc, lvs |
@@ -49,38 +48,48 @@ named.
 
 Closed:
 - The RTL of every unit, the bucket store's Murphi models (`make model`), the testbench and reference
-  model, unit simulations, coverage and the mutation check.
+  model, unit simulations, coverage and the mutation check, with a unit test or bound check that fails
+  on each mutant that survives the bench.
 - Constraints for both modes; synthesis, floorplan, scan swap and stitching (16 chains of 1,985 or 1,986
-  flops, each starting with an input stage beside its lane), power grid, placement, clock trees, routing, four ECO stages on extracted wires (slew,
-  capacitance, setup and hold of `func` at the slow corner, its hold at the fast corner, and the scan
-  clock balance, setup and hold of `shift`), and the GDS.
-- The flow's timing correlates with the sign-off's within 30 ps (`runs/parasitics.rst`).
+  flops, each starting with an input stage beside its lane), power grid, placement, clock trees, routing,
+  four ECO stages on extracted wires (slew, capacitance, setup and hold of `func` at the slow corner, its
+  hold at the fast corner, and the scan clock balance, setup and hold of `shift`), the closing stage
+  that extracts, judges and repairs the routed layout until no slew or capacitance miss is left
+  (`runs/closing.rst`), and the GDS.
+- The whole sign-off: SIGNOFF PASS on `dc36abb`.
+- The flow's timing correlates with the sign-off's within 30 ps on most paths (`runs/parasitics.rst`);
+  on the framer's CRC path the two differ by 67 ps.
 - The project's own checks: floorplan and scan plan, placed and routed slack against signoff/pending,
-  router violations and clock limits, the scan shift through every chain, the four-state reset check,
-  the equivalence proof of the routed netlist, the lane margin table, the clock figures on the
-  sign-off's parasitics and the timed lane capture simulation (`runs/lane_capture.rst`).
-- The hand-off views (`make views`, read back by `make views-check`: 47 checks pass, the timer's slack
-  from the views equals the sign-off's in both modes at every corner, `runs/views.rst`).
+  router violations, closing-stage slew and capacitance and clock limits, the scan shift through every
+  chain, the four-state reset check, the equivalence proof of the routed netlist, the lane margin
+  table, the clock figures on the sign-off's parasitics and the timed lane capture simulation
+  (`runs/lane_capture.rst`).
+- The hand-off views of release 1.1 (`make views`, read back by `make views-check`, `runs/views.rst`).
 
-Open (signoff/pending lists each miss):
-- Core setup at the slow corner: -0.087 ns on 15 endpoints, slot allocation's write broadcast to bank
-  3's queue. The flow's own report shows -0.12 ns on the drain's transfer register to the framer's CRC.
-- One slew miss (2.973 ns) on a net that the last ECO round's router took around the upper SRAM row.
+Open:
+- The framer's CRC path has +0.027 ns at sign-off and -0.040 ns in the flow's own extraction, less
+  than the 0.1 ns that moves from layout to layout. A CRC stage in the drain was built and routed once
+  and gave a worse layout (`runs/closing.rst`); it was not taken. Listed in signoff/pending.
 - Global routing ends with overflow (5,180 tracks on this layout). Fourteen floorplans with planned
   channels were tried; the best reached 460 tracks, but a routed channel floorplan missed core setup by
-  1.85 ns, so the release floorplan is kept (`runs/floorplan_channels.rst`, design review G2).
-- The core tree's depth and routed skew follow the placement (design review G6).
-- Four of 30 mutants survive the bench; tb/README.rst gives the reason for each.
-- The hand-off views were not rebuilt for this layout; `runs/views.rst` belongs to release 1.0.
+  1.85 ns, so the release floorplan is kept (`runs/floorplan_channels.rst`, design review G2). The
+  router's detours across the SRAM rows, which the closing stage now catches, come from it.
+- The core tree's depth and routed skew follow the placement (design review G6); insertion is 2.883 ns
+  at the slow corner against 3.0 ns.
+- The scan clock padding of design review G5 is unchanged (optional).
+- Hold at the fast corner is thin: +0.019 ns in `func` and +0.020 ns in `shift`, into bank 9's SRAM
+  address pins.
 
 ## Releases
 
-Release 1.0 is commit `82c72ed`, whose layout is that of `97a0e51`; it was not signed off (SIGNOFF OPEN,
-core setup -0.967 ns and the shift mode open). No later release has been made. Changes since release
-1.0, each for a line of the release sign-off:
+Release 1.1 is commit `dc36abb` (SIGNOFF PASS, and SIGNOFF PASS from `--release`). Release 1.0 is commit
+`82c72ed`, whose layout is that of `97a0e51`; it was not signed off (SIGNOFF OPEN, core setup -0.967 ns
+and the shift mode open).
+
+Changes in release 1.1, each for a line of an earlier sign-off:
 - RTL: slot allocation registers the time synchronizer's time in a stage of its own, registers each
   hit's outcome flags and counts them a cycle later, and the register block registers the event counts
-  before adding them (release sign-off: `now` to `late_events` -0.939 ns, `c3_bucket` to
+  before adding them (release 1.0 sign-off: `now` to `late_events` -0.939 ns, `c3_bucket` to
   `overflow_events` -0.764 ns, `overrun_events` to `u_regs.overrun` -0.729 ns). A counter shows a hit
   four core cycles after slot allocation decides it (doc/interface.rst).
 - Scan: each chain starts with an input stage on its lane's rising capture clock (shift setup -3.83 ns
@@ -88,7 +97,13 @@ core setup -0.967 ns and the shift mode open). No later release has been made. C
 - Shift constraints: the reset pins are held high while shifting (shift removal -0.66 ns at
   `rst_reg_n`); doc/integration.rst tells the tester.
 - Floorplan: the outline comes from its frozen figures, not from the cell area.
-- Testbench: `ts_gray` is sampled inside its output budget; new runs and the drain-read-to-link check.
+- Closing stage after the last ECO round (sign-off of `6d42284`: slew 2.973 ns at
+  `load_slew69440/A`, and core setup -0.087 ns through the same net).
+- Testbench and tests: `ts_gray` is sampled inside its output budget; new runs, the drain-read-to-link
+  check, and tests that fail on each mutant that survives the bench.
+
+Later commits change documents, run records, the number of jobs in CI, and a case of the closing
+stage that the release layout does not meet (the stage writes a byte-identical DEF on it).
 
 ## RTL freeze
 
@@ -116,15 +131,16 @@ made since is listed under Releases.
 
 The test command, which CI runs, is:
 
-    make test
+    make -j3 test
 
-It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown,
+With three jobs the unit simulations and the bench's mutant runs go beside the flow. It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown,
 the whole flow to the routed DEF, netlist and GDS with the floorplan check, the placed and routed
-slack, router violations and clock tree limits against signoff/pending, the scan shift through every
+slack, router violations, the closing stage's slew and capacitance misses and clock tree limits
+against signoff/pending, the scan shift through every
 chain on the routed netlist, the equivalence proof of that netlist against the RTL, and
 `signoff run --early` on the placed DEF.
 
-`make signoff` builds the layout, runs the whole sign-off with `--record` (about 40 minutes) and then
+`make signoff` builds the layout, runs the whole sign-off with `--record` (about 45 minutes) and then
 the project's own checks on it: the lane margin table (`make lane-margins`), the clock figures
 (`make clock-figures`), the timed lane capture simulation (`make lane-capture`), the routed slack, the
 scan shift and the equivalence proof. `make views` builds the hand-off views into `build/views` and
