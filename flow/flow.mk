@@ -167,7 +167,7 @@ $(FLOW_BUILD)/report/%/timing_clocks.txt: $(FLOW_BUILD)/report/inputs.sha256
 
 # FINAL DEF, NETLIST AND GDS
 # The routed stage writes the DEF and netlist; the GDS is streamed by KLayout with the kit's layouts.
-$(FINAL_DEF) $(FINAL_NETLIST): $(ROUTED_DB)
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTED_DB)
 	mkdir -p $(@D)
 	cp $(FLOW_BUILD)/close/route.def $(FINAL_DEF)
 	cp $(FLOW_BUILD)/close/route.v $(FINAL_NETLIST)
