@@ -102,8 +102,10 @@ Changes in release 1.1, each for a line of an earlier sign-off:
 - Testbench and tests: `ts_gray` is sampled inside its output budget; new runs, the drain-read-to-link
   check, and tests that fail on each mutant that survives the bench.
 
-Later commits change documents, run records, the number of jobs in CI, and a case of the closing
-stage that the release layout does not meet (the stage writes a byte-identical DEF on it).
+Later commits change documents, run records, the number of jobs in CI with the make rule that it
+needed, and a case of the closing stage that the release layout does not meet. CI's flow from an empty
+build on commit `d8a213c` writes the release's DEF and netlist byte for byte (DEF sha256
+`0d3ac9f6...`), in 17 min 54 s for the whole test command.
 
 ## RTL freeze
 
