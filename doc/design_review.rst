@@ -11,7 +11,8 @@ in slot allocation, the scan structure and the shift constraints were reviewed i
 built, by working a counter read in the cycle after an event, a clear while events are in flight, a hit
 in C3 at a step or restart, the first cycles after a core reset and each shift step of a chain through
 them (rows S1 and S2). A fifth review took the sign-off of ``6d42284`` and the bench's surviving
-mutants (rows H1 to H4).
+mutants (rows H1 to H4). A sixth reviewed the plan to put a CRC stage into the release 1.1 layout as a
+functional ECO (rows J1 to J5; J6 came from the records).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
 stage.
@@ -390,3 +391,55 @@ stage.
        SIGNOFF PASS (30 checks); the views were rebuilt and read back (47 checks). Open: the CRC path's
        thin margin (H1), G2, G5 and G6.
      - runs/sign_off.rst, runs/views.rst, runs/lane_margins.rst
+   * - J1
+     - The base could drift from the signed-off layout unseen: a change to the closing stage, the
+       settings or the constraints reruns the base's stages, and the frozen check would then compare the
+       ECO with a layout that was never signed off.
+     - serious
+     - ``rtl/``, ``constraints/`` and ``flow/`` keep their release 1.1 content, the change is
+       ``eco/rtl.patch`` and ``eco/tests.patch`` applied to a copy, and the ECO's stages are scripts of
+       their own in ``eco/``. The build stops unless the base's routed DEF and netlist carry the release
+       1.1 sums (``eco/base.sha256``); given a changed DEF it stopped with ``solapur_eoc.def: FAILED``.
+       The ECO's own tool settings are bound to its commands only, so a base stage made on the way keeps
+       the flow's.
+     - ``make eco-base`` (in CI), runs/eco.rst
+   * - J2
+     - The flow times one corner a session, so a slow-corner closing cannot guard fast-corner hold.
+     - serious
+     - ``eco/close.tcl`` runs one corner and mode a session (slow ``func`` setup and hold, fast hold of
+       both modes, slow ``shift`` hold, typical judged), with every base cell and every net between base
+       cells kept from repair. Open: no ECO layout reached the hold sessions with setup closed.
+     - runs/eco.rst
+   * - J3
+     - One chain cannot take the new scan flops within the chains' 1% balance.
+     - serious
+     - The new scan flops go ahead of the nearest core chain flops after placement, at most 16 to a
+       chain: in ECO 4 the 32 of the patch went to three chains of 2,002, 1,998 and 1,989 flops against
+       1,985 and 1,986, within 1% of the mean. The scan shift was not run on an ECO netlist.
+     - runs/eco.rst
+   * - J4
+     - Joining the nearest clock leaves breaks the fanout limit of 8, where the leaves near the drain
+       and framer are full.
+     - serious
+     - No leaf within 60 um of a new register had room. New leaves (5 for 32 registers, at most 8 sinks
+       each) hang under the parent with most of the flops that launch into their registers, within 200 um,
+       and each leaf's registers share one new reset and one scan enable buffer. The clock figures were
+       not measured on an ECO layout.
+     - runs/eco.rst
+   * - J5
+     - The new stage's own depth had no budget, and in an ECO its registers cannot move far.
+     - serious
+     - The stage uses the CRC's linearity, forms the header's CRC a stage earlier from D1, and computes
+       each bit as a balanced XOR under a mask. On the placement both sides show at least +0.3 ns
+       (+0.397 and +3.186 ns, then +0.838 and +3.182 ns with a larger repair margin, whose routing did not
+       close in 10 minutes). Routed, the D2 to D3 side fell to -0.121 ns and the header's D1 to D2 path to
+       -0.755 ns: the routed wires of the new nets round the SRAM rows came out far longer than the
+       estimates. Open: release 1.1 stands.
+     - ``make eco-stage-check``, runs/eco.rst
+   * - J6
+     - runs/closing.rst named the commits of a CRC-stage trial on a branch that is not in the
+       repository, so its figures could not be traced.
+     - minor
+     - The stage is on main since ``9afe58e`` as ``eco/rtl.patch``; runs/closing.rst names that commit
+       and says that the trial's two figures cannot be rebuilt.
+     - runs/closing.rst

@@ -406,3 +406,39 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 0
      - n/a
      - closing.rst
+   * - ECO 1, CRC stage cones at their joined cells' mean place, sizing and buffering only
+     - placed and routed in the ECO stage
+     - -0.404 (placed, into the new stage)
+     - n/a
+     - n/a
+     - n/a
+     - 24
+     - n/a
+     - eco.rst
+   * - ECO 2, cone input buffers, incremental global placement, base cells locked
+     - routed, one closing session
+     - -1.367 routed, -0.691 after closing (into the new stage)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - eco.rst
+   * - ECO 3, header CRC a stage early, full repair of the new cells
+     - routed, one closing session
+     - -0.755 routed (header D1 to D2), -0.121 into the new stage
+     - n/a
+     - +0.093
+     - n/a
+     - 3, then 0
+     - n/a
+     - eco.rst
+   * - ECO 4, as ECO 3 with a placement repair margin of 0.8 ns
+     - placed; routing stopped after 10 minutes with 16 markers
+     - +0.838 (placed, into the new stage)
+     - n/a
+     - n/a
+     - n/a
+     - 16
+     - n/a
+     - eco.rst

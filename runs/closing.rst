@@ -117,8 +117,10 @@ On the CRC-stage layout the worst paths were slot allocation's time fan-out (``n
 0.82 pF round the upper row, -0.94 ns), a bank's SRAM data input (-0.89 ns) and the new CRC tree from
 D2 to D3 (-0.73 ns, 29 to 32 gates deep in synthesis, against 37 for the old path). One net joined
 two sg13g2_inv_16 137 um apart with 5,860 um of wire, round the upper row again, and no buffer
-mended its slew. The change was not taken; it stands on the branch ``crc-stage`` (commits ``31dcf5c``
-and ``aaf3933``). The CRC path keeps its thin margin, and the long detours
-across the SRAM rows are the global-route overflow of design review G2.
+mended its slew. The change was not taken. The trial's commits stood on a branch that is not in the
+repository, so these two figures cannot be rebuilt from it. The CRC stage is on main since ``9afe58e``,
+revised and as a patch for an ECO on the release 1.1 layout (``eco/rtl.patch``), and runs/eco.rst
+records its layouts. The CRC path keeps its thin margin, and the long detours across the SRAM rows are
+the global-route overflow of design review G2.
 
 Not run: the CRC-stage layout went to no sign-off run, and no other seed was routed.

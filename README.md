@@ -11,12 +11,14 @@ Registers by unit: lanes (blue), group select (orange), slot allocation (red), b
 (green), framer (yellow), register block (purple), timestamp (pink); logic and clock cells grey, SRAMs
 in outline. The notch for the bias block is the empty lower right corner.
 
-**Release 1.1, commit `dc36abb`, is signed off.** The whole sign-off of that commit (`make signoff`
+**Release 1.1, commit `dc36abb`, is signed off, and it stands as the release.** The whole sign-off of that commit (`make signoff`
 from a clean checkout, `runs/sign_off.rst`) gives SIGNOFF PASS: 29 checks pass and 5 have nothing to
 judge. The release run (`signoff run signoff/solapur_eoc.toml --release`) gives SIGNOFF PASS as
 well (30 checks pass). The project's own checks pass on the same layout. One own figure stays open: the flow's own extraction
 reads -0.040 ns at the slow corner on the framer's CRC path, where the sign-off reads +0.027 ns
-(signoff/pending).
+(signoff/pending). A CRC stage that fixes that path in the RTL is on main as a patch (`eco/`), with the
+scripts that put it into the release 1.1 layout as a functional ECO; four ECO layouts were built and
+none met the routed aims (`runs/eco.rst`), so it is not released.
 
 ## Targets and results
 
@@ -68,8 +70,13 @@ Closed:
 
 Open:
 - The framer's CRC path has +0.027 ns at sign-off and -0.040 ns in the flow's own extraction, less
-  than the 0.1 ns that moves from layout to layout. A CRC stage in the drain was built and routed once
-  and gave a worse layout (`runs/closing.rst`); it was not taken. Listed in signoff/pending.
+  than the 0.1 ns that moves from layout to layout. Listed in signoff/pending. The CRC stage of
+  `eco/rtl.patch` meets its margin on the ECO's placement (+0.838 ns and +3.182 ns on its two sides),
+  but the routed wires of the new nets round the SRAM rows came out far longer than estimated (best
+  routed: -0.121 ns into the new stage, -0.755 ns on the header's D1 to D2 path), and the router took 6
+  minutes or more on each ECO, so base and ECO do not fit CI's 30 minutes (`runs/eco.rst`, design review
+  J1 to J6).
+- The layout has no spare cells, so any fix after release needs every layer.
 - Global routing ends with overflow (5,180 tracks on this layout). Fourteen floorplans with planned
   channels were tried; the best reached 460 tracks, but a routed channel floorplan missed core setup by
   1.85 ns, so the release floorplan is kept (`runs/floorplan_channels.rst`, design review G2). The
@@ -82,7 +89,10 @@ Open:
 
 ## Releases
 
-Release 1.1 is commit `dc36abb` (SIGNOFF PASS, and SIGNOFF PASS from `--release`). Release 1.0 is commit
+Release 1.1 is commit `dc36abb` (SIGNOFF PASS, and SIGNOFF PASS from `--release`). It is rebuilt from
+its own commit with `git checkout dc36abb` and `make final` (or `make signoff`), from an empty `build/`;
+later commits keep its sources, constraints and flow scripts, and `make eco-base` checks that their
+routed DEF and netlist still carry its sums. Release 1.0 is commit
 `82c72ed`, whose layout is that of `97a0e51`; it was not signed off (SIGNOFF OPEN, core setup -0.967 ns
 and the shift mode open).
 
@@ -128,6 +138,7 @@ made since is listed under Releases.
 | doc/ | specification, interface, integration notes, design review, model check |
 | runs/ | run table and records; `signoff.csv` holds the recorded figures of the whole sign-off |
 | tools/ | tool-specific includes, settings and synthesis script; tools/README.rst says which tool runs each step |
+| eco/ | the CRC stage as a patch on the released sources, and the stages of a functional ECO on the release 1.1 layout (`eco/README.rst`); not released |
 
 ## Building and testing
 
@@ -140,7 +151,10 @@ the whole flow to the routed DEF, netlist and GDS with the floorplan check, the 
 slack, router violations, the closing stage's slew and capacitance misses and clock tree limits
 against signoff/pending, the scan shift through every
 chain on the routed netlist, the equivalence proof of that netlist against the RTL, and
-`signoff run --early` on the placed DEF.
+`signoff run --early` on the placed DEF. Beside these it runs the CRC stage patch's unit simulations
+and function checks in the patched copy of the sources (`make eco-unit`, `make eco-function`) and the
+check of the base's sums (`make eco-base`). The ECO's layout stages (`make eco-patch`, `eco-close`,
+`eco-reports`, `eco-final`) are not in CI: the patch stage alone takes 10 to 14 minutes.
 
 `make signoff` builds the layout, runs the whole sign-off with `--record` (about 45 minutes) and then
 the project's own checks on it: the lane margin table (`make lane-margins`), the clock figures
