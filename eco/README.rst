@@ -79,5 +79,7 @@ unless the base's routed DEF and netlist carry the sums in ``base.sha256``. Then
 #. ``eco-reports`` and ``eco-final`` time the result at both corners and write the DEF, netlist and GDS.
 
 ``make eco-stage-check`` holds the placement to its margins (both sides of the new stage at least
-+0.3 ns at the slow corner, at most 2% of the base cells moved), and ``make eco-floorplan-check`` runs
-the floorplan and scan check on the ECO's placement.
++0.3 ns at the slow corner, at most 2% of the base cells moved). The flow's floorplan and scan check
+reads a placed DEF before fill and hold repair, so it does not apply to an ECO on the routed base; the
+patch stage traces every chain itself, and the scan shift simulation (``make scan-shift`` with
+``SCAN_NETLIST`` set to the ECO's netlist) is the check of its chains.

@@ -146,7 +146,7 @@ $(ECO_FINAL_GDS): $(ECO_BUILD)/final/gds_inputs.sha256
 # CHECKS OF THE PATCHED SOURCES
 # The unit tests run in the patched copy, on its RTL; the sign-off's function checks read the copy
 # through the ECO's configuration.
-.PHONY: eco-unit eco-function eco-stage-check eco-floorplan-check
+.PHONY: eco-unit eco-function eco-stage-check
 
 eco-unit: $(ECO_DESIGN)
 	@status=0; passed=0; failed=0; \
@@ -164,7 +164,3 @@ eco-function: $(ECO_DESIGN)
 # Both sides of the new stage keep their margin before routing, and the base cells stay in place.
 eco-stage-check: $(ECO_PATCH_DB)
 	python3 scripts/check_eco_stage.py $(ECO_BUILD)/patch/patch.txt
-
-eco-floorplan-check: $(ECO_PATCH_DB)
-	FLOW_TOP=$(TOP) FLOW_NETLIST= FLOW_SDC= FLOW_OUT=$(ECO_BUILD)/check FLOW_DEF=$(ECO_BUILD)/patch/placed.def \
-		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

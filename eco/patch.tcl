@@ -112,7 +112,6 @@ proc has_loads {net} {
     return 0
 }
 set removed {}
-set freed_nets 0
 set keep_pattern {sg13g2_sdf* sg13g2_dfr* sg13g2_dll* sg13g2_slgcp* sg13g2_lgcp* RM_*}
 set work [lmap net $old_nets { $net getName }]
 while {[llength $work]} {
