@@ -84,7 +84,10 @@ no room for beside the hit registers, and the estimates take the wires straight.
 round the SRAM rows and the crowded rows beside the drain, as the base's own long nets do (design review
 G2), and the XOR stages, which the kit has in one size only, took 0.6 to 1.1 ns each where the
 placement gave them 0.3 to 0.45 ns. The closing sessions repair on estimated wires too (the release 1.1
-closing stage shares that limit), so they barely move these paths. Holding the header's registers by
+closing stage shares that limit), so they barely move these paths. One trial closing session on
+attempt 3's layout repaired on the extracted wires instead (a change of ``eco/close.tcl`` that was not
+kept): it put in 416 buffers, and after routing the part's input read -8.396 ns with 5 slew misses,
+while the CRC side came to +0.071 ns. Holding the header's registers by
 the D1 registers beyond the upper SRAM row cut the new nets over that row, but put the crossing into
 the D2 to D3 stage: -2.711 ns before closing.
 
