@@ -92,7 +92,8 @@ Open:
 Release 1.1 is commit `dc36abb` (SIGNOFF PASS, and SIGNOFF PASS from `--release`). It is rebuilt from
 its own commit with `git checkout dc36abb` and `make final` (or `make signoff`), from an empty `build/`;
 later commits keep its sources, constraints and flow scripts, and `make eco-base` checks that their
-routed DEF and netlist still carry its sums. Release 1.0 is commit
+routed DEF and netlist still carry its sums. CI on a clean clone of `345d5b7` rebuilt them with those
+sums, and passed the whole test command in 23 min 11 s. Release 1.0 is commit
 `82c72ed`, whose layout is that of `97a0e51`; it was not signed off (SIGNOFF OPEN, core setup -0.967 ns
 and the shift mode open).
 
