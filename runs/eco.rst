@@ -11,10 +11,9 @@ sign-off and the flow's extraction, fast-corner hold no lower than release 1.1's
 and the base and then the ECO built in CI within 30 minutes.
 
 Four ECO layouts were built. None met the routed aims, and the router alone took 6 minutes or more for
-each,
-so release 1.1 stands as the signed-off release. All figures below are the flow's own, at the slow
-corner (placement: estimated wires; routed: the flow's extraction before any closing session), from the
-ECO stages as committed at the time of each run.
+each, so release 1.1 stands as the signed-off release. All figures below are the flow's own, at the
+slow corner (placement: estimated wires; routed: the flow's extraction before any closing session).
+The scripts changed from attempt to attempt as the table says; those committed are attempt 4's.
 
 Base and patch
 --------------
@@ -82,23 +81,23 @@ The stage's logic is short: in unit synthesis the part is 12 levels, 2.48 ns wit
 37 levels for the release 1.1 path. On the layout each new net runs between cells that the base leaves
 no room for beside the hit registers, and the estimates take the wires straight. The routed wires go
 round the SRAM rows and the crowded rows beside the drain, as the base's own long nets do (design review
-G2), and the XOR stages, which the kit has in one size only, took 0.6 to 1.1 ns each where the
-placement gave them 0.3 to 0.45 ns. The closing sessions repair on estimated wires too (the release 1.1
-closing stage shares that limit), so they barely move these paths. One trial closing session on
-attempt 3's layout repaired on the extracted wires instead (a change of ``eco/close.tcl`` that was not
-kept): it put in 416 buffers, and after routing the part's input read -8.396 ns with 5 slew misses,
-while the CRC side came to +0.071 ns. Holding the header's registers by
-the D1 registers beyond the upper SRAM row cut the new nets over that row, but put the crossing into
-the D2 to D3 stage: -2.711 ns before closing.
+G2), and the XOR stages, which the kit has in one size only, took 0.6 to 1.1 ns each where the placement
+gave them 0.3 to 0.45 ns. The closing sessions repair on estimated wires too (the release 1.1 closing
+stage shares that limit), so they barely move these paths. One trial closing session on attempt 3's
+layout repaired on the extracted wires instead (a change of ``eco/close.tcl`` that was not kept): it put
+in 416 buffers, and after routing the part's input read -8.396 ns with 5 slew misses, while the CRC side
+came to +0.071 ns. Holding the header's registers by the D1 registers beyond the upper SRAM row cut the
+new nets over that row, but put the crossing into the D2 to D3 stage: -2.711 ns before closing.
 
 Run time
 --------
 
-The base takes about 13 minutes in CI. The patch stages that finished took 10 to 14 minutes, 6 to 12 of
-them in the router, whose calls spent their last rounds on a few markers (a second call cleared 3 in 5 s
-once, and had 16 left after 6 minutes another time), and each closing session that changes cells routes
-again. With the reports and the proof after them, base and ECO come to about 35 minutes or more, over
-CI's 30.
+The base alone takes about 13 minutes, and CI's whole test command took 23 minutes on it with the checks
+of this change beside it. The patch stages that finished took 10 to 14 minutes, 6 to 12 of them in the
+router, whose calls spent their last rounds on a few markers (a second call cleared 3 in 5 s once, and
+had 16 left after 6 minutes another time), and each closing session that changes cells routes again.
+With the closing sessions, the reports and the proof after them, base and ECO come to about 35 minutes
+or more, over CI's 30.
 
 Not run
 -------
