@@ -93,7 +93,7 @@ Run time
 --------
 
 The base alone takes about 13 minutes, and CI's whole test command took 23 minutes on it with the checks
-of this change beside it. The patch stages that finished took 10 to 14 minutes, 6 to 12 of them in the
+of this change beside it. The patch stages that finished took 7 to 14 minutes, 6 to 12 of them in the
 router, whose calls spent their last rounds on a few markers (a second call cleared 3 in 5 s once, and
 had 16 left after 6 minutes another time), and each closing session that changes cells routes again.
 With the closing sessions, the reports and the proof after them, base and ECO come to about 35 minutes

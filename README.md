@@ -155,7 +155,7 @@ chain on the routed netlist, the equivalence proof of that netlist against the R
 `signoff run --early` on the placed DEF. Beside these it runs the CRC stage patch's unit simulations
 and function checks in the patched copy of the sources (`make eco-unit`, `make eco-function`) and the
 check of the base's sums (`make eco-base`). The ECO's layout stages (`make eco-patch`, `eco-close`,
-`eco-reports`, `eco-final`) are not in CI: the patch stage alone takes 10 to 14 minutes.
+`eco-reports`, `eco-final`) are not in CI: the patch stage alone took 7 to 14 minutes (`runs/eco.rst`).
 
 `make signoff` builds the layout, runs the whole sign-off with `--record` (about 45 minutes) and then
 the project's own checks on it: the lane margin table (`make lane-margins`), the clock figures
