@@ -67,6 +67,9 @@ Closed:
   table, the clock figures on the sign-off's parasitics and the timed lane capture simulation
   (`runs/lane_capture.rst`).
 - The hand-off views of release 1.1 (`make views`, read back by `make views-check`, `runs/views.rst`).
+- The CRC stage patch at RTL: its unit tests, the bench, mutants and coverage pass in the patched copy
+  of the sources (`make eco-unit`, `make eco-function`, tb/README.rst), and `make eco-base` holds the
+  base of any ECO to the release 1.1 layout.
 
 Open:
 - The framer's CRC path has +0.027 ns at sign-off and -0.040 ns in the flow's own extraction, less
