@@ -10,6 +10,7 @@ module eoc_framer
   input  logic [9:0]       xfer_overflow,
   input  logic [1:0]       xfer_hit_valid,
   input  logic [1:0][47:0] xfer_hit,
+  input  logic [15:0]      xfer_crc_part,
   output logic [1:0]       framer_hit_credit,
   output logic             framer_header_credit,
   output logic [3:0][15:0] link_data,
@@ -44,6 +45,26 @@ module eoc_framer
   function automatic logic [15:0] crc_hit(input logic [15:0] crc, input logic [47:0] hit);
     return crc_word(crc_word(crc_word(crc, hit[47:32]), hit[31:16]), hit[15:0]);
   endfunction
+
+  // The running CRC's advance over one or two hits of zeros, as masks computed from the CRC at
+  // elaboration: bit j of the advance is the XOR of the state bits under mask j.
+  function automatic logic [15:0][15:0] advance_masks(input int hits);
+    logic [15:0][15:0] masks;
+    logic [15:0] column;
+    for (int i = 0; i < 16; i++) begin
+      column = 16'(1) << i;
+      for (int h = 0; h < hits; h++) begin
+        column = crc_hit(column, 48'd0);
+      end
+      for (int j = 0; j < 16; j++) begin
+        masks[j][i] = column[j];
+      end
+    end
+    return masks;
+  endfunction
+
+  localparam logic [15:0][15:0] ADVANCE_ONE = advance_masks(1);
+  localparam logic [15:0][15:0] ADVANCE_TWO = advance_masks(2);
 
   function automatic hit_index_t hit_step(input hit_index_t base, input logic [1:0] step);
     logic [HIT_INDEX_BITS:0] sum;
@@ -82,13 +103,8 @@ module eoc_framer
   logic [1:0]          hits_in;
   logic [5:0]          receive_base;
   logic [5:0]          receive_next;
-  logic [15:0]         crc_header;
-  logic [15:0]         crc_header_one;
-  logic [15:0]         crc_header_two;
-  logic [15:0]         crc_held_one;
-  logic [15:0]         crc_held_two;
-  logic [15:0]         crc_data_one;
-  logic [15:0]         crc_data_two;
+  logic [15:0]         crc_advance_one;
+  logic [15:0]         crc_advance_two;
   logic [15:0]         crc_next;
   logic                frame_received;
   header_index_t       receive_slot;
@@ -97,23 +113,18 @@ module eoc_framer
   assign receive_base = xfer_header_valid ? xfer_count : receive_left;
   assign receive_next = receive_base - {4'd0, hits_in};
 
-  // The CRC is linear, so the state and data parts are formed apart and only joined at the end.
-  // This keeps the header, the held state and the two hits in separate XOR trees ahead of one mux.
-  assign crc_header = crc_word(crc_word(16'hFFFF, xfer_time), {xfer_count, xfer_overflow});
-  assign crc_header_one = crc_hit(crc_header, 48'd0);
-  assign crc_header_two = crc_hit(crc_header_one, 48'd0);
-  assign crc_held_one = crc_hit(receive_crc, 48'd0);
-  assign crc_held_two = crc_hit(crc_held_one, 48'd0);
-  assign crc_data_one = crc_hit(16'h0000, xfer_hit[0]);
-  assign crc_data_two = crc_hit(crc_data_one, xfer_hit[1]);
-
+  // The drain gives the CRC part of each transfer one cycle ahead (D3): with a header, the whole CRC of
+  // the header and the transfer's hits; without one, the CRC of its hits from a zero state. The CRC is
+  // linear, so the running CRC only advances over the transfer's hits and takes the part in.
   always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      crc_advance_one[j] = ^(receive_crc & ADVANCE_ONE[j]);
+      crc_advance_two[j] = ^(receive_crc & ADVANCE_TWO[j]);
+    end
     case ({xfer_header_valid, xfer_hit_valid[1], xfer_hit_valid[0]})
-      3'b111: crc_next = crc_header_two ^ crc_data_two;
-      3'b101: crc_next = crc_header_one ^ crc_data_one;
-      3'b100: crc_next = crc_header;
-      3'b011: crc_next = crc_held_two ^ crc_data_two;
-      3'b001: crc_next = crc_held_one ^ crc_data_one;
+      3'b111, 3'b101, 3'b100: crc_next = xfer_crc_part;
+      3'b011: crc_next = crc_advance_two ^ xfer_crc_part;
+      3'b001: crc_next = crc_advance_one ^ xfer_crc_part;
       default: crc_next = receive_crc;
     endcase
   end

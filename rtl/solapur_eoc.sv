@@ -318,6 +318,7 @@ module solapur_eoc (
   logic [9:0]        xfer_overflow;
   logic [1:0]        xfer_hit_valid;
   logic [1:0][47:0]  xfer_hit;
+  logic [15:0]       xfer_crc_part;
   logic [1:0]        framer_hit_credit;
   logic              framer_header_credit;
 
@@ -340,6 +341,7 @@ module solapur_eoc (
     .xfer_overflow       (xfer_overflow),
     .xfer_hit_valid      (xfer_hit_valid),
     .xfer_hit            (xfer_hit),
+    .xfer_crc_part       (xfer_crc_part),
     .framer_hit_credit   (framer_hit_credit),
     .framer_header_credit(framer_header_credit)
   );
@@ -358,6 +360,7 @@ module solapur_eoc (
     .xfer_overflow       (xfer_overflow),
     .xfer_hit_valid      (xfer_hit_valid),
     .xfer_hit            (xfer_hit),
+    .xfer_crc_part       (xfer_crc_part),
     .framer_hit_credit   (framer_hit_credit),
     .framer_header_credit(framer_header_credit),
     .link_data           (link_data),

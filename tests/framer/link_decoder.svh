@@ -8,10 +8,10 @@
   int          expect_read[$];     // D0 edge of each hit
 
   // Reference CRC-16/CCITT-FALSE, written bytewise to be independent of the design's bitwise form
-  function automatic logic [15:0] reference_crc(input logic [15:0] words[$]);
+  function automatic logic [15:0] reference_crc_from(input logic [15:0] start, input logic [15:0] words[$]);
     logic [15:0] crc;
     logic [7:0]  value;
-    crc = 16'hFFFF;
+    crc = start;
     foreach (words[i]) begin
       for (int half = 1; half >= 0; half--) begin
         value = words[i][half*8 +: 8];
@@ -26,6 +26,10 @@
       end
     end
     return crc;
+  endfunction
+
+  function automatic logic [15:0] reference_crc(input logic [15:0] words[$]);
+    return reference_crc_from(16'hFFFF, words);
   endfunction
 
   // LINK DECODER

@@ -1,13 +1,14 @@
 #!/bin/sh
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-build="$root/build/store_b/framer"
+build=${BUILD_DIR:-$root/build/store_b/framer}
+rtl=${RTL_DIR:-$root/rtl}
 mkdir -p "$build"
 
 verilator --binary --timing --assert -O0 --build-jobs 4 -CFLAGS -O0 \
   -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_framer --Mdir "$build/obj" -o tb_framer \
-  "$root/rtl/eoc_pkg.sv" "$root/rtl/eoc_framer.sv" +incdir+"$here" "$here/tb_framer.sv" >"$build/build.log" 2>&1
+  "$rtl/eoc_pkg.sv" "$rtl/eoc_framer.sv" +incdir+"$here" "$here/tb_framer.sv" >"$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   cat "$build/build.log"
   echo "0 passed, 1 failed"

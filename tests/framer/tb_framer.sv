@@ -18,6 +18,7 @@ module tb_framer;
   logic [9:0]       xfer_overflow = '0;
   logic [1:0]       xfer_hit_valid = '0;
   logic [1:0][47:0] xfer_hit = '0;
+  logic [15:0]      xfer_crc_part = '0;
   logic [1:0]       framer_hit_credit;
   logic             framer_header_credit;
   logic [3:0][15:0] link_data;
@@ -33,6 +34,7 @@ module tb_framer;
     .xfer_overflow       (xfer_overflow),
     .xfer_hit_valid      (xfer_hit_valid),
     .xfer_hit            (xfer_hit),
+    .xfer_crc_part       (xfer_crc_part),
     .framer_hit_credit   (framer_hit_credit),
     .framer_header_credit(framer_header_credit),
     .link_data           (link_data),
@@ -72,6 +74,36 @@ module tb_framer;
 
   `include "link_decoder.svh"
 
+  // CRC PART OF A TRANSFER
+  // With a header, the frame's CRC so far; otherwise what the transfer's hits add to a zero state.
+  // With neither, the part is undefined, so it is driven at random to show that the framer ignores it.
+  int idle_part_seed = 7;
+
+  function automatic logic [15:0] transfer_part(input logic header, input logic [15:0] time_word,
+                                                input logic [5:0] count, input logic [9:0] overflow,
+                                                input logic [1:0] valid, input logic [1:0][47:0] hits);
+    logic [15:0] words[$];
+    logic [15:0] start;
+    if (!header && !valid[0]) begin
+      return 16'($random(idle_part_seed));
+    end
+
+    start = 16'h0000;
+    if (header) begin
+      start = 16'hFFFF;
+      words.push_back(time_word);
+      words.push_back({count, overflow});
+    end
+    for (int h = 0; h < 2; h++) begin
+      if (valid[h]) begin
+        words.push_back(hits[h][47:32]);
+        words.push_back(hits[h][31:16]);
+        words.push_back(hits[h][15:0]);
+      end
+    end
+    return reference_crc_from(start, words);
+  endfunction
+
   // DRAIN MODEL
   int hit_credits;
   int header_credits;
@@ -84,6 +116,9 @@ module tb_framer;
   logic [9:0]       pend_overflow[8];
   logic [1:0]       pend_hit_valid[8];
   logic [1:0][47:0] pend_hit[8];
+  logic [15:0]      pend_crc_part[8];
+  int               parts_sent = 0;
+  int               fault_part = 40;   // transfer whose part +fault=crc_part flips
 
   initial begin
     for (int i = 0; i < 8; i++) begin
@@ -140,6 +175,14 @@ module tb_framer;
           pend_hit[slot][h][20] = ~pend_hit[slot][h][20];
         end
       end
+      pend_crc_part[slot] = transfer_part(pend_header[slot], pend_time[slot], pend_count[slot], pend_overflow[slot],
+                                          pend_hit_valid[slot], pend_hit[slot]);
+      if (pend_header[slot] || pend_hit_valid[slot][0]) begin
+        parts_sent++;
+        if (fault == "crc_part" && parts_sent == fault_part) begin
+          pend_crc_part[slot][parts_sent % 16] = ~pend_crc_part[slot][parts_sent % 16];
+        end
+      end
       hits_to_issue -= hits_now;
       available -= hits_now;
       words_in_hand -= 3 * hits_now;
@@ -154,6 +197,7 @@ module tb_framer;
       xfer_overflow <= pend_overflow[slot];
       xfer_hit_valid <= pend_hit_valid[slot];
       xfer_hit <= pend_hit[slot];
+      xfer_crc_part <= pend_crc_part[slot];
     end else begin
       hit_credits = FRAMER_HIT_CREDITS;
       header_credits = FRAMER_HEADER_CREDITS;
@@ -244,6 +288,7 @@ module tb_framer;
     int gaps[$];
     int set[$];
     void'($value$plusargs("fault=%s", fault));
+    void'($value$plusargs("fault_part=%d", fault_part));
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
