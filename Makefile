@@ -9,12 +9,11 @@ include flow/flow.mk
 include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
-include eco/eco.mk
 
 .PHONY: test unit function slack routed model early signoff lane-margins clock-figures views clean
 
 # CI ENTRY
-test: unit function reset-x flow-check slack routed scan-shift equiv early eco-unit eco-function eco-base
+test: unit function reset-x flow-check slack routed scan-shift equiv early
 
 # UNIT SIMULATIONS
 UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))

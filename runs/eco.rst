@@ -1,6 +1,9 @@
 CRC stage as an ECO on the release 1.1 layout
 =============================================
 
+The ECO stages and their configuration described here were retired from main once the CRC stage went
+into the RTL for release 1.2. They stand at commit ``c48be49`` (``eco/``, ``make eco-*``).
+
 Release 1.1 (``dc36abb``) signs off with core setup of +0.027 ns at the slow corner on the drain's
 transfer register to the framer's CRC, -0.040 ns in the flow's own extraction. The path is logic depth,
 so the fix is in the RTL: the CRC stage of ``eco/rtl.patch`` (``eco/README.rst``). A layout built anew
