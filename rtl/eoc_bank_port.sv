@@ -6,6 +6,7 @@ module eoc_bank_port
 ) (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic [3:0]       write_valid,
   input  logic [3:0][3:0]  write_bank,
   input  logic [3:0][7:0]  write_word,
@@ -58,8 +59,22 @@ module eoc_bank_port
     end
   end
 
-  // Entries are pure storage: an entry is only read while count covers it.
-  always_ff @(posedge clock) begin
+  // QUEUE ENTRIES
+  // The gate opens on any write to this bank, so the entry select stays in the data path. Entries are
+  // pure storage: an entry is only read while count covers it.
+  logic queue_write;
+  logic queue_clock;
+
+  assign queue_write = |mine;
+
+  eoc_clock_gate u_gate_queue (
+    .clock      (clock),
+    .enable     (queue_write),
+    .test_enable(scan_enable),
+    .gated_clock(queue_clock)
+  );
+
+  always_ff @(posedge queue_clock) begin
     for (int index = 0; index < 4; index++) begin
       if (mine[index]) begin
         queue_word[2'(head + 2'(count) + 2'(offset[index]))] <= write_word[index];

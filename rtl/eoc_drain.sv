@@ -4,6 +4,7 @@ module eoc_drain
 (
   input  logic              clock,
   input  logic              reset_n,
+  input  logic              scan_enable,
   input  logic              closure_valid,
   input  logic [5:0]        closure_bucket,
   input  logic [15:0]       closure_time,
@@ -100,9 +101,11 @@ module eoc_drain
   end
 
   // CLOSURE AND PACING UPDATE
-  logic last_issue;
+  logic       last_issue;
+  logic [5:0] remaining_next;
 
   assign last_issue = (start || remaining != 6'd0) && (to_issue == 6'(hits_now));
+  assign remaining_next = to_issue - 6'(hits_now);
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -119,7 +122,7 @@ module eoc_drain
       words_in_hand <= words_after_header - 4'(WORDS_PER_HIT) * 4'(hits_now);
       hit_credits <= hit_available - 4'(hits_now);
       header_credits <= header_available - 2'(start);
-      remaining <= to_issue - 6'(hits_now);
+      remaining <= remaining_next;
       bucket <= issue_bucket;
       bucket_release <= last_issue;
       if (hits_now == 2'd0) begin
@@ -138,6 +141,42 @@ module eoc_drain
     end
   end
 
+  // READ WORD LOAD FLAGS
+  // The exact read decision is too deep for a gate enable. Each bank's read word gate opens instead on a
+  // flag registered a cycle ahead, set while the closure being read has its next slot in this bank or
+  // the one before it. A new closure can start in any bank, so every read word gate also opens while a
+  // closure is offered to an idle drain.
+  logic [3:0]       bank_after;
+  logic [3:0]       bank_after_next;
+  logic [BANKS-1:0] read_banks;        // banks that the closure being read can use next
+  logic             issuing;           // a closure is being read
+  logic             start_possible;
+
+  always_comb begin
+    if (hits_now == 2'd0) begin
+      bank_after = first_bank;
+    end else if (hits_now == 2'd1) begin
+      bank_after = second_bank;
+    end else begin
+      bank_after = (second_bank == 4'd11) ? 4'd0 : second_bank + 4'd1;
+    end
+    bank_after_next = (bank_after == 4'd11) ? 4'd0 : bank_after + 4'd1;
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      read_banks <= '0;
+      issuing <= 1'b0;
+    end else begin
+      for (int index = 0; index < BANKS; index++) begin
+        read_banks[index] <= remaining_next != 6'd0 && (bank_after == 4'(index) || bank_after_next == 4'(index));
+      end
+      issuing <= remaining_next != 6'd0;
+    end
+  end
+
+  assign start_possible = closure_valid && !issuing;
+
   // READ ISSUE REGISTER
   logic [1:0]       issue_valid;
   logic [1:0][3:0]  issue_bank;
@@ -145,21 +184,40 @@ module eoc_drain
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       read_enable <= '0;
-      read_word <= '0;
       issue_valid <= '0;
       issue_bank <= '0;
     end else begin
       for (int index = 0; index < BANKS; index++) begin
         read_enable[index] <= (hits_now != 2'd0 && first_bank == 4'(index)) || (hits_now == 2'd2 && second_bank == 4'(index));
-        if (hits_now != 2'd0 && first_bank == 4'(index)) begin
-          read_word[index] <= {issue_bucket, first_row};
-        end else if (hits_now == 2'd2 && second_bank == 4'(index)) begin
-          read_word[index] <= {issue_bucket, second_row};
-        end
       end
       issue_valid <= {hits_now == 2'd2, hits_now != 2'd0};
       issue_bank <= {second_bank, first_bank};
     end
+  end
+
+  // READ WORDS
+  for (genvar index = 0; index < BANKS; index++) begin : g_read_word
+    logic       read_word_clock;
+    logic [7:0] word;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (read_banks[index] || start_possible),
+      .test_enable(scan_enable),
+      .gated_clock(read_word_clock)
+    );
+
+    always_ff @(posedge read_word_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        word <= '0;
+      end else if (hits_now != 2'd0 && first_bank == 4'(index)) begin
+        word <= {issue_bucket, first_row};
+      end else if (hits_now == 2'd2 && second_bank == 4'(index)) begin
+        word <= {issue_bucket, second_row};
+      end
+    end
+
+    assign read_word[index] = word;
   end
 
   // HEADER ISSUE REGISTER
@@ -167,20 +225,32 @@ module eoc_drain
   logic [15:0] issue_time;
   logic [5:0]  issue_count;
   logic [9:0]  issue_overflow;
+  logic        header_issue_clock;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       issue_header <= 1'b0;
+    end else begin
+      issue_header <= start;
+    end
+  end
+
+  eoc_clock_gate u_gate_header_issue (
+    .clock      (clock),
+    .enable     (start_possible),
+    .test_enable(scan_enable),
+    .gated_clock(header_issue_clock)
+  );
+
+  always_ff @(posedge header_issue_clock or negedge reset_n) begin
+    if (!reset_n) begin
       issue_time <= '0;
       issue_count <= '0;
       issue_overflow <= '0;
-    end else begin
-      issue_header <= start;
-      if (start) begin
-        issue_time <= closure_time;
-        issue_count <= closure_count;
-        issue_overflow <= closure_overflow;
-      end
+    end else if (start) begin
+      issue_time <= closure_time;
+      issue_count <= closure_count;
+      issue_overflow <= closure_overflow;
     end
   end
 
@@ -197,19 +267,74 @@ module eoc_drain
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       stage_valid <= '0;
-      stage_bank <= '0;
       stage_header <= '0;
-      stage_time <= '0;
-      stage_count <= '0;
-      stage_overflow <= '0;
     end else begin
       stage_valid <= {stage_valid[0], issue_valid};
-      stage_bank <= {stage_bank[0], issue_bank};
       stage_header <= {stage_header[0], issue_header};
-      stage_time <= {stage_time[0], issue_time};
-      stage_count <= {stage_count[0], issue_count};
-      stage_overflow <= {stage_overflow[0], issue_overflow};
     end
+  end
+
+  // Each stage's fields load only when the stage before it holds a read or a header.
+  logic [1:0]            feed_valid;
+  logic [1:0]            feed_header;
+  logic [1:0][1:0][3:0]  feed_bank;
+  logic [1:0][15:0]      feed_time;
+  logic [1:0][5:0]       feed_count;
+  logic [1:0][9:0]       feed_overflow;
+
+  assign feed_valid = {stage_valid[0][0], issue_valid[0]};
+  assign feed_header = {stage_header[0], issue_header};
+  assign feed_bank = {stage_bank[0], issue_bank};
+  assign feed_time = {stage_time[0], issue_time};
+  assign feed_count = {stage_count[0], issue_count};
+  assign feed_overflow = {stage_overflow[0], issue_overflow};
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_stage
+    logic            bank_clock;
+    logic            header_clock;
+    logic [1:0][3:0] bank;
+    logic [15:0]     bucket_time;
+    logic [5:0]      count;
+    logic [9:0]      overflow;
+
+    eoc_clock_gate u_gate_bank (
+      .clock      (clock),
+      .enable     (feed_valid[stage]),
+      .test_enable(scan_enable),
+      .gated_clock(bank_clock)
+    );
+
+    eoc_clock_gate u_gate_header (
+      .clock      (clock),
+      .enable     (feed_header[stage]),
+      .test_enable(scan_enable),
+      .gated_clock(header_clock)
+    );
+
+    always_ff @(posedge bank_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        bank <= '0;
+      end else begin
+        bank <= feed_bank[stage];
+      end
+    end
+
+    always_ff @(posedge header_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        bucket_time <= '0;
+        count <= '0;
+        overflow <= '0;
+      end else begin
+        bucket_time <= feed_time[stage];
+        count <= feed_count[stage];
+        overflow <= feed_overflow[stage];
+      end
+    end
+
+    assign stage_bank[stage] = bank;
+    assign stage_time[stage] = bucket_time;
+    assign stage_count[stage] = count;
+    assign stage_overflow[stage] = overflow;
   end
 
   // D2: TWO 12 TO 1 READ MUXES
@@ -219,20 +344,54 @@ module eoc_drain
   logic [15:0]      drain_time;
   logic [5:0]       drain_count;
   logic [9:0]       drain_overflow;
+  logic             drain_header_clock;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       drain_valid <= '0;
-      drain_hit <= '0;
       drain_header <= 1'b0;
+    end else begin
+      drain_valid <= stage_valid[1];
+      drain_header <= stage_header[1];
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_drain_hit
+    logic        hit_clock;
+    logic [47:0] hit;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (stage_valid[1][slot]),
+      .test_enable(scan_enable),
+      .gated_clock(hit_clock)
+    );
+
+    always_ff @(posedge hit_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        hit <= '0;
+      end else begin
+        hit <= read_data[stage_bank[1][slot]];
+      end
+    end
+
+    assign drain_hit[slot] = hit;
+  end
+
+  // The header CRC below shares this gate.
+  eoc_clock_gate u_gate_drain_header (
+    .clock      (clock),
+    .enable     (stage_header[1]),
+    .test_enable(scan_enable),
+    .gated_clock(drain_header_clock)
+  );
+
+  always_ff @(posedge drain_header_clock or negedge reset_n) begin
+    if (!reset_n) begin
       drain_time <= '0;
       drain_count <= '0;
       drain_overflow <= '0;
     end else begin
-      drain_valid <= stage_valid[1];
-      drain_hit[0] <= read_data[stage_bank[1][0]];
-      drain_hit[1] <= read_data[stage_bank[1][1]];
-      drain_header <= stage_header[1];
       drain_time <= stage_time[1];
       drain_count <= stage_count[1];
       drain_overflow <= stage_overflow[1];
@@ -320,7 +479,7 @@ module eoc_drain
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge drain_header_clock or negedge reset_n) begin
     if (!reset_n) begin
       drain_header_crc <= '0;
     end else begin
@@ -355,23 +514,58 @@ module eoc_drain
   end
 
   // D3: TRANSFER REGISTER BESIDE THE FRAMER
+  logic xfer_header_clock;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       xfer_header_valid <= 1'b0;
-      xfer_time <= '0;
-      xfer_count <= '0;
-      xfer_overflow <= '0;
       xfer_hit_valid <= '0;
-      xfer_hit <= '0;
       xfer_crc_part <= '0;
     end else begin
       xfer_header_valid <= drain_header;
+      xfer_hit_valid <= drain_valid;
+      xfer_crc_part <= crc_part;
+    end
+  end
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_xfer_hit
+    logic        hit_clock;
+    logic [47:0] hit;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (drain_valid[slot]),
+      .test_enable(scan_enable),
+      .gated_clock(hit_clock)
+    );
+
+    always_ff @(posedge hit_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        hit <= '0;
+      end else begin
+        hit <= drain_hit[slot];
+      end
+    end
+
+    assign xfer_hit[slot] = hit;
+  end
+
+  eoc_clock_gate u_gate_xfer_header (
+    .clock      (clock),
+    .enable     (drain_header),
+    .test_enable(scan_enable),
+    .gated_clock(xfer_header_clock)
+  );
+
+  always_ff @(posedge xfer_header_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      xfer_time <= '0;
+      xfer_count <= '0;
+      xfer_overflow <= '0;
+    end else begin
       xfer_time <= drain_time;
       xfer_count <= drain_count;
       xfer_overflow <= drain_overflow;
-      xfer_hit_valid <= drain_valid;
-      xfer_hit <= drain_hit;
-      xfer_crc_part <= crc_part;
     end
   end
 

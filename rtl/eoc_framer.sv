@@ -4,6 +4,7 @@ module eoc_framer
 (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic             xfer_header_valid,
   input  logic [15:0]      xfer_time,
   input  logic [5:0]       xfer_count,
@@ -86,7 +87,7 @@ module eoc_framer
 
   // BUFFERS
   logic [HIT_DEPTH-1:0][47:0]    hit_store;
-  hit_index_t                    hit_write;
+  logic [HIT_DEPTH-1:0]          hit_write;      // one-hot
   hit_index_t                    hit_read;
   logic [HIT_FILL_BITS-1:0]      hit_fill;
   logic [HEADER_DEPTH-1:0][15:0] header_time;
@@ -132,20 +133,74 @@ module eoc_framer
   assign frame_received = (xfer_header_valid || hits_in != 2'd0) && receive_next == 6'd0;
   assign receive_slot = xfer_header_valid ? header_write : header_step(header_write, 2'(HEADER_DEPTH - 1));
 
-  always_ff @(posedge clock) begin
-    if (xfer_hit_valid[0]) begin
-      hit_store[hit_write] <= xfer_hit[0];
+  // HIT STORE
+  // One gate per entry, opened by the transfer that writes it, so the entries need no hold mux. The
+  // write pointer is one-hot to keep the gate enables one gate deep.
+  for (genvar e = 0; e < HIT_DEPTH; e++) begin : g_hit_entry
+    logic        hit_entry_clock;
+    logic        first_here;
+    logic        second_here;
+    logic [47:0] content;
+
+    assign first_here = hit_write[e];
+    assign second_here = hit_write[(e + HIT_DEPTH - 1) % HIT_DEPTH];
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     ((xfer_hit_valid[0] && first_here) || (xfer_hit_valid[1] && second_here)),
+      .test_enable(scan_enable),
+      .gated_clock(hit_entry_clock)
+    );
+
+    always_ff @(posedge hit_entry_clock) begin
+      content <= first_here ? xfer_hit[0] : xfer_hit[1];
     end
-    if (xfer_hit_valid[1]) begin
-      hit_store[hit_step(hit_write, 2'd1)] <= xfer_hit[1];
+
+    assign hit_store[e] = content;
+  end
+
+  // HEADER STORE
+  for (genvar e = 0; e < HEADER_DEPTH; e++) begin : g_header_entry
+    logic        header_entry_clock;
+    logic [15:0] bucket_time;
+    logic [15:0] counts;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (xfer_header_valid && header_write == header_index_t'(e)),
+      .test_enable(scan_enable),
+      .gated_clock(header_entry_clock)
+    );
+
+    always_ff @(posedge header_entry_clock) begin
+      bucket_time <= xfer_time;
+      counts <= {xfer_count, xfer_overflow};
     end
-    if (xfer_header_valid) begin
-      header_time[header_write] <= xfer_time;
-      header_word[header_write] <= {xfer_count, xfer_overflow};
+
+    assign header_time[e] = bucket_time;
+    assign header_word[e] = counts;
+  end
+
+  // A frame's CRC is written when its last hit arrives, which is too deep a condition for the gate. So an
+  // entry's gate opens for its header and until the entry is complete, and the write stays exact.
+  for (genvar e = 0; e < HEADER_DEPTH; e++) begin : g_header_crc
+    logic        header_crc_clock;
+    logic [15:0] crc;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     ((xfer_header_valid && header_write == header_index_t'(e)) || !header_complete[e]),
+      .test_enable(scan_enable),
+      .gated_clock(header_crc_clock)
+    );
+
+    always_ff @(posedge header_crc_clock) begin
+      if (frame_received && receive_slot == header_index_t'(e)) begin
+        crc <= crc_next;
+      end
     end
-    if (frame_received) begin
-      header_crc[receive_slot] <= crc_next;
-    end
+
+    assign header_crc[e] = crc;
   end
 
   // LINK SEQUENCER (D5)
@@ -272,7 +327,7 @@ module eoc_framer
   // CONTROL REGISTERS
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      hit_write <= '0;
+      hit_write <= HIT_DEPTH'(1);
       hit_read <= '0;
       hit_fill <= '0;
       header_write <= '0;
@@ -280,7 +335,6 @@ module eoc_framer
       header_fill <= '0;
       header_complete <= '0;
       receive_left <= '0;
-      receive_crc <= '0;
       frame_open <= 1'b0;
       count_sent <= 1'b0;
       hit_phase <= 2'd0;
@@ -290,7 +344,11 @@ module eoc_framer
       framer_header_credit <= 1'b0;
       frame_event <= 1'b0;
     end else begin
-      hit_write <= hit_step(hit_write, hits_in);
+      if (hits_in == 2'd1) begin
+        hit_write <= {hit_write[HIT_DEPTH-2:0], hit_write[HIT_DEPTH-1]};
+      end else if (hits_in == 2'd2) begin
+        hit_write <= {hit_write[HIT_DEPTH-3:0], hit_write[HIT_DEPTH-1:HIT_DEPTH-2]};
+      end
       hit_read <= hit_step(hit_read, hits_sent);
       hit_fill <= hit_fill + HIT_FILL_BITS'(hits_in) - HIT_FILL_BITS'(hits_sent);
       if (xfer_header_valid) begin
@@ -303,7 +361,6 @@ module eoc_framer
       header_read <= header_step(header_read, frames_closed);
       header_fill <= header_fill + HEADER_FILL_BITS'(xfer_header_valid) - HEADER_FILL_BITS'(frames_closed);
       receive_left <= receive_next;
-      receive_crc <= crc_next;
       frame_open <= frame_open_next;
       count_sent <= count_sent_next;
       hit_phase <= hit_phase_next;
@@ -312,6 +369,25 @@ module eoc_framer
       framer_hit_credit <= hits_sent;
       framer_header_credit <= header_credit_total != 2'd0;
       frame_event <= frame_started;
+    end
+  end
+
+  // RUNNING CRC
+  // Without a header or a first hit the next CRC is the running one, so the gate follows those two.
+  logic receive_crc_clock;
+
+  eoc_clock_gate u_gate_receive_crc (
+    .clock      (clock),
+    .enable     (xfer_header_valid || xfer_hit_valid[0]),
+    .test_enable(scan_enable),
+    .gated_clock(receive_crc_clock)
+  );
+
+  always_ff @(posedge receive_crc_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      receive_crc <= '0;
+    end else begin
+      receive_crc <= crc_next;
     end
   end
 
@@ -337,8 +413,8 @@ module eoc_framer
 
   always_comb begin
     for (int e = 0; e < HIT_DEPTH; e++) begin
-      hit_loaded[e] = (xfer_hit_valid[0] && hit_write == hit_index_t'(e))
-                      || (xfer_hit_valid[1] && hit_step(hit_write, 2'd1) == hit_index_t'(e));
+      hit_loaded[e] = (xfer_hit_valid[0] && hit_write[e])
+                      || (xfer_hit_valid[1] && hit_write[(e + HIT_DEPTH - 1) % HIT_DEPTH]);
       hit_finished[e] = (hits_sent != 2'd0 && hit_read == hit_index_t'(e))
                         || (hits_sent == 2'd2 && hit_step(hit_read, 2'd1) == hit_index_t'(e));
     end
@@ -380,6 +456,9 @@ module eoc_framer
   hits_expected: assert property (@(posedge clock) disable iff (!checks_armed)
     !(hits_in != 2'd0 && receive_base < 6'(hits_in)))
     else $error("hit beyond the frame's count");
+
+  write_one_hot: assert property (@(posedge clock) disable iff (!checks_armed) $onehot(hit_write))
+    else $error("hit write pointer is not one-hot");
 
   hits_in_order: assert property (@(posedge clock) disable iff (!checks_armed) xfer_hit_valid != 2'b10)
     else $error("second hit without the first");

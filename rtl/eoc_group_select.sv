@@ -2,6 +2,7 @@
 module eoc_group_select (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic [3:0]       head_valid,
   input  logic [3:0][47:0] head_hit,
   output logic [3:0]       head_take,     // registered: the head chosen in the previous cycle
@@ -111,9 +112,26 @@ module eoc_group_select (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       group_valid <= 1'b0;
-      group_hit <= '0;
     end else if (load) begin
       group_valid <= |grant;
+    end
+  end
+
+  // A grant needs a valid head that was not taken in the cycle before, so the gate opens on those
+  // registered flags alone. With no grant the hit keeps its old value behind a clear group_valid.
+  logic group_hit_clock;
+
+  eoc_clock_gate u_gate_group_hit (
+    .clock      (clock),
+    .enable     ((head_valid & ~head_take) != 4'b0000),
+    .test_enable(scan_enable),
+    .gated_clock(group_hit_clock)
+  );
+
+  always_ff @(posedge group_hit_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      group_hit <= '0;
+    end else if (load) begin
       group_hit <= chosen_hit;
     end
   end

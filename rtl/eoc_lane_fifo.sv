@@ -115,6 +115,10 @@ module eoc_lane_fifo #(
   code_t       write_code_core;
   logic        empty;
   logic        load;
+  logic        pointer_load;
+  logic        head_load;
+  logic        pointer_clock;
+  logic        head_clock;
   logic [3:0]  drop_gray_core;
   logic [3:0]  align_gray_core;
 
@@ -199,10 +203,22 @@ module eoc_lane_fifo #(
   );
 
   // READ POINTER AND HEAD
+  // The pointer gate opens exactly on a step or a clear, so the read code that the lane side samples still
+  // comes straight from its flops and changes one bit at a time. Both gates also open in reset, so that a
+  // reset that was low from the start, without an edge, still clears the flops at the first clock edge.
   assign empty = write_code_core == read_code;
   assign load = read_enable && !empty && (!head_valid || head_take);
+  assign pointer_load = load || read_clear || !reset_core_n;
+  assign head_load = load || !reset_core_n;
 
-  always_ff @(posedge clock_core or negedge reset_core_n) begin
+  eoc_clock_gate u_gate_pointer (
+    .clock      (clock_core),
+    .enable     (pointer_load),
+    .test_enable(scan_enable),
+    .gated_clock(pointer_clock)
+  );
+
+  always_ff @(posedge pointer_clock or negedge reset_core_n) begin
     if (!reset_core_n) begin
       read_index <= '0;
       read_address <= '0;
@@ -211,22 +227,33 @@ module eoc_lane_fifo #(
       read_index <= '0;
       read_address <= '0;
       read_code <= '0;
-    end else if (load) begin
+    end else begin
       read_index <= step(read_index);
       read_address <= next_address(read_address);
       read_code <= code_of(step(read_index));
     end
   end
 
+  eoc_clock_gate u_gate_head (
+    .clock      (clock_core),
+    .enable     (head_load),
+    .test_enable(scan_enable),
+    .gated_clock(head_clock)
+  );
+
+  always_ff @(posedge head_clock or negedge reset_core_n) begin
+    if (!reset_core_n) begin
+      head_hit <= '0;
+    end else begin
+      head_hit <= storage[read_address];
+    end
+  end
+
   always_ff @(posedge clock_core or negedge reset_core_n) begin
     if (!reset_core_n) begin
       head_valid <= 1'b0;
-      head_hit <= '0;
     end else begin
       head_valid <= read_enable && (load || (head_valid && !head_take));
-      if (load) begin
-        head_hit <= storage[read_address];
-      end
     end
   end
 

@@ -2,6 +2,7 @@
 module eoc_regs (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic             access_valid,
   input  logic             access_write,
   input  logic [7:0]       access_address,
@@ -52,18 +53,43 @@ module eoc_regs (
 
   // CONFIGURATION
   logic [15:0] scratch;
+  logic        lane_enable_load;
+  logic        scratch_load;
+  logic        lane_enable_clock;
+  logic        scratch_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // The gates also open in reset, so that a reset that was low from the start, without an edge, still
+  // clears these flops at the first clock edge as it did before they were gated.
+  assign lane_enable_load = (write && access_address == ADDRESS_LANE_ENABLE) || !reset_n;
+  assign scratch_load = (write && access_address == ADDRESS_SCRATCH) || !reset_n;
+
+  eoc_clock_gate u_gate_lane_enable (
+    .clock      (clock),
+    .enable     (lane_enable_load),
+    .test_enable(scan_enable),
+    .gated_clock(lane_enable_clock)
+  );
+
+  eoc_clock_gate u_gate_scratch (
+    .clock      (clock),
+    .enable     (scratch_load),
+    .test_enable(scan_enable),
+    .gated_clock(scratch_clock)
+  );
+
+  always_ff @(posedge lane_enable_clock or negedge reset_n) begin
     if (!reset_n) begin
       lane_enable <= '0;
+    end else begin
+      lane_enable <= access_write_data;
+    end
+  end
+
+  always_ff @(posedge scratch_clock or negedge reset_n) begin
+    if (!reset_n) begin
       scratch <= '0;
     end else begin
-      if (write && access_address == ADDRESS_LANE_ENABLE) begin
-        lane_enable <= access_write_data;
-      end
-      if (write && access_address == ADDRESS_SCRATCH) begin
-        scratch <= access_write_data;
-      end
+      scratch <= access_write_data;
     end
   end
 

@@ -4,6 +4,7 @@ module eoc_slot_alloc
 (
   input  logic                   clock,
   input  logic                   reset_n,
+  input  logic                   scan_enable,
   input  logic [3:0]             group_valid,
   input  logic [3:0][47:0]       group_hit,
   output logic                   group_ready,
@@ -72,7 +73,9 @@ module eoc_slot_alloc
   logic [3:0][47:0]  c2_hit;
   logic              c2_stale;
   logic              c2_accept;
+  logic [3:0]        c3_valid;
   logic              c3_accept;
+  logic [3:0]        c4_valid;
   logic [3:0]        beat_valid;
 
   assign beat_valid = group_ready ? group_valid : 4'b0000;
@@ -83,16 +86,13 @@ module eoc_slot_alloc
       skid_full <= 1'b0;
       skid_stale <= 1'b0;
       skid_valid <= '0;
-      skid_hit <= '0;
       c2_valid <= '0;
-      c2_hit <= '0;
       c2_stale <= 1'b0;
       group_ready <= 1'b1;
     end else begin
       if (skid_full) begin
         if (c2_accept) begin
           c2_valid <= skid_valid;
-          c2_hit <= skid_hit;
           c2_stale <= skid_stale || time_restart;
           skid_full <= 1'b0;
           skid_valid <= '0;
@@ -103,19 +103,68 @@ module eoc_slot_alloc
         end
       end else if (c2_accept) begin
         c2_valid <= beat_valid;
-        c2_hit <= group_hit;
         c2_stale <= time_restart;
       end else begin
         c2_stale <= c2_stale || time_restart;
         if (beat_valid != 4'b0000) begin
           skid_full <= 1'b1;
           skid_valid <= beat_valid;
-          skid_hit <= group_hit;
           skid_stale <= time_restart;
           group_ready <= 1'b0;
         end
       end
     end
+  end
+
+  // SKID AND C2 HITS
+  // The skid can only fill while C2, C3 and C4 all hold hits, so its gates wait for that as well as
+  // for their group. A hit field whose valid bit is clear keeps its old value.
+  logic pipe_occupied;
+
+  assign pipe_occupied = c2_valid != 4'b0000 && c3_valid != 4'b0000 && c4_valid != 4'b0000;
+
+  for (genvar hit = 0; hit < 4; hit++) begin : g_skid
+    logic        skid_clock;
+    logic [47:0] held_hit;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (group_ready && group_valid[hit] && pipe_occupied),
+      .test_enable(scan_enable),
+      .gated_clock(skid_clock)
+    );
+
+    always_ff @(posedge skid_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_hit <= '0;
+      end else if (!skid_full && !c2_accept && beat_valid != 4'b0000) begin
+        held_hit <= group_hit[hit];
+      end
+    end
+
+    assign skid_hit[hit] = held_hit;
+  end
+
+  for (genvar hit = 0; hit < 4; hit++) begin : g_c2
+    logic        c2_clock;
+    logic [47:0] held_hit;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (skid_full ? skid_valid[hit] : group_valid[hit]),
+      .test_enable(scan_enable),
+      .gated_clock(c2_clock)
+    );
+
+    always_ff @(posedge c2_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_hit <= '0;
+      end else if (c2_accept) begin
+        held_hit <= skid_full ? skid_hit[hit] : group_hit[hit];
+      end
+    end
+
+    assign c2_hit[hit] = held_hit;
   end
 
   // C2 PRECOMPUTE
@@ -151,7 +200,6 @@ module eoc_slot_alloc
   end
 
   // C3 REGISTER
-  logic [3:0]                c3_valid;
   logic [3:0][47:0]          c3_hit;
   logic [3:0]                c3_in_window;
   logic [3:0]                c3_early;
@@ -168,28 +216,92 @@ module eoc_slot_alloc
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       c3_valid <= '0;
-      c3_hit <= '0;
       c3_in_window <= '0;
       c3_early <= '0;
-      c3_bucket <= '0;
-      c3_bucket_mod12 <= '0;
-      c3_rank <= '0;
-      c3_onehot <= '0;
-      c3_increment <= '0;
       c3_stale <= 1'b0;
     end else if (c3_accept) begin
       c3_valid <= c2_valid;
-      c3_hit <= c2_hit;
       c3_in_window <= c2_in_window;
       c3_early <= c2_early;
-      c3_bucket <= c2_bucket;
-      c3_bucket_mod12 <= c2_bucket_mod12;
-      c3_rank <= c2_rank;
-      c3_onehot <= c2_onehot;
-      c3_increment <= c2_increment;
       c3_stale <= c2_stale || time_restart;
     end else begin
       c3_stale <= c3_stale || time_restart;
+    end
+  end
+
+  // C3 HIT FIELDS
+  for (genvar hit = 0; hit < 4; hit++) begin : g_c3
+    logic               c3_clock;
+    logic [47:0]        held_hit;
+    logic [5:0]         held_bucket;
+    logic [3:0]         held_bucket_mod12;
+    logic [1:0]         held_rank;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (c2_valid[hit]),
+      .test_enable(scan_enable),
+      .gated_clock(c3_clock)
+    );
+
+    always_ff @(posedge c3_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_hit <= '0;
+        held_bucket <= '0;
+        held_bucket_mod12 <= '0;
+        held_rank <= '0;
+      end else if (c3_accept) begin
+        held_hit <= c2_hit[hit];
+        held_bucket <= c2_bucket[hit];
+        held_bucket_mod12 <= c2_bucket_mod12[hit];
+        held_rank <= c2_rank[hit];
+      end
+    end
+
+    assign c3_hit[hit] = held_hit;
+    assign c3_bucket[hit] = held_bucket;
+    assign c3_bucket_mod12[hit] = held_bucket_mod12;
+    assign c3_rank[hit] = held_rank;
+  end
+
+  // C3 ONE-HOTS AND INCREMENTS
+  // These also load when C3 empties, so they are zero in an empty C3 and can open the bucket gates.
+  for (genvar hit = 0; hit < 4; hit++) begin : g_onehot
+    logic               onehot_clock;
+    logic [BUCKETS-1:0] held_onehot;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (c2_valid[hit] || c3_valid[hit]),
+      .test_enable(scan_enable),
+      .gated_clock(onehot_clock)
+    );
+
+    always_ff @(posedge onehot_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_onehot <= '0;
+      end else if (c3_accept) begin
+        held_onehot <= c2_onehot[hit];
+      end
+    end
+
+    assign c3_onehot[hit] = held_onehot;
+  end
+
+  logic increment_clock;
+
+  eoc_clock_gate u_gate_increment (
+    .clock      (clock),
+    .enable     (c2_valid != 4'b0000 || c3_valid != 4'b0000),
+    .test_enable(scan_enable),
+    .gated_clock(increment_clock)
+  );
+
+  always_ff @(posedge increment_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      c3_increment <= '0;
+    end else if (c3_accept) begin
+      c3_increment <= c2_increment;
     end
   end
 
@@ -244,7 +356,6 @@ module eoc_slot_alloc
   // C4 FIT CHECK
   // C4 moves to the broadcast register only when every write fits the free entries that its
   // bank reports, less the writes broadcast in this cycle, so a bank port never refuses one.
-  logic [3:0]          c4_valid;
   logic [3:0][3:0]     c4_bank;
   logic [3:0][7:0]     c4_word;
   logic [3:0][47:0]    c4_hit;
@@ -276,37 +387,85 @@ module eoc_slot_alloc
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       c4_valid <= '0;
-      c4_bank <= '0;
-      c4_word <= '0;
-      c4_hit <= '0;
     end else if (c4_accept) begin
       for (int hit = 0; hit < 4; hit++) begin
         c4_valid[hit] <= c3_fire && c3_store[hit];
-        c4_bank[hit] <= c3_bank[hit];
-        c4_word[hit] <= {c3_bucket[hit], c3_quotient[hit]};
-        c4_hit[hit] <= c3_hit[hit];
       end
     end
+  end
+
+  for (genvar hit = 0; hit < 4; hit++) begin : g_c4
+    logic        c4_clock;
+    logic [3:0]  held_bank;
+    logic [7:0]  held_word;
+    logic [47:0] held_hit;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (c3_valid[hit]),
+      .test_enable(scan_enable),
+      .gated_clock(c4_clock)
+    );
+
+    always_ff @(posedge c4_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_bank <= '0;
+        held_word <= '0;
+        held_hit <= '0;
+      end else if (c4_accept) begin
+        held_bank <= c3_bank[hit];
+        held_word <= {c3_bucket[hit], c3_quotient[hit]};
+        held_hit <= c3_hit[hit];
+      end
+    end
+
+    assign c4_bank[hit] = held_bank;
+    assign c4_word[hit] = held_word;
+    assign c4_hit[hit] = held_hit;
   end
 
   // BROADCAST REGISTER
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_valid <= '0;
-      write_bank <= '0;
-      write_word <= '0;
-      write_hit <= '0;
       broadcast_count <= '0;
     end else if (c4_go) begin
       write_valid <= c4_valid;
-      write_bank <= c4_bank;
-      write_word <= c4_word;
-      write_hit <= c4_hit;
       broadcast_count <= c4_count;
     end else begin
       write_valid <= '0;
       broadcast_count <= '0;
     end
+  end
+
+  for (genvar hit = 0; hit < 4; hit++) begin : g_write
+    logic        write_clock;
+    logic [3:0]  held_bank;
+    logic [7:0]  held_word;
+    logic [47:0] held_hit;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (c4_valid[hit]),
+      .test_enable(scan_enable),
+      .gated_clock(write_clock)
+    );
+
+    always_ff @(posedge write_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_bank <= '0;
+        held_word <= '0;
+        held_hit <= '0;
+      end else if (c4_go) begin
+        held_bank <= c4_bank[hit];
+        held_word <= c4_word[hit];
+        held_hit <= c4_hit[hit];
+      end
+    end
+
+    assign write_bank[hit] = held_bank;
+    assign write_word[hit] = held_word;
+    assign write_hit[hit] = held_hit;
   end
 
   // BANK WRITES DONE
@@ -407,11 +566,9 @@ module eoc_slot_alloc
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       barrier_active <= 1'b0;
-      barrier_time <= '0;
       barrier_count <= '0;
     end else if (barrier_start) begin
       barrier_active <= 1'b1;
-      barrier_time <= closed_next;
       for (int bank = 0; bank < BANKS; bank++) begin
         barrier_count[bank] <= 4'(3'(BANK_QUEUE_DEPTH) - bank_free[bank]) + 4'(broadcast_count[bank]) + 4'(c4_count[bank]);
       end
@@ -422,34 +579,117 @@ module eoc_slot_alloc
     end
   end
 
+  logic barrier_time_clock;
+
+  eoc_clock_gate u_gate_barrier_time (
+    .clock      (clock),
+    .enable     (!barrier_active),
+    .test_enable(scan_enable),
+    .gated_clock(barrier_time_clock)
+  );
+
+  always_ff @(posedge barrier_time_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      barrier_time <= '0;
+    end else if (barrier_start) begin
+      barrier_time <= closed_next;
+    end
+  end
+
   // TIME POINTERS
+  // The head follows the drain's take, which is not registered, so it stays on the free clock.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       depth <= '0;
       hold <= 1'b1;
-      closed_time <= 16'hFFFF;
       head_time <= '0;
-      release_time <= '0;
-      safe_time <= 16'hFFFF;
     end else if (reopen) begin
       depth <= '0;
       hold <= 1'b0;
-      closed_time <= now - 16'd1;
       head_time <= now;
-      release_time <= now;
-      safe_time <= now - 16'd1;
     end else begin
+      head_time <= head_next;
       if (time_restart) begin
         hold <= 1'b1;
       end
       if (time_step && !hold && depth != LAST_DEPTH) begin
         depth <= depth + 6'd1;
       end
+    end
+  end
+
+  // The other pointers move only on their own event or in the restart hold, and either opens the gate.
+  logic closed_time_clock;
+  logic release_time_clock;
+  logic safe_time_clock;
+
+  eoc_clock_gate u_gate_closed_time (
+    .clock      (clock),
+    .enable     (time_step || time_restart || hold),
+    .test_enable(scan_enable),
+    .gated_clock(closed_time_clock)
+  );
+
+  always_ff @(posedge closed_time_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      closed_time <= 16'hFFFF;
+    end else if (reopen) begin
+      closed_time <= now - 16'd1;
+    end else begin
       closed_time <= closed_next;
-      head_time <= head_next;
+    end
+  end
+
+  eoc_clock_gate u_gate_release_time (
+    .clock      (clock),
+    .enable     (bucket_release || hold),
+    .test_enable(scan_enable),
+    .gated_clock(release_time_clock)
+  );
+
+  always_ff @(posedge release_time_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      release_time <= '0;
+    end else if (reopen) begin
+      release_time <= now;
+    end else if (bucket_release) begin
+      release_time <= release_time + 16'd1;
+    end
+  end
+
+  eoc_clock_gate u_gate_safe_time (
+    .clock      (clock),
+    .enable     (barrier_active || hold),
+    .test_enable(scan_enable),
+    .gated_clock(safe_time_clock)
+  );
+
+  always_ff @(posedge safe_time_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      safe_time <= 16'hFFFF;
+    end else if (reopen) begin
+      safe_time <= now - 16'd1;
+    end else begin
       safe_time <= safe_next;
-      if (bucket_release) begin
-        release_time <= release_time + 16'd1;
+    end
+  end
+
+  // BUCKET FLAGS
+  // A flag marks the buckets that are the head or the closing bucket in the next cycle. With C3's
+  // increments it opens a bucket's counter gate, since the update itself hangs on C4's fit check.
+  logic [5:0]         head_bucket_next;
+  logic [5:0]         closing_bucket_next;
+  logic [BUCKETS-1:0] bucket_flag;
+
+  assign head_bucket_next = reopen ? now[5:0] : head_next[5:0];
+  assign closing_bucket_next = reopen ? now[5:0] : closed_next[5:0] + 6'd1;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      bucket_flag <= '1;
+    end else begin
+      for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+        bucket_flag[bucket] <= head_bucket_next == 6'(bucket) || closing_bucket_next == 6'(bucket);
       end
     end
   end
@@ -475,24 +715,46 @@ module eoc_slot_alloc
     end
   end
 
+  for (genvar bucket = 0; bucket < BUCKETS; bucket++) begin : g_bucket
+    logic       bucket_clock;
+    logic [5:0] held_fill;
+    logic [9:0] held_overflow;
+
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (bucket_flag[bucket] || c3_increment[bucket] != 3'd0),
+      .test_enable(scan_enable),
+      .gated_clock(bucket_clock)
+    );
+
+    always_ff @(posedge bucket_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        held_fill <= '0;
+        held_overflow <= '0;
+      end else if (!reopen) begin
+        if (take && head_time[5:0] == 6'(bucket)) begin
+          held_fill <= '0;
+          held_overflow <= '0;
+        end else if (discard && closing_bucket == 6'(bucket)) begin
+          held_fill <= '0;
+        end else if (c3_fire && bucket_keep[bucket]) begin
+          held_fill <= fill_add[bucket];
+          held_overflow <= overflow_sum[bucket][10] ? 10'h3FF : overflow_sum[bucket][9:0];
+        end
+      end
+    end
+
+    assign fill[bucket] = held_fill;
+    assign overflow[bucket] = held_overflow;
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      fill <= '0;
-      overflow <= '0;
       busy <= '0;
     end else if (reopen) begin
       busy <= '0;
     end else begin
       for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-        if (take && head_time[5:0] == 6'(bucket)) begin
-          fill[bucket] <= '0;
-          overflow[bucket] <= '0;
-        end else if (discard && closing_bucket == 6'(bucket)) begin
-          fill[bucket] <= '0;
-        end else if (c3_fire && bucket_keep[bucket]) begin
-          fill[bucket] <= fill_add[bucket];
-          overflow[bucket] <= overflow_sum[bucket][10] ? 10'h3FF : overflow_sum[bucket][9:0];
-        end
         if (time_restart && !hold) begin
           busy[bucket] <= 1'b1;
         end else if (step_closes && closing_bucket == 6'(bucket)) begin

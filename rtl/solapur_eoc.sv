@@ -205,6 +205,7 @@ module solapur_eoc (
     eoc_group_select u_select (
       .clock           (clock_core),
       .reset_n         (reset_core_n),
+      .scan_enable     (scan_en),
       .head_valid      (head_valid[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
       .head_hit        (head_hit[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
       .head_take       (head_take[LANES_PER_GROUP*group +: LANES_PER_GROUP]),
@@ -261,6 +262,7 @@ module solapur_eoc (
   eoc_slot_alloc u_slot_alloc (
     .clock           (clock_core),
     .reset_n         (reset_core_n),
+    .scan_enable     (scan_en),
     .group_valid     (group_valid),
     .group_hit       (group_hit),
     .group_ready     (group_ready),
@@ -300,6 +302,7 @@ module solapur_eoc (
     ) u_port (
       .clock      (clock_core),
       .reset_n    (reset_core_n),
+      .scan_enable (scan_en),
       .write_valid(write_valid),
       .write_bank (write_bank),
       .write_word (write_word),
@@ -325,6 +328,7 @@ module solapur_eoc (
   eoc_drain u_drain (
     .clock               (clock_core),
     .reset_n             (reset_core_n),
+    .scan_enable         (scan_en),
     .closure_valid       (closure_valid),
     .closure_bucket      (closure_bucket),
     .closure_time        (closure_time),
@@ -354,6 +358,7 @@ module solapur_eoc (
   eoc_framer u_framer (
     .clock               (clock_core),
     .reset_n             (reset_core_n),
+    .scan_enable         (scan_en),
     .xfer_header_valid   (xfer_header_valid),
     .xfer_time           (xfer_time),
     .xfer_count          (xfer_count),
@@ -408,6 +413,7 @@ module solapur_eoc (
   eoc_regs u_regs (
     .clock            (clock_core),
     .reset_n          (reset_core_n),
+    .scan_enable      (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_address   (access_address),
