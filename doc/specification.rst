@@ -844,6 +844,157 @@ The skew budget of 0.8 ns is shared out as 0.25 ns between tree branches, 0.15 n
 subtrees, 0.10 ns for the SRAM clock pins, 0.10 ns within the leaf level, and 0.20 ns in reserve. Each
 SRAM and its read register share a leaf, so their offset stays well inside the 0.34 ns of the read path.
 
+Clock gates
+~~~~~~~~~~~
+
+Core registers that hold in most cycles take their clock through a gate, ``eoc_clock_gate``
+(sg13g2_slgcp_1, a latch on the enable and an AND, with ``scan_en`` as test enable forcing the clock
+on). The gates stop about 7,400 of the core's 11,000 flops in most cycles, which is what brings the
+workload power from 109 mW to the figure in the README. Each gate has 8 flops or more behind it. Its
+enable is either the exact load condition, in which case the flops behind it load on every gated edge
+and have no hold mux, or a superset that is a flop output or a shallow function of flop outputs, in
+which case the exact condition stays in the D mux. The gate's clock pin sits ahead of its flops by the
+subtree below it, so an enable has that much less time than a data path, which is why the enables come
+from registers.
+
+An empty stage holds its data fields instead of reloading them: a field whose valid bit is clear keeps
+the value of the last hit that passed. Nothing downstream reads a field without its valid bit, so no
+port or link word changes. This includes the drain's transfer fields at the framer's input.
+
+Asynchronous resets act on the flops behind a gate as before. Gates whose flops have an asynchronous
+reset also open while the reset is asserted, so that the flops see a clock edge during reset as the
+ungated ones do. In ``shift`` every gate is open and the gated flops shift in their chains. In ``func``
+``scan_en`` is low and each gate follows its enable.
+
+Each core gate stands at the root of its own subtree, driven from the upper levels of the core tree in
+place of a region or cluster buffer, with its cluster and leaf buffers below it. It is never driven by a
+leaf buffer. The gated subtrees are balanced against the free ones, and the insertion and skew limits
+count the sinks behind the gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 14 34 12
+
+   * - gate (under ``solapur_eoc``)
+     - gates
+     - flops each
+     - enable
+     - kind
+   * - ``u_slot_alloc.g_bucket[b].u_gate``
+     - 64
+     - 16
+     - fill and overflow of bucket b: registered flag ``bucket_flag[b]`` (next head or closing bucket)
+       or a nonzero C3 increment of b
+     - superset
+   * - ``u_slot_alloc.g_skid[h].u_gate``
+     - 4
+     - 48
+     - skid hit h: group h valid and ready while C2, C3 and C4 all hold hits
+     - superset
+   * - ``u_slot_alloc.g_c2[h].u_gate``
+     - 4
+     - 48
+     - C2 hit h: valid bit of the beat that C2 would take (skid or group)
+     - superset
+   * - ``u_slot_alloc.g_c3[h].u_gate``
+     - 4
+     - 60
+     - C3 hit, bucket, bucket modulo 12 and rank of hit h: ``c2_valid[h]``
+     - superset
+   * - ``u_slot_alloc.g_onehot[h].u_gate``
+     - 4
+     - 64
+     - C3 bucket one-hot of hit h: ``c2_valid[h]`` or ``c3_valid[h]`` (it clears when C3 empties)
+     - superset
+   * - ``u_slot_alloc.u_gate_increment``
+     - 1
+     - 192
+     - C3 increments: any C2 or C3 valid
+     - superset
+   * - ``u_slot_alloc.g_c4[h].u_gate``
+     - 4
+     - 60
+     - C4 bank, word and hit of hit h: ``c3_valid[h]``
+     - superset
+   * - ``u_slot_alloc.g_write[h].u_gate``
+     - 4
+     - 60
+     - broadcast bank, word and hit of hit h: ``c4_valid[h]``
+     - superset
+   * - ``u_slot_alloc.u_gate_barrier_time``, ``u_gate_closed_time``, ``u_gate_release_time``,
+       ``u_gate_safe_time``
+     - 4
+     - 16
+     - barrier not active; time step, restart or hold; bucket release or hold; barrier active or hold
+     - superset
+   * - ``g_group[g].u_select.u_gate_group_hit``
+     - 4
+     - 48
+     - a valid head that was not taken in the cycle before
+     - superset
+   * - ``g_bank[b].u_port.u_gate_queue``
+     - 12
+     - 224
+     - queue entries of bank b: a broadcast write to bank b
+     - superset
+   * - ``g_lane[l].u_lane.u_fifo.u_gate_head``
+     - 16
+     - 48
+     - head refill of lane l's buffer, or reset
+     - exact
+   * - ``g_lane[l].u_lane.u_fifo.u_gate_pointer``
+     - 16
+     - 17
+     - read index, address and Gray code of lane l: head refill, read clear, or reset
+     - exact
+   * - ``u_regs.u_gate_lane_enable``, ``u_regs.u_gate_scratch``
+     - 2
+     - 16
+     - write strobe of ``LANE_ENABLE`` or ``SCRATCH``, or reset
+     - exact
+   * - ``u_drain.g_read_word[b].u_gate``
+     - 12
+     - 8
+     - read word of bank b: registered flag that the next slot lies in bank b or b-1, or a closure
+       offered to an idle drain
+     - superset
+   * - ``u_drain.u_gate_header_issue``
+     - 1
+     - 32
+     - a closure offered to an idle drain
+     - superset
+   * - ``u_drain.g_stage[s].u_gate_bank``, ``u_gate_header``; ``g_drain_hit[h].u_gate``,
+       ``u_gate_drain_header``; ``g_xfer_hit[h].u_gate``, ``u_gate_xfer_header``
+     - 10
+     - 8 to 48
+     - D1 to D3 fields: the feeding stage's valid or header bit
+     - exact
+   * - ``u_framer.g_hit_entry[e].u_gate``
+     - 10
+     - 48
+     - hit store entry e: a transfer hit written to e (one-hot write pointer)
+     - exact
+   * - ``u_framer.g_header_entry[e].u_gate``
+     - 3
+     - 32
+     - header time and count word of entry e: a header written to e
+     - exact
+   * - ``u_framer.g_header_crc[e].u_gate``
+     - 3
+     - 16
+     - header CRC of entry e: a header written to e, or e not yet complete
+     - superset
+   * - ``u_framer.u_gate_receive_crc``
+     - 1
+     - 16
+     - running CRC: a header or hit 0 in the transfer
+     - superset
+
+Never gated: the SRAM read registers, which take the macro's data two edges after the request; the
+framer's link registers, which drive the idle pattern in every cycle without a word; the register
+block's counters; synchronizers, time copies, valid bits and the other control registers that load in
+most cycles.
+
 The lane, bunch and register clocks have small trees of their own. Each lane tree starts at its pin on
 the top edge and serves only its slice, and the capture clusters are clocked through the delay line
 alone.
