@@ -33,6 +33,14 @@ module bank_writes_check (
     foreach (depth[bank]) depth[bank] = 0;
   end
 
+  // GATE HELD CLOSED OR EVERY GATE OPEN
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
+`ifdef SCAN_ENABLE
+  initial force solapur_eoc_tb.dut.scan_en = 1'b1;
+`endif
+
   function automatic void fail(string text);
     errors++;
     if (errors <= 20) $display("BANK WRITES ERROR at %0.1f ns: %s", $realtime, text);

@@ -27,10 +27,12 @@ module drain_crc_tb;
   logic [15:0]       xfer_crc_part;
   logic [1:0]        framer_hit_credit = '0;
   logic              framer_header_credit = 1'b0;
+  logic              scan_enable = 1'b0;   // +scan_enable opens every clock gate
 
   eoc_drain dut (
     .clock               (clock),
     .reset_n             (reset_n),
+    .scan_enable         (scan_enable),
     .closure_valid       (closure_valid),
     .closure_bucket      (closure_bucket),
     .closure_time        (closure_time),
@@ -53,6 +55,11 @@ module drain_crc_tb;
   );
 
   always #(PERIOD / 2.0) clock = ~clock;
+
+  // GATE HELD CLOSED
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
 
   // RESULTS
   int passed = 0;
@@ -115,11 +122,14 @@ module drain_crc_tb;
     foreach (seen[i]) seen[i] = 0;
   end
 
+  int feeds_forced = -1;   // layer of stage inputs forced with random contents, see FORCED FEEDS
+  bit stage_forced = 1'b0; // the D1 registers are forced
+
   always @(negedge clock) begin
     int kind;
     logic [15:0] expected;
     kind = {xfer_header_valid, xfer_hit_valid};
-    if (reset_n && defined[kind]) begin
+    if (reset_n && defined[kind] && feeds_forced != 0) begin
       seen[kind]++;
       expected = expected_part();
       if (xfer_crc_part !== expected) begin
@@ -161,6 +171,146 @@ module drain_crc_tb;
       end
     end
   end
+
+  // GATED REGISTERS
+  // At every edge each register group behind a clock gate must show what the edge before left in it: its
+  // input where its stage loaded, its old value where the stage before it held no read or header.
+  localparam int HOLD = 0;
+  localparam int LOAD = 1;
+
+  typedef logic [79:0] field_t;
+
+  typedef struct {
+    string  group;
+    int     index;
+    field_t held;
+    field_t loaded;
+    int     kind;
+  } expectation_t;
+
+  expectation_t expectations [$];
+  string        gate_groups [$];
+  int           gate_loads [string];
+  int           gate_holds [string];
+  int           gate_errors [string];
+  int           gate_open_loads [string];   // loads where the stage should hold, with every gate open
+  bit           check_holds = 1'b1;
+
+  function automatic field_t gate_value(input string group, input int index);
+    case (group)
+      "read word": return field_t'(dut.read_word[index]);
+      "issue header": return field_t'({dut.issue_time, dut.issue_count, dut.issue_overflow});
+      "D0 bank": return field_t'(dut.stage_bank[0]);
+      "D0 header": return field_t'({dut.stage_time[0], dut.stage_count[0], dut.stage_overflow[0]});
+      "D1 bank": return field_t'(dut.stage_bank[1]);
+      "D1 header": return field_t'({dut.stage_time[1], dut.stage_count[1], dut.stage_overflow[1]});
+      "D2 hit": return field_t'(dut.drain_hit[index]);
+      "D2 header": return field_t'({dut.drain_time, dut.drain_count, dut.drain_overflow, dut.drain_header_crc});
+      "D3 hit": return field_t'(xfer_hit[index]);
+      "D3 header": return field_t'({xfer_time, xfer_count, xfer_overflow});
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic void gate_expect(input string group, input int index, input field_t loaded, input bit loads);
+    expectation_t item;
+    if (!gate_errors.exists(group)) begin
+      gate_groups.push_back(group);
+      gate_loads[group] = 0;
+      gate_holds[group] = 0;
+      gate_errors[group] = 0;
+      gate_open_loads[group] = 0;
+    end
+    item.group = group;
+    item.index = index;
+    item.held = gate_value(group, index);
+    item.loaded = loaded;
+    item.kind = loads ? LOAD : HOLD;
+    expectations.push_back(item);
+  endfunction
+
+  function automatic void gate_compare(input expectation_t item);
+    field_t value;
+    bit ok;
+    value = gate_value(item.group, item.index);
+    ok = item.kind == LOAD ? value === item.loaded : value === item.held;
+    if (!ok && item.kind == HOLD && !check_holds) begin
+      gate_open_loads[item.group]++;
+    end else if (!ok) begin
+      gate_errors[item.group]++;
+      if (gate_errors[item.group] <= 5) begin
+        $display("FAIL %0t: %s %0d %s (%0h, held %0h, input %0h)", $time, item.group, item.index,
+                 item.kind == LOAD ? "did not load" : "reloaded while empty", value, item.held, item.loaded);
+      end
+    end else if (item.held !== item.loaded) begin
+      if (item.kind == LOAD) gate_loads[item.group]++;
+      else if (check_holds) gate_holds[item.group]++;
+    end
+  endfunction
+
+  // The forced phases drive some registers from outside, so their own checks pause.
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      expectations.delete();
+    end else begin
+      foreach (expectations[i]) begin
+        string group;
+        group = expectations[i].group;
+        if (!(stage_forced && group == "D1 header") && !(feeds_forced == 0 && (group == "issue header" || group == "D2 hit"
+            || group == "D2 header")) && !(feeds_forced == 1 && (group == "D0 bank" || group == "D0 header"))) begin
+          gate_compare(expectations[i]);
+        end
+      end
+      expectations.delete();
+
+      // read words: the slot or slots issued to each bank
+      for (int bank = 0; bank < BANKS; bank++) begin
+        bit first;
+        bit second;
+        first = dut.hits_now != 2'd0 && dut.first_bank == 4'(bank);
+        second = dut.hits_now == 2'd2 && dut.second_bank == 4'(bank);
+        gate_expect("read word", bank, field_t'({dut.issue_bucket, first ? dut.first_row : dut.second_row}),
+                    first || second);
+      end
+
+      // header issue, then each stage from the one before it
+      gate_expect("issue header", 0, field_t'({closure_time, closure_count, closure_overflow}), dut.start);
+      gate_expect("D0 bank", 0, field_t'(dut.issue_bank), dut.issue_valid[0]);
+      gate_expect("D0 header", 0, field_t'({dut.issue_time, dut.issue_count, dut.issue_overflow}), dut.issue_header);
+      gate_expect("D1 bank", 0, field_t'(dut.stage_bank[0]), dut.stage_valid[0][0]);
+      gate_expect("D1 header", 0, field_t'({dut.stage_time[0], dut.stage_count[0], dut.stage_overflow[0]}),
+                  dut.stage_header[0]);
+      for (int slot = 0; slot < 2; slot++) begin
+        gate_expect("D2 hit", slot, field_t'(read_data[dut.stage_bank[1][slot]]), dut.stage_valid[1][slot]);
+      end
+      gate_expect("D2 header", 0, field_t'({dut.stage_time[1], dut.stage_count[1], dut.stage_overflow[1],
+                                            dut.header_crc_next}), dut.stage_header[1]);
+      for (int slot = 0; slot < 2; slot++) begin
+        gate_expect("D3 hit", slot, field_t'(dut.drain_hit[slot]), dut.drain_valid[slot]);
+      end
+      gate_expect("D3 header", 0, field_t'({dut.drain_time, dut.drain_count, dut.drain_overflow}), dut.drain_header);
+    end
+  end
+
+  // every group must have loaded and held with a different input
+  task automatic check_gates();
+    foreach (gate_groups[i]) begin
+      string group;
+      group = gate_groups[i];
+      if (check_holds) begin
+        $display("GATE %-12s %6d loads, %6d holds, %0d errors", group, gate_loads[group], gate_holds[group],
+                 gate_errors[group]);
+      end else begin
+        $display("GATE %-12s %6d loads, %0d errors, %0d loads in place of a hold with every gate open", group,
+                 gate_loads[group], gate_errors[group], gate_open_loads[group]);
+      end
+      check(gate_errors[group] == 0, $sformatf("%s: %0d wrong loads or holds", group, gate_errors[group]));
+      check(gate_loads[group] > 0, $sformatf("%s never loaded a new value", group));
+      if (check_holds) begin
+        check(gate_holds[group] > 0, $sformatf("%s never held against a new input", group));
+      end
+    end
+  endtask
 
   // CLOSURES AND BANK DATA
   // Every bank returns new random data each cycle, so the D2 registers hold random hits.
@@ -213,6 +363,7 @@ module drain_crc_tb;
   // from the same words as the header beside it. The hits come from the random bank data.
   task automatic force_stage(input int cycles);
     forcing = 1;
+    stage_forced = 1'b1;
     for (int n = 0; n < cycles; n++) begin
       @(negedge clock);
       force dut.stage_header[1] = 1'($urandom());
@@ -227,6 +378,67 @@ module drain_crc_tb;
     release dut.stage_time[1];
     release dut.stage_count[1];
     release dut.stage_overflow[1];
+    repeat (2) @(negedge clock);
+    stage_forced = 1'b0;
+  endtask
+
+  // FORCED FEEDS
+  // In a pipeline gated on valid bits, a stage's inputs while the stage before it is empty equal what it
+  // already holds, so a reload would not be seen. Here the registers that feed D0 and D3 (layer 0), or D1
+  // (layer 1), are forced with random contents and valid bits, and each stage behind them must load
+  // exactly on a valid bit and hold otherwise. The checks of the forced registers, and in layer 0 the
+  // CRC part, pause until the forced contents have left.
+  task automatic force_feeds(input int layer, input int cycles);
+    forcing = 1;
+    feeds_forced = layer;
+    for (int n = 0; n < cycles; n++) begin
+      @(negedge clock);
+      if (layer == 0) begin
+        force dut.issue_valid = 2'($urandom());
+        force dut.issue_header = 1'($urandom());
+        force dut.issue_bank = 8'($urandom());
+        force dut.issue_time = 16'($urandom());
+        force dut.issue_count = 6'($urandom());
+        force dut.issue_overflow = 10'($urandom());
+        force dut.drain_valid = 2'($urandom());
+        force dut.drain_header = 1'($urandom());
+        force dut.drain_hit = {$urandom(), $urandom(), $urandom()};
+        force dut.drain_time = 16'($urandom());
+        force dut.drain_count = 6'($urandom());
+        force dut.drain_overflow = 10'($urandom());
+      end else begin
+        force dut.stage_valid[0] = 2'($urandom());
+        force dut.stage_header[0] = 1'($urandom());
+        force dut.stage_bank[0] = 8'($urandom());
+        force dut.stage_time[0] = 16'($urandom());
+        force dut.stage_count[0] = 6'($urandom());
+        force dut.stage_overflow[0] = 10'($urandom());
+      end
+    end
+    @(negedge clock);
+    if (layer == 0) begin
+      release dut.issue_valid;
+      release dut.issue_header;
+      release dut.issue_bank;
+      release dut.issue_time;
+      release dut.issue_count;
+      release dut.issue_overflow;
+      release dut.drain_valid;
+      release dut.drain_header;
+      release dut.drain_hit;
+      release dut.drain_time;
+      release dut.drain_count;
+      release dut.drain_overflow;
+    end else begin
+      release dut.stage_valid[0];
+      release dut.stage_header[0];
+      release dut.stage_bank[0];
+      release dut.stage_time[0];
+      release dut.stage_count[0];
+      release dut.stage_overflow[0];
+    end
+    repeat (8) @(negedge clock);
+    feeds_forced = -1;
   endtask
 
   // SCENARIOS
@@ -240,6 +452,10 @@ module drain_crc_tb;
     int kind;
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
+    end
+    if ($test$plusargs("scan_enable")) begin
+      scan_enable = 1'b1;
+      check_holds = 1'b0;
     end
     case_name[3'b100] = "header alone";
     case_name[3'b101] = "header and one hit";
@@ -279,6 +495,12 @@ module drain_crc_tb;
       kind = defined_kinds[i];
       $display("%-20s %5d through the ports, %4d forced", case_name[kind], natural[kind], seen[kind] - natural[kind]);
     end
+    // forced stage inputs for the gated registers
+    force_feeds(0, 1000);
+    force_feeds(1, 1000);
+    check(mismatches == first_mismatches,
+          $sformatf("part of every transfer with forced stage inputs (%0d wrong)", mismatches - first_mismatches));
+    check_gates();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "drain CRC part test failed");

@@ -4,11 +4,17 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/tests/drain_crc}
 rtl=${RTL_DIR:-$root/rtl}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 
-verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --Mdir "$out/obj" --top-module drain_crc_tb -o drain_crc_tb \
-  "$rtl/eoc_pkg.sv" "$rtl/eoc_drain.sv" "$root/tests/drain_crc/drain_crc_tb.sv" > "$out/build.log" 2>&1
+# HOLD_GATE names an eoc_clock_gate instance to hold closed, SCAN_ENABLE=1 opens every gate.
+hold=${HOLD_GATE:+-DHOLD_GATE=$HOLD_GATE}
+scan=${SCAN_ENABLE:++scan_enable}
+
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  $hold --Mdir "$out/obj" --top-module drain_crc_tb -o drain_crc_tb \
+  "$rtl/eoc_pkg.sv" "$rtl/eoc_clock_gate.sv" "$rtl/eoc_drain.sv" "$root/tests/drain_crc/drain_crc_tb.sv" \
+  -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$out/build.log"
   echo "0 passed, 1 failed"
@@ -19,7 +25,7 @@ status=0
 total_passed=0
 total_failed=0
 for seed in 1 2; do
-  "$out/obj/drain_crc_tb" +seed=$seed > "$out/run.$seed.log" 2>&1
+  "$out/obj/drain_crc_tb" +seed=$seed $scan > "$out/run.$seed.log" 2>&1
   code=$?
   grep -E '^FAIL|^ERROR|Assertion|%Error' "$out/run.$seed.log" | head -20
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/run.$seed.log" | tail -1)

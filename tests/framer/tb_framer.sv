@@ -24,10 +24,12 @@ module tb_framer;
   logic [3:0][15:0] link_data;
   logic [3:0]       link_frame;
   logic             frame_event;
+  logic             scan_enable = 1'b0;   // +scan_enable opens every clock gate
 
   eoc_framer dut (
     .clock               (clock),
     .reset_n             (reset_n),
+    .scan_enable         (scan_enable),
     .xfer_header_valid   (xfer_header_valid),
     .xfer_time           (xfer_time),
     .xfer_count          (xfer_count),
@@ -43,6 +45,11 @@ module tb_framer;
   );
 
   always #(PERIOD / 2.0) clock = ~clock;
+
+  // GATE HELD CLOSED
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
 
   // RESULTS
   int cycle = 0;
@@ -207,6 +214,121 @@ module tb_framer;
     end
   end
 
+  // GATED STORES
+  // At every edge each buffer entry and the running CRC must show what the edge before left in them: the
+  // transfer written into that entry, or its old contents. The write positions follow the hits and
+  // headers received since reset, in order around each buffer.
+  int          hit_position;
+  int          header_position;
+  logic [47:0] hit_held [FRAMER_HIT_CREDITS];
+  logic [47:0] hit_loaded [FRAMER_HIT_CREDITS];
+  bit          hit_loads [FRAMER_HIT_CREDITS];
+  logic [31:0] header_held [FRAMER_HEADER_CREDITS];
+  logic [31:0] header_loaded [FRAMER_HEADER_CREDITS];
+  bit          header_loads [FRAMER_HEADER_CREDITS];
+  logic [15:0] crc_held [FRAMER_HEADER_CREDITS];
+  logic [15:0] crc_loaded [FRAMER_HEADER_CREDITS];
+  bit          crc_loads [FRAMER_HEADER_CREDITS];
+  logic [15:0] running_held;
+  logic [15:0] running_loaded;
+  bit          running_loads;
+  bit          store_armed = 1'b0;
+  bit          check_holds = 1'b1;
+  int          store_loads [string];
+  int          store_holds [string];
+  int          store_errors = 0;
+  int          store_open_loads = 0;
+
+  function automatic void store_compare(input string group, input int index, input logic [47:0] value,
+                                        input logic [47:0] held, input logic [47:0] loaded, input bit loads);
+    if (!store_loads.exists(group)) begin
+      store_loads[group] = 0;
+      store_holds[group] = 0;
+    end
+    if (loads ? value !== loaded : value !== held) begin
+      if (!loads && !check_holds) begin
+        store_open_loads++;
+      end else begin
+        store_errors++;
+        if (store_errors <= 5) begin
+          $display("FAIL cycle %0d: %s %0d %s (%h, held %h, input %h)", cycle, group, index,
+                   loads ? "did not load" : "changed without a write", value, held, loaded);
+        end
+      end
+    end else if (held !== loaded) begin
+      if (loads) store_loads[group]++;
+      else if (check_holds) store_holds[group]++;
+    end
+  endfunction
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      store_armed = 1'b0;
+      hit_position = 0;
+      header_position = 0;
+    end else begin
+      if (store_armed) begin
+        for (int e = 0; e < FRAMER_HIT_CREDITS; e++) begin
+          store_compare("hit entry", e, dut.hit_store[e], hit_held[e], hit_loaded[e], hit_loads[e]);
+        end
+        for (int e = 0; e < FRAMER_HEADER_CREDITS; e++) begin
+          store_compare("header entry", e, 48'({dut.header_time[e], dut.header_word[e]}), 48'(header_held[e]),
+                        48'(header_loaded[e]), header_loads[e]);
+          store_compare("header CRC", e, 48'(dut.header_crc[e]), 48'(crc_held[e]), 48'(crc_loaded[e]), crc_loads[e]);
+        end
+        store_compare("running CRC", 0, 48'(dut.receive_crc), 48'(running_held), 48'(running_loaded), running_loads);
+      end
+
+      // an entry that no write selects is compared against this cycle's first hit, which it must not take
+      for (int e = 0; e < FRAMER_HIT_CREDITS; e++) begin
+        hit_held[e] = dut.hit_store[e];
+        hit_loaded[e] = xfer_hit_valid[0] ? xfer_hit[0] : hit_held[e];
+        hit_loads[e] = 1'b0;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (xfer_hit_valid[h]) begin
+          hit_loaded[hit_position] = xfer_hit[h];
+          hit_loads[hit_position] = 1'b1;
+          hit_position = (hit_position + 1) % FRAMER_HIT_CREDITS;
+        end
+      end
+      for (int e = 0; e < FRAMER_HEADER_CREDITS; e++) begin
+        header_held[e] = {dut.header_time[e], dut.header_word[e]};
+        header_loaded[e] = xfer_header_valid ? {xfer_time, xfer_count, xfer_overflow} : header_held[e];
+        header_loads[e] = xfer_header_valid && e == header_position;
+        crc_held[e] = dut.header_crc[e];
+        crc_loaded[e] = dut.frame_received ? dut.crc_next : crc_held[e];
+        crc_loads[e] = dut.frame_received && e == int'(dut.receive_slot);
+      end
+      if (xfer_header_valid) begin
+        header_position = (header_position + 1) % FRAMER_HEADER_CREDITS;
+      end
+      running_held = dut.receive_crc;
+      running_loaded = dut.crc_next;
+      running_loads = xfer_header_valid || xfer_hit_valid[0];
+      store_armed = 1'b1;
+    end
+  end
+
+  task automatic check_stores();
+    foreach (store_loads[group]) begin
+      if (check_holds) begin
+        $display("GATE %-12s %6d loads, %6d holds", group, store_loads[group], store_holds[group]);
+      end else begin
+        $display("GATE %-12s %6d loads", group, store_loads[group]);
+      end
+      check(store_loads[group] > 0, $sformatf("%s never loaded a new value", group));
+      // the running CRC's input equals its value while it holds
+      if (check_holds && group != "running CRC") begin
+        check(store_holds[group] > 0, $sformatf("%s never held against a new input", group));
+      end
+    end
+    if (!check_holds) begin
+      $display("GATE %0d loads in place of a hold with every gate open", store_open_loads);
+    end
+    check(store_errors == 0, $sformatf("%0d wrong loads or holds of the stores", store_errors));
+  endtask
+
   // SCENARIOS
   int unsigned seed = 1;
 
@@ -289,6 +411,10 @@ module tb_framer;
     int set[$];
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("fault_part=%d", fault_part));
+    if ($test$plusargs("scan_enable")) begin
+      scan_enable = 1'b1;
+      check_holds = 1'b0;
+    end
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
@@ -340,6 +466,7 @@ module tb_framer;
     backlog(48, 16, 1.30, 0.0);
     backlog(0, 40, 0.0, 0.258);
 
+    check_stores();
     $display("longest drain read to link register: %0d cycles", worst_latency);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0 || errors != 0) begin

@@ -18,8 +18,14 @@ module group_select_tb;
   logic             group_valid;
   logic [47:0]      group_hit;
   logic             group_ready = 1'b1;
+  logic             scan_enable = 1'b0;   // +scan_enable opens the clock gate
 
   eoc_group_select dut (.*);
+
+  // GATE HELD CLOSED
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
 
   // CHECK BOOKKEEPING
   int errors = 0;
@@ -122,6 +128,59 @@ module group_select_tb;
     check(head_take == model_take, $sformatf("head_take %b, expected %b", head_take, model_take));
   endtask
 
+  // GATED HIT REGISTER
+  // At every edge group_hit must show what the edge before left in it: the chosen head where C1 loaded
+  // one, its old value where C1 was stalled or no lane had a head. Where heads wait on busy buckets and
+  // none is chosen, C1 empties and may keep or clear its hit.
+  logic [47:0] hit_held;
+  logic [47:0] hit_loaded;
+  int          hit_kind;          // 0 hold, 1 load, 2 either
+  bit          hit_empty;
+  bit          hit_armed = 1'b0;
+  bit          check_holds = 1'b1;
+  int          gate_loads = 0;
+  int          gate_holds = 0;
+  int          gate_empty_holds = 0;
+  int          gate_errors = 0;
+  int          gate_open_loads = 0;
+  int          gate_waiting_clears = 0;   // C1 cleared while its heads waited on busy buckets
+
+  always @(posedge clock) begin
+    if (!reset_n) begin
+      hit_armed = 1'b0;
+    end else begin
+      bit load;
+      bit heads;
+      if (hit_armed) begin
+        bit ok;
+        ok = hit_kind == 0 ? group_hit === hit_held : hit_kind == 1 ? group_hit === hit_loaded
+             : group_hit === hit_held || group_hit === hit_loaded;
+        if (!ok && hit_kind == 0 && !check_holds) begin
+          gate_open_loads++;
+        end else if (!ok) begin
+          gate_errors++;
+          if (gate_errors <= 5) begin
+            $display("FAIL %0t: group_hit %s (%h, held %h, input %h)", $time,
+                     hit_kind == 1 ? "did not load" : hit_empty ? "reloaded while empty" : "reloaded while stalled",
+                     group_hit, hit_held, hit_loaded);
+          end
+        end else if (hit_held !== hit_loaded) begin
+          if (hit_kind == 2 && group_hit === hit_loaded) gate_waiting_clears++;
+          if (hit_kind == 1) gate_loads++;
+          if (hit_kind == 0 && check_holds) gate_holds++;
+          if (hit_kind == 0 && check_holds && hit_empty) gate_empty_holds++;
+        end
+      end
+      load = !group_valid || group_ready;
+      heads = (head_valid & ~head_take) != 4'b0000;
+      hit_held = group_hit;
+      hit_loaded = dut.chosen_hit;
+      hit_kind = !load ? 0 : dut.grant != 4'b0000 ? 1 : heads ? 2 : 0;
+      hit_empty = load && !heads;
+      hit_armed = 1'b1;
+    end
+  end
+
   // STIMULUS
   // Each cycle: a hit arrives on a lane with arrival_percent, C2 stalls in bursts, now steps every fourth
   // cycle, and busy flags change on a few buckets around the hits' times.
@@ -192,6 +251,10 @@ module group_select_tb;
   // MAIN
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("scan_enable")) begin
+      scan_enable = 1'b1;
+      check_holds = 1'b0;
+    end
     void'($urandom(seed));
     for (int lane = 0; lane < 4; lane++) begin
       lane_queue[lane].delete();
@@ -254,6 +317,19 @@ module group_select_tb;
     check(holds_in_stall >= 50, $sformatf("only %0d held hits during a stall", holds_in_stall));
     check(skips >= 50, $sformatf("only %0d heads skipped", skips));
     check(contested >= 50, $sformatf("only %0d cycles with more than one eligible head", contested));
+    if (check_holds) begin
+      $display("GATE group_hit %0d loads, %0d holds (%0d empty), %0d clears while heads waited, %0d errors",
+               gate_loads, gate_holds, gate_empty_holds, gate_waiting_clears, gate_errors);
+    end else begin
+      $display("GATE group_hit %0d loads, %0d errors, %0d loads in place of a hold with the gate open", gate_loads,
+               gate_errors, gate_open_loads);
+    end
+    check(gate_errors == 0, $sformatf("group_hit: %0d wrong loads or holds", gate_errors));
+    check(gate_loads > 0, "group_hit never loaded a new value");
+    if (check_holds) begin
+      check(gate_holds > 0, "group_hit never held against a new input");
+      check(gate_empty_holds > 0, "group_hit never held while empty");
+    end
     $display("%0d hits, %0d empty C1 loads and %0d holds during stalls, %0d skips, %0d contested cycles",
              delivered, fills_in_stall, holds_in_stall, skips, contested);
     $display("%0d passed, %0d failed", checks - errors, errors);

@@ -4,12 +4,18 @@ set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${BUILD_DIR:-$root/build/tests/group_select}
 rtl=${RTL_DIR:-$root/rtl}
+cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 rm -f "$out"/seed*.log
 
-verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --Mdir "$out/obj" --top-module group_select_tb -o group_select_tb \
-  "$rtl/eoc_group_select.sv" "$root/tests/group_select/group_select_tb.sv" > "$out/build.log" 2>&1
+# HOLD_GATE names an eoc_clock_gate instance to hold closed, SCAN_ENABLE=1 opens every gate.
+hold=${HOLD_GATE:+-DHOLD_GATE=$HOLD_GATE}
+scan=${SCAN_ENABLE:++scan_enable}
+
+verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+  $hold --Mdir "$out/obj" --top-module group_select_tb -o group_select_tb \
+  "$rtl/eoc_clock_gate.sv" "$rtl/eoc_group_select.sv" "$root/tests/group_select/group_select_tb.sv" \
+  -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -20 "$out/build.log"
   echo "0 passed, 1 failed"
@@ -19,7 +25,7 @@ fi
 passed=0
 failed=0
 for seed in ${SEEDS:-1 2 3 4 5}; do
-  "$out/obj/group_select_tb" +seed=$seed "$@" > "$out/seed$seed.log" 2>&1
+  "$out/obj/group_select_tb" +seed=$seed $scan "$@" > "$out/seed$seed.log" 2>&1
   status=$?
   grep -E '^FAIL|Assertion|%Error' "$out/seed$seed.log" | head -10
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/seed$seed.log" | tail -1)

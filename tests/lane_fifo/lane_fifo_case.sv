@@ -3,6 +3,7 @@ module lane_fifo_case #(
   parameter int DEPTH = 4
 ) (
   input  int unsigned seed,
+  input  logic        scan_enable,
   output logic        finished,
   output int          failures
 );
@@ -75,7 +76,7 @@ module lane_fifo_case #(
     .clock_lane   (clock_lane),
     .reset_lane_n (reset_lane_n),
     .reset_count_n(reset_lane_n),
-    .scan_enable  (1'b0),
+    .scan_enable  (scan_enable),
     .write_valid  (write_valid),
     .write_hit    (write_hit),
     .align_error  (align_error),
@@ -209,6 +210,58 @@ module lane_fifo_case #(
     read_code_previous <= 8'(dut.read_code);
   end
 
+  // GATED HEAD AND READ POINTER
+  // At every core edge the head and the read pointer must show what the edge before left in them: the
+  // next word and the next step where the head loaded, their old values otherwise.
+  logic [47:0] head_held;
+  logic [47:0] head_loaded;
+  logic [5:0]  index_held;
+  logic [5:0]  index_loaded;
+  bit          head_loads_now;
+  bit          gate_armed;
+  int          head_loads;
+  int          head_holds;
+  int          index_loads;
+  int          index_holds;
+
+  initial begin
+    gate_armed = 1'b0;
+    head_loads = 0;
+    head_holds = 0;
+    index_loads = 0;
+    index_holds = 0;
+  end
+
+  always @(posedge clock_core) begin
+    if (!reset_core_n) begin
+      gate_armed = 1'b0;
+    end else begin
+      if (gate_armed) begin
+        if (head_loads_now ? head_hit !== head_loaded : head_hit !== head_held && !scan_enable) begin
+          fail($sformatf("head %s (%h, held %h, input %h)", head_loads_now ? "did not load" : "reloaded while idle",
+                         head_hit, head_held, head_loaded));
+        end else if (head_held !== head_loaded) begin
+          if (head_loads_now) head_loads = head_loads + 1;
+          else head_holds = head_holds + 1;
+        end
+        if (head_loads_now ? 6'(dut.read_index) !== index_loaded : 6'(dut.read_index) !== index_held) begin
+          fail($sformatf("read pointer %s (%0d, held %0d, input %0d)", head_loads_now ? "did not step" : "moved while idle",
+                         dut.read_index, index_held, index_loaded));
+        end else if (head_loads_now) begin
+          index_loads = index_loads + 1;
+        end else begin
+          index_holds = index_holds + 1;
+        end
+      end
+      head_loads_now = dut.load;
+      head_held = head_hit;
+      head_loaded = dut.storage[dut.read_address];
+      index_held = 6'(dut.read_index);
+      index_loaded = int'(dut.read_index) == 2 * DEPTH - 1 ? 6'd0 : 6'(dut.read_index) + 6'd1;
+      gate_armed = 1'b1;
+    end
+  end
+
   // SEQUENCE
   // Controls change on falling edges, away from the edges that sample them.
   task automatic lane_step(input int cycles);
@@ -325,8 +378,13 @@ module lane_fifo_case #(
     if (codes_seen != 2 * DEPTH) begin
       fail($sformatf("write pointer took %0d codes, expected %0d", codes_seen, 2 * DEPTH));
     end
+    if (head_loads == 0 || index_loads == 0 || (!scan_enable && (head_holds == 0 || index_holds == 0))) begin
+      fail("the head or the read pointer never loaded or never held against a new input");
+    end
     $display("depth %0d: %0d written, %0d read, %0d dropped, %0d alignment errors, %0d pointer codes",
       DEPTH, written, read_count, drops, aligns_seen, codes_seen);
+    $display("depth %0d: GATE head %0d loads, %0d holds; read pointer %0d steps, %0d holds", DEPTH, head_loads,
+             head_holds, index_loads, index_holds);
     finished = 1'b1;
   end
 

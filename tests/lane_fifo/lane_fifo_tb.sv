@@ -4,17 +4,34 @@ module lane_fifo_tb;
   int unsigned seed;
   logic [3:0]  finished;
   int          failures [4];
+  logic        scan_enable = 1'b0;   // +scan_enable opens every clock gate
 
-  lane_fifo_case #(.DEPTH(4))  u_depth4  (.seed(seed), .finished(finished[0]), .failures(failures[0]));
-  lane_fifo_case #(.DEPTH(12)) u_depth12 (.seed(seed), .finished(finished[1]), .failures(failures[1]));
-  lane_fifo_case #(.DEPTH(16)) u_depth16 (.seed(seed), .finished(finished[2]), .failures(failures[2]));
-  lane_fifo_case #(.DEPTH(24)) u_depth24 (.seed(seed), .finished(finished[3]), .failures(failures[3]));
+  lane_fifo_case #(.DEPTH(4)) u_depth4 (
+    .seed(seed), .scan_enable(scan_enable), .finished(finished[0]), .failures(failures[0])
+  );
+  lane_fifo_case #(.DEPTH(12)) u_depth12 (
+    .seed(seed), .scan_enable(scan_enable), .finished(finished[1]), .failures(failures[1])
+  );
+  lane_fifo_case #(.DEPTH(16)) u_depth16 (
+    .seed(seed), .scan_enable(scan_enable), .finished(finished[2]), .failures(failures[2])
+  );
+  lane_fifo_case #(.DEPTH(24)) u_depth24 (
+    .seed(seed), .scan_enable(scan_enable), .finished(finished[3]), .failures(failures[3])
+  );
 
   initial begin
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if ($test$plusargs("scan_enable")) begin
+      scan_enable = 1'b1;
+    end
   end
+
+  // GATE HELD CLOSED
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
 
   initial begin
     #1;

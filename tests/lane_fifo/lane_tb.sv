@@ -63,6 +63,14 @@ module lane_tb;
     $display("FAIL: %s (time %0t)", message, $time);
   endtask
 
+  logic scan_enable = 1'b0;   // +scan_enable opens every clock gate
+
+  initial begin
+    if ($test$plusargs("scan_enable")) begin
+      scan_enable = 1'b1;
+    end
+  end
+
   eoc_lane #(
     .LANE(LANE)
   ) dut (
@@ -71,7 +79,7 @@ module lane_tb;
     .lane_data   (lane_data),
     .lane_valid  (lane_valid),
     .test_mode   (1'b0),
-    .scan_enable (1'b0),
+    .scan_enable (scan_enable),
     .rst_core_n  (rst_core_n),
     .clock_core  (clock_core),
     .reset_core_n(reset_core_n),
@@ -84,6 +92,11 @@ module lane_tb;
   );
 
   assign head_take = head_valid && take_enable;
+
+  // GATE HELD CLOSED
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
 
   // CORE CLOCK AND RESET
   initial begin

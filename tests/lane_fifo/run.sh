@@ -2,12 +2,16 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build=$root/build/lane/tests
+build=${BUILD_DIR:-$root/build/lane/tests}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 seeds=${SEEDS:-"1 2 3 4 5 6 7 8"}
 passed=0
 failed=0
 mkdir -p "$build"
+
+# HOLD_GATE names an eoc_clock_gate instance to hold closed, SCAN_ENABLE=1 opens every gate.
+hold=${HOLD_GATE:+-DHOLD_GATE=$HOLD_GATE}
+scan=${SCAN_ENABLE:++scan_enable}
 
 record() {
   if [ "$1" -eq 0 ]; then
@@ -51,14 +55,19 @@ for bench in lane_fifo_tb lane_tb; do
     lane_fifo_tb) files="$root/tests/lane_fifo/lane_fifo_case.sv $root/tests/lane_fifo/lane_fifo_tb.sv" ;;
     lane_tb) files="$root/tests/lane_fifo/lane_tb.sv" ;;
   esac
+  # a held gate lies in one of the two benches
+  case ${HOLD_GATE:-} in
+    $bench.*) bench_hold=$hold ;;
+    *) bench_hold= ;;
+  esac
   verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
-    -j 4 --top-module $bench -Mdir "$build/$bench" $rtl $models $files > "$build/$bench.build.log" 2>&1
+    -j 4 $bench_hold --top-module $bench -Mdir "$build/$bench" $rtl $models $files > "$build/$bench.build.log" 2>&1
   status=$?
   record $status "build $bench"
   [ $status -eq 0 ] || continue
   for seed in $seeds; do
     log=$build/$bench.seed$seed.log
-    timeout 10 "$build/$bench/V$bench" +seed=$seed > "$log" 2>&1
+    timeout 10 "$build/$bench/V$bench" +seed=$seed $scan > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
       status=1

@@ -13,6 +13,7 @@ module reg_port_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("reg_period=%f", reg_period));
+    if ($test$plusargs("scan_enable")) scan_enable = 1'b1;
     void'($urandom(seed));
     #(real'($urandom_range(6000)) / 1000.0);
     forever #(core_period / 2.0) clock_core = !clock_core;
@@ -61,6 +62,7 @@ module reg_port_tb;
   logic             frame_event = 1'b0;
   logic [15:0]      now = '0;
   logic [15:0]      lane_enable;
+  logic             scan_enable = 1'b0;   // +scan_enable opens every clock gate
 
   eoc_reset_sync u_core_reset (
     .clock      (clock_core),
@@ -92,6 +94,7 @@ module reg_port_tb;
   eoc_regs u_regs (
     .clock            (clock_core),
     .reset_n          (reset_core_n),
+    .scan_enable      (scan_enable),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_address   (access_address),
@@ -121,6 +124,66 @@ module reg_port_tb;
       failed++;
       $display("FAIL %t: %s", $realtime, what);
     end
+  endtask
+
+  // GATE HELD CLOSED
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
+
+  // GATED CONFIGURATION
+  // At every core edge LANE_ENABLE and SCRATCH must show what the edge before left in them: the write
+  // data after a write to their address, their old value otherwise.
+  logic [1:0][15:0] config_held;
+  logic [1:0][15:0] config_loaded;
+  logic [1:0]       config_loads_now;
+  bit               config_other_write;   // a write in the cycle, to whichever address
+  bit               config_armed = 1'b0;
+  int               config_loads [2] = '{0, 0};
+  int               config_holds [2] = '{0, 0};
+  int               config_errors = 0;
+  string            config_name [2] = '{"LANE_ENABLE", "SCRATCH"};
+
+  always @(posedge clock_core) begin
+    if (reset_core_n !== 1'b1) begin
+      config_armed = 1'b0;
+    end else begin
+      logic [1:0][15:0] value;
+      value = {u_regs.scratch, lane_enable};
+      if (config_armed) begin
+        for (int index = 0; index < 2; index++) begin
+          if (config_loads_now[index] ? value[index] !== config_loaded[index]
+              : value[index] !== config_held[index] && !scan_enable) begin
+            config_errors++;
+            if (config_errors <= 5) begin
+              $display("FAIL %t: %s %s (%h, held %h, write data %h)", $realtime, config_name[index],
+                       config_loads_now[index] ? "did not load" : "changed without a write", value[index],
+                       config_held[index], config_loaded[index]);
+            end
+          end else if (config_held[index] !== config_loaded[index]) begin
+            if (config_loads_now[index]) config_loads[index]++;
+            else if (config_other_write) config_holds[index]++;
+          end
+        end
+      end
+      config_other_write = access_valid && access_write;
+      config_loads_now[0] = access_valid && access_write && access_address == 8'h01;
+      config_loads_now[1] = access_valid && access_write && access_address == 8'h03;
+      config_held = value;
+      config_loaded = {access_write_data, access_write_data};
+      config_armed = 1'b1;
+    end
+  end
+
+  task automatic check_gates();
+    for (int index = 0; index < 2; index++) begin
+      $display("GATE %s %0d loads, %0d holds through a write to another address", config_name[index],
+               config_loads[index], config_holds[index]);
+      check(config_loads[index] > 0, $sformatf("%s never loaded a new value", config_name[index]));
+      check(scan_enable || config_holds[index] > 0,
+            $sformatf("%s never held through a write to another address", config_name[index]));
+    end
+    check(config_errors == 0, $sformatf("%0d wrong loads or holds of the configuration", config_errors));
   endtask
 
   // EVENT SOURCES
@@ -631,6 +694,7 @@ module reg_port_tb;
              pending_before, pending_after, pending_redone);
     check(pending_before > 0 && pending_redone > 0 && pending_after > pending_redone,
           "core reset met a write in every phase");
+    check_gates();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -8,11 +8,15 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p "$out"
 rm -f "$out"/seed*.log
 
+# HOLD_GATE names an eoc_clock_gate instance to hold closed, SCAN_ENABLE=1 opens every gate.
+hold=${HOLD_GATE:+-DHOLD_GATE=$HOLD_GATE}
+scan=${SCAN_ENABLE:++scan_enable}
+
 # Every variable without a reset starts random, so that the resets are tested from any state.
 verilator --binary --timing --assert -j 4 --timescale 1ns/1ps --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --output-split 3000 --output-split-cfuncs 300 \
-  --Mdir "$out/obj" --top-module reg_port_tb -o reg_port_tb \
-  "$rtl/eoc_sync.sv" "$rtl/eoc_reset_sync.sv" "$rtl/eoc_reg_port.sv" "$rtl/eoc_regs.sv" \
+  $hold --Mdir "$out/obj" --top-module reg_port_tb -o reg_port_tb \
+  "$rtl/eoc_sync.sv" "$rtl/eoc_reset_sync.sv" "$rtl/eoc_clock_gate.sv" "$rtl/eoc_reg_port.sv" "$rtl/eoc_regs.sv" \
   "$root/tests/reg_port/reg_port_tb.sv" \
   -v "$cells/sg13g2_stdcell.v" -v "$cells/sg13g2_udp.v" > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
@@ -30,7 +34,7 @@ for run in $runs; do
   seed=${run%%:*}
   period=${run#*:}
   log="$out/seed$seed.log"
-  "$out/obj/reg_port_tb" +seed=$seed +reg_period=$period +verilator+seed+$seed +verilator+rand+reset+2 > "$log" 2>&1
+  "$out/obj/reg_port_tb" +seed=$seed +reg_period=$period +verilator+seed+$seed +verilator+rand+reset+2 $scan > "$log" 2>&1
   status=$?
   grep -E '^FAIL|Assertion|%Error' "$log" | head -20
   line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)

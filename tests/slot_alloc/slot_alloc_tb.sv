@@ -8,6 +8,13 @@ module slot_alloc_tb;
 
   always #3.2255 clock = !clock;
 
+  // The tasks drive the inputs at the clock edge. Flops may take such a value at that same edge, while a
+  // clock gate's latch has already closed, so the design runs on a copy of the clock 0.1 ns later and
+  // both see each input before its edge.
+  logic dut_clock;
+
+  assign #0.1 dut_clock = clock;
+
   logic [3:0]        group_valid = '0;
   logic [3:0][47:0]  group_hit = '0;
   logic              group_ready;
@@ -19,7 +26,7 @@ module slot_alloc_tb;
   logic [63:0]       bucket_busy;
 
   // A group select's registered copy of the busy flags.
-  always @(posedge clock or negedge reset_n) begin
+  always @(posedge dut_clock or negedge reset_n) begin
     if (!reset_n) bucket_busy <= '1;
     else bucket_busy <= bucket_busy_next;
   end
@@ -41,9 +48,11 @@ module slot_alloc_tb;
   logic [2:0]        stored_events;
   logic [5:0]        overrun_events;
   logic              restart_event;
+  logic              scan_enable = 1'b0;   // +scan_enable opens every clock gate
 
   eoc_slot_alloc dut (
     .*,
+    .clock       (dut_clock),
     .sync_now    (now),
     .sync_step   (time_step),
     .sync_restart(time_restart)
@@ -70,7 +79,7 @@ module slot_alloc_tb;
   int overrun_total;
   int restart_total;
 
-  always @(posedge clock) begin
+  always @(posedge dut_clock) begin
     if (reset_n) begin
       late_total += int'(late_events);
       early_total += int'(early_events);
@@ -80,6 +89,217 @@ module slot_alloc_tb;
       restart_total += int'(restart_event);
     end
   end
+
+  // GATE HELD CLOSED
+`ifdef HOLD_GATE
+  initial force `HOLD_GATE.enable = 1'b0;
+`endif
+
+  // GATED REGISTERS
+  // At every edge each register group behind a clock gate must show what the edge before left in it:
+  // its input where its stage loaded, its old value where the stage was stalled or took an empty beat. A
+  // slot without a hit, in a beat that carries hits in other slots, may do either.
+  localparam int HOLD = 0;
+  localparam int LOAD = 1;
+  localparam int EITHER = 2;
+
+  typedef logic [127:0] field_t;
+
+  typedef struct {
+    string  group;
+    int     index;
+    field_t held;
+    field_t loaded;
+    int     kind;
+    bit     empty;
+  } expectation_t;
+
+  expectation_t expectations [$];
+  string        gate_groups [$];
+  int           gate_loads [string];
+  int           gate_holds [string];
+  int           gate_empty_holds [string];
+  int           gate_errors [string];
+  int           gate_open_loads [string];   // loads where the stage should hold, with every gate open
+  bit           check_holds = 1'b1;   // an open gate may reload an idle stage, so +scan_enable checks loads only
+
+  function automatic field_t gate_value(input string group, input int index);
+    case (group)
+      "skid": return field_t'(dut.skid_hit[index]);
+      "C2": return field_t'(dut.c2_hit[index]);
+      "C3": return field_t'({dut.c3_hit[index], dut.c3_bucket[index], dut.c3_bucket_mod12[index], dut.c3_rank[index]});
+      "C3 flags": return field_t'({dut.c3_in_window[index], dut.c3_early[index], dut.c3_onehot[index]});
+      "C3 increment": return field_t'(dut.c3_increment[index]);
+      "C4": return field_t'({dut.c4_hit[index], dut.c4_bank[index], dut.c4_word[index]});
+      "broadcast": return field_t'({write_hit[index], write_bank[index], write_word[index]});
+      "fill": return field_t'(dut.fill[index]);
+      "overflow": return field_t'(dut.overflow[index]);
+      "closed time": return field_t'(dut.closed_time);
+      "release time": return field_t'(dut.release_time);
+      "safe time": return field_t'(dut.safe_time);
+      "barrier time": return field_t'(dut.barrier_time);
+      default: return '0;
+    endcase
+  endfunction
+
+  function automatic void gate_expect(input string group, input int index, input field_t loaded, input int kind,
+                                      input bit empty);
+    expectation_t item;
+    if (!gate_errors.exists(group)) begin
+      gate_groups.push_back(group);
+      gate_loads[group] = 0;
+      gate_holds[group] = 0;
+      gate_empty_holds[group] = 0;
+      gate_errors[group] = 0;
+      gate_open_loads[group] = 0;
+    end
+    item.group = group;
+    item.index = index;
+    item.held = gate_value(group, index);
+    item.loaded = loaded;
+    item.kind = kind;
+    item.empty = empty;
+    expectations.push_back(item);
+  endfunction
+
+  function automatic void gate_compare(input expectation_t item);
+    field_t value;
+    bit ok;
+    value = gate_value(item.group, item.index);
+    case (item.kind)
+      HOLD: ok = value === item.held;
+      LOAD: ok = value === item.loaded;
+      default: ok = value === item.held || value === item.loaded;
+    endcase
+    if (!ok && item.kind == HOLD && !check_holds) begin
+      gate_open_loads[item.group]++;
+    end else if (!ok) begin
+      gate_errors[item.group]++;
+      if (gate_errors[item.group] <= 5) begin
+        $display("FAIL %0t: %s %0d %s (%0h, held %0h, input %0h)", $time, item.group, item.index,
+                 item.kind == LOAD ? "did not load" : item.empty ? "reloaded while empty" : "reloaded while stalled",
+                 value, item.held, item.loaded);
+      end
+    end else if (item.held !== item.loaded) begin
+      if (item.kind == LOAD) gate_loads[item.group]++;
+      if (item.kind == HOLD && check_holds) gate_holds[item.group]++;
+      if (item.kind == HOLD && check_holds && item.empty) gate_empty_holds[item.group]++;
+    end
+  endfunction
+
+  // slot kind in a beat: a hit loads, a beat without any hit holds
+  function automatic int slot_kind(input bit stage_loads, input bit slot_valid, input bit beat_valid);
+    if (!stage_loads || !beat_valid) return HOLD;
+    return slot_valid ? LOAD : EITHER;
+  endfunction
+
+  always @(posedge dut_clock) begin
+    if (!reset_n) begin
+      expectations.delete();
+    end else begin
+      bit          skid_loads;
+      bit          c2_loads;
+      logic [3:0]  c2_source_valid;
+      logic [3:0][47:0] c2_source;
+      bit          c3_loads;
+      bit          c4_loads;
+      foreach (expectations[i]) gate_compare(expectations[i]);
+      expectations.delete();
+
+      // skid: a beat that C2 cannot take
+      skid_loads = !dut.skid_full && !dut.c2_accept && dut.beat_valid != 4'b0000;
+      for (int hit = 0; hit < 4; hit++) begin
+        gate_expect("skid", hit, field_t'(group_hit[hit]), slot_kind(skid_loads, dut.beat_valid[hit], 1'b1), 1'b0);
+      end
+
+      // C2: the skid's beat first, else the beat on the inputs
+      c2_loads = dut.c2_accept;
+      c2_source_valid = dut.skid_full ? dut.skid_valid : dut.beat_valid;
+      c2_source = dut.skid_full ? dut.skid_hit : group_hit;
+      for (int hit = 0; hit < 4; hit++) begin
+        gate_expect("C2", hit, field_t'(c2_source[hit]),
+                    slot_kind(c2_loads, c2_source_valid[hit], c2_source_valid != 4'b0000),
+                    c2_loads && c2_source_valid == 4'b0000);
+      end
+
+      // C3 from the C2 precompute
+      c3_loads = dut.c3_accept;
+      for (int hit = 0; hit < 4; hit++) begin
+        gate_expect("C3", hit,
+                    field_t'({dut.c2_hit[hit], dut.c2_bucket[hit], dut.c2_bucket_mod12[hit], dut.c2_rank[hit]}),
+                    slot_kind(c3_loads, dut.c2_valid[hit], dut.c2_valid != 4'b0000),
+                    c3_loads && dut.c2_valid == 4'b0000);
+        gate_expect("C3 flags", hit, field_t'({dut.c2_in_window[hit], dut.c2_early[hit], dut.c2_onehot[hit]}),
+                    !c3_loads ? HOLD : dut.c2_valid != 4'b0000 ? LOAD : EITHER, 1'b0);
+      end
+      for (int bucket = 0; bucket < 64; bucket++) begin
+        gate_expect("C3 increment", bucket, field_t'(dut.c2_increment[bucket]),
+                    !c3_loads ? HOLD : dut.c2_valid != 4'b0000 ? LOAD : EITHER, 1'b0);
+      end
+
+      // C4 from the C3 slots, in the cycle in which C3 fires
+      c4_loads = dut.c4_accept;
+      for (int hit = 0; hit < 4; hit++) begin
+        gate_expect("C4", hit, field_t'({dut.c3_hit[hit], dut.c3_bank[hit], dut.c3_bucket[hit], dut.c3_quotient[hit]}),
+                    slot_kind(c4_loads && dut.c3_fire, dut.c3_store[hit], 1'b1),
+                    c4_loads && !dut.c3_fire);
+      end
+
+      // broadcast register from C4
+      for (int hit = 0; hit < 4; hit++) begin
+        gate_expect("broadcast", hit, field_t'({dut.c4_hit[hit], dut.c4_bank[hit], dut.c4_word[hit]}),
+                    slot_kind(dut.c4_go, dut.c4_valid[hit], 1'b1), 1'b0);
+      end
+
+      // fill and overflow counters: the take clears both, a discard the fill, a fire adds
+      for (int bucket = 0; bucket < 64; bucket++) begin
+        bit taken;
+        bit discarded;
+        bit kept;
+        taken = !dut.reopen && dut.take && dut.head_time[5:0] == 6'(bucket);
+        discarded = !dut.reopen && !taken && dut.discard && dut.closing_bucket == 6'(bucket);
+        kept = !dut.reopen && !taken && !discarded && dut.c3_fire && dut.bucket_keep[bucket];
+        gate_expect("fill", bucket, taken || discarded ? field_t'(0) : field_t'(dut.fill_add[bucket]),
+                    taken || discarded || kept ? LOAD : HOLD, 1'b0);
+        gate_expect("overflow", bucket,
+                    taken ? field_t'(0) : field_t'(dut.overflow_sum[bucket][10] ? 10'h3FF : dut.overflow_sum[bucket][9:0]),
+                    taken || kept ? LOAD : HOLD, 1'b0);
+      end
+
+      // closure queue pointers: each moves on its own event, and all restart at a reopen
+      gate_expect("closed time", 0, field_t'(dut.reopen ? dut.now - 16'd1 : dut.closed_next),
+                  dut.reopen || dut.closed_next != dut.closed_time ? LOAD : HOLD, 1'b0);
+      gate_expect("release time", 0, field_t'(dut.reopen ? dut.now : dut.release_time + 16'd1),
+                  dut.reopen || bucket_release ? LOAD : HOLD, 1'b0);
+      gate_expect("safe time", 0, field_t'(dut.reopen ? dut.now - 16'd1 : dut.safe_next),
+                  dut.reopen || dut.safe_next != dut.safe_time ? LOAD : HOLD, 1'b0);
+      gate_expect("barrier time", 0, field_t'(dut.closed_next), dut.barrier_start ? LOAD : HOLD, 1'b0);
+    end
+  end
+
+  // every group must have loaded and held with a different input, and stages must have held while empty
+  task automatic check_gates();
+    foreach (gate_groups[i]) begin
+      string group;
+      group = gate_groups[i];
+      if (check_holds) begin
+        $display("GATE %-12s %6d loads, %6d holds (%0d empty), %0d errors", group, gate_loads[group],
+                 gate_holds[group], gate_empty_holds[group], gate_errors[group]);
+      end else begin
+        $display("GATE %-12s %6d loads, %0d errors, %0d loads in place of a hold with every gate open", group,
+                 gate_loads[group], gate_errors[group], gate_open_loads[group]);
+      end
+      check(gate_errors[group] == 0, $sformatf("%s: %0d wrong loads or holds", group, gate_errors[group]));
+      check(gate_loads[group] > 0, $sformatf("%s never loaded a new value", group));
+      // a pointer's input equals its value while it holds, and an overflow count rarely differs from it
+      if (check_holds && group != "overflow" && group != "closed time" && group != "safe time") begin
+        check(gate_holds[group] > 0, $sformatf("%s never held against a new input", group));
+      end
+      if (check_holds && (group == "C2" || group == "C3" || group == "C4")) begin
+        check(gate_empty_holds[group] > 0, $sformatf("%s never held while empty", group));
+      end
+    end
+  endtask
 
   // BANK PORTS
   // Each bank writes its oldest queued entry in every cycle in which the drain does not read
@@ -96,7 +316,7 @@ module slot_alloc_tb;
   int          read_slot [12];
   logic [47:0] read_store [int][int];   // hits read, by frame serial and slot
 
-  always @(posedge clock or negedge reset_n) begin
+  always @(posedge dut_clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int bank = 0; bank < 12; bank++) begin
         queue_count[bank] = 0;
@@ -155,7 +375,7 @@ module slot_alloc_tb;
 
   assign closure_take = drain_enable && !reading && closure_valid;
 
-  always @(posedge clock or negedge reset_n) begin
+  always @(posedge dut_clock or negedge reset_n) begin
     if (!reset_n) begin
       reading <= 1'b0;
       read_enable <= '0;
@@ -259,6 +479,15 @@ module slot_alloc_tb;
     repeat (count) @(posedge clock);
   endtask
 
+  // Hit fields without a valid carry random words, so that a stage that reloads while empty is seen.
+  function automatic logic [3:0][47:0] idle_hits();
+    logic [3:0][47:0] hits;
+    for (int hit = 0; hit < 4; hit++) begin
+      hits[hit] = {16'($urandom()), $urandom()};
+    end
+    return hits;
+  endfunction
+
   // one beat of up to four hits, held while group_ready is low
   task automatic offer(input logic [3:0] valid, input logic [3:0][47:0] hits);
     group_valid <= valid;
@@ -268,6 +497,7 @@ module slot_alloc_tb;
       @(posedge clock);
     end
     group_valid <= '0;
+    group_hit <= idle_hits();
   endtask
 
   task automatic step();
@@ -307,6 +537,7 @@ module slot_alloc_tb;
   task automatic start(input logic [15:0] first);
     reset_n <= 1'b0;
     group_valid <= '0;
+    group_hit <= idle_hits();
     time_step <= 1'b0;
     time_restart <= 1'b0;
     now <= first - 16'd63;
@@ -403,6 +634,7 @@ module slot_alloc_tb;
     group_hit <= hits;
     @(posedge clock);
     group_valid <= '0;
+    group_hit <= idle_hits();
     // slot allocation sees the step a cycle later, as the hits reach C3
     step();
     cycles(4);
@@ -444,6 +676,7 @@ module slot_alloc_tb;
     group_hit <= hits;
     @(posedge clock);
     group_valid <= '0;
+    group_hit <= idle_hits();
     cycles(6);
     check(dut.c2_valid[0] && dut.c2_hit[0] == make_hit(16'd3969, 22), "age 63 hit is not waiting in C2");
     step();
@@ -592,10 +825,52 @@ module slot_alloc_tb;
     check(stored_total == 4, $sformatf("double writes at a barrier: %0d stored", stored_total));
   endtask
 
+  // Bank 0 stops writing while beats arrive every cycle: the broadcast register, C4, C3, C2 and the skid
+  // fill in turn and group_ready falls, then every hit must be stored once the bank writes again.
+  task automatic pipeline_full();
+    logic [3:0][47:0] hits;
+    int buckets [$];
+    int serial;
+    start(16'd9024);
+    bank_hold[0] <= 1'b1;
+    // slot 0 of buckets 0, 12, 24, 36, 48 and 60 is in bank 0, and the window holds times 8961 to 9024
+    buckets = '{0, 12, 24, 36, 48, 60, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 13, 14, 15};
+    serial = 500;
+    for (int beat = 0; beat < 5; beat++) begin
+      for (int hit = 0; hit < 4; hit++) begin
+        int bucket;
+        logic [15:0] coarse;
+        bucket = buckets[4 * beat + hit];
+        coarse = bucket == 0 ? 16'd9024 : 16'(8960 + bucket);
+        hits[hit] = make_hit(coarse, serial);
+        expected_hits[int'(coarse)].push_back(hits[hit]);
+        serial++;
+      end
+      // one beat a cycle, which group_ready still allows, since it falls only as the skid fills
+      group_valid <= 4'b1111;
+      group_hit <= hits;
+      @(posedge clock);
+    end
+    group_valid <= '0;
+    group_hit <= idle_hits();
+    cycles(2);
+    check(!group_ready && dut.skid_full, "pipeline full: the skid did not fill");
+    cycles(5);
+    bank_hold[0] <= 1'b0;
+    cycles(20);
+    check(stored_total == 20, $sformatf("pipeline full: %0d stored", stored_total));
+    run_steps(70);
+    wait_drain();
+  endtask
+
   // MAIN
   initial begin
     if ($test$plusargs("wrong")) begin
       wrong_expectation = 1'b1;
+    end
+    if ($test$plusargs("scan_enable")) begin
+      scan_enable = 1'b1;
+      check_holds = 1'b0;
     end
     frames_checked = 0;
     four_in_one_bucket();
@@ -613,6 +888,9 @@ module slot_alloc_tb;
     started_closure_kept();
     frames_checked = 0;
     double_writes_at_barrier();
+    frames_checked = 0;
+    pipeline_full();
+    check_gates();
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
