@@ -10,7 +10,7 @@ include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: test unit function slack routed model early signoff lane-margins clock-figures views clean
+.PHONY: test unit function slack routed model early signoff lane-margins clock-figures clock-gates views clean
 
 # CI ENTRY
 test: unit function reset-x flow-check slack routed scan-shift equiv early
@@ -82,17 +82,32 @@ lane-margins:
 	cat $(LANE_MARGINS)/slow.txt $(LANE_MARGINS)/fast.txt
 
 # CLOCK FIGURES (outside CI)
-# Core insertion and skew and the lanes' capture spread from the whole sign-off run's parasitics.
+# Core insertion and skew, with the pins behind the core gates apart, and the lanes' capture spread from
+# the whole sign-off run's parasitics.
+# With CLOCK_RUN empty the wires of CLOCK_FIGURES_DEF are estimated from its placement, as for a tree trial.
 CLOCK_FIGURES := build/clock_figures
 CLOCK_RUN ?= full
+CLOCK_FIGURES_DEF ?= $(FINAL_DEF)
 
 clock-figures:
 	mkdir -p $(CLOCK_FIGURES)
 	for corner in slow fast; do \
 	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
-	  CLOCK_DEF=$(FINAL_DEF) CLOCK_SPEF=$(SIGNOFF_OUT)/$(CLOCK_RUN)/parasitics/$$spef.spef CLOCK_CORNER=$$corner \
+	  CLOCK_DEF=$(CLOCK_FIGURES_DEF) CLOCK_SPEF=$(if $(CLOCK_RUN),$(SIGNOFF_OUT)/$(CLOCK_RUN)/parasitics/$$spef.spef) CLOCK_CORNER=$$corner \
 	    CLOCK_OUT=$(CLOCK_FIGURES)/$$corner.txt $(OPENROAD) -no_init -exit scripts/clock_figures.tcl \
 	    > $(CLOCK_FIGURES)/$$corner.log 2>&1 || { tail -3 $(CLOCK_FIGURES)/$$corner.log; exit 1; }; \
 	done
 	cat $(CLOCK_FIGURES)/slow.txt $(CLOCK_FIGURES)/fast.txt
 	! grep -h '^MISS' $(CLOCK_FIGURES)/slow.txt $(CLOCK_FIGURES)/fast.txt
+
+# CORE CLOCK GATES (outside CI)
+# The level that drives each core gate's clock pin and the arrivals behind it; fails on a gate that a leaf
+# buffer drives. By default on the tree stage's layout with estimated wires.
+CLOCK_GATES_DEF ?= $(CTS_DEF)
+CLOCK_GATES_SPEF ?=
+
+clock-gates: $(CLOCK_GATES_DEF)
+	mkdir -p $(CLOCK_FIGURES)
+	CLOCK_DEF=$(CLOCK_GATES_DEF) CLOCK_SPEF=$(CLOCK_GATES_SPEF) CLOCK_CORNER=slow CLOCK_OUT=$(CLOCK_FIGURES)/gates_slow.txt \
+	  $(OPENROAD) -no_init -exit scripts/clock_gates.tcl > $(CLOCK_FIGURES)/gates_slow.log 2>&1; status=$$?; \
+	head -1 $(CLOCK_FIGURES)/gates_slow.txt; grep -h '^gated\|^MISS' $(CLOCK_FIGURES)/gates_slow.txt; exit $$status

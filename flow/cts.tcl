@@ -19,21 +19,28 @@ estimate_parasitics -placement
 # Trees are built from the output of every clock mux and every clock gate. The nets inside each lane's
 # delay line and behind it are left as they are, because their delay sets the capture window.
 set block [ord::get_db_block]
-set tree_nets {}
+set gated_nets {}
+set root_nets {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_slgcp* $master]} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+        lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     } elseif {[string match $clock_mux_pattern [$inst getName]]} {
-        lappend tree_nets [[[$inst findITerm X] getNet] getName]
+        lappend root_nets [[[$inst findITerm X] getNet] getName]
     }
 }
-puts "tree nets: [llength $tree_nets]"
+puts "tree nets: [llength $root_nets] from clock muxes, [llength $gated_nets] from clock gates"
 
 # CLOCK TREES
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -buf_list $clock_cells \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -max_skew $clock_max_skew
+# The trees behind the gates are built first, so that the upper trees know their delay, drive each gate
+# from a level above the leaves and balance it against the free branches. Built in one call, the gated
+# trees came after the core tree: in a trial with 118 core gates, 48 hung on leaf buffers and the core
+# skew read 1.46 ns. A gated tree gets no root buffer of its own, since the gate drives its first level
+# directly: with one, the gated RTL's core insertion read 2.89 ns at this stage, without it 2.67 ns.
+set tree_options [list -buf_list $clock_cells -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -max_skew $clock_max_skew]
+if {[llength $gated_nets]} { clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options }
+clock_tree_synthesis -clk_nets $root_nets -root_buf $clock_root_cell {*}$tree_options
 
 # Port wires ahead of the clock muxes (the scan clock reaches every mux) get repeaters of their own.
 repair_clock_nets

@@ -84,7 +84,7 @@ $(PDN_DB): $(FLOW_BUILD)/pdn/inputs.sha256
 	$(call stage_env,$(@D),$(SCAN_SWAP_DB)) $(call pnr_run,flow/pdn.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 
 # PLACEMENT
-$(FLOW_BUILD)/place/inputs.sha256: $(PDN_DB) $(FUNC_SDC) flow/place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+$(FLOW_BUILD)/place/inputs.sha256: $(PDN_DB) $(FUNC_SDC) flow/place.tcl flow/crc_place.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
 		$(FLOW_SETTINGS) FORCE
 	$(input_sums)
 

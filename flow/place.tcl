@@ -12,6 +12,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+# CRC STAGE
+source [file dirname [info script]]/crc_place.tcl
 write_db $out/global.odb
 write_def $out/global.def
 

@@ -96,6 +96,11 @@ set max_wire_length 1000                 ;# um; a repeater at least every millim
 set slew_margin 20                       ;# percent of the limits kept in hand before routing
 set cap_margin 20
 
+# CRC STAGE
+set crc_header_registers {u_drain.drain_header_crc*}
+set crc_part_registers {u_drain.xfer_crc_part*}
+set crc_stage_density 0.6
+
 # RESET INPUTS
 # Nets from each reset pin through its buffers, which the functional constraints bound to a core
 # period; the shift mode's hold repair leaves them alone.
@@ -131,6 +136,7 @@ proc lane_input_nets {} {
 
 # CLOCK TREES
 set clock_mux_pattern {*clock_mux.u_mux}
+set core_clock_mux u_core_clock_mux.u_mux
 set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8                 ;# the kit's fanout limit
