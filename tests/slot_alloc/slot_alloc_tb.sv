@@ -863,6 +863,80 @@ module slot_alloc_tb;
     wait_drain();
   endtask
 
+  // Every bucket takes 49 to 59 hits in random order, so each closure carries 48 hits and its own
+  // overflow count. Steps come every 36 cycles, which lets the drain read a full frame before the next
+  // closure and discard nothing.
+  task automatic every_bucket_overflows();
+    logic [3:0][47:0] hits;
+    logic [15:0] order [$];
+    int extra [64];
+    int sent [64];
+    int overflow_sum;
+    bit full_frames [int];   // times whose closure showed 48 hits and an overflow
+    int serial;
+    start(16'd10047);
+    overflow_sum = 0;
+    for (int bucket = 0; bucket < 64; bucket++) begin
+      extra[bucket] = 1 + (bucket * 5 + bucket / 11) % 11;
+      overflow_sum += extra[bucket];
+      sent[bucket] = 0;
+      repeat (48 + extra[bucket]) order.push_back(16'(9984 + bucket));
+    end
+
+    // shuffle
+    for (int index = order.size() - 1; index > 0; index--) begin
+      int other;
+      logic [15:0] swap;
+      other = $urandom_range(index, 0);
+      swap = order[index];
+      order[index] = order[other];
+      order[other] = swap;
+    end
+
+    // beats of four, the last one partial
+    serial = 1000;
+    while (order.size() > 0) begin
+      logic [3:0] valid;
+      valid = '0;
+      hits = idle_hits();
+      for (int hit = 0; hit < 4 && order.size() > 0; hit++) begin
+        logic [15:0] coarse;
+        coarse = order.pop_front();
+        hits[hit] = make_hit(coarse, serial);
+        valid[hit] = 1'b1;
+        if (sent[coarse[5:0]] < 48) begin
+          expected_hits[int'(coarse)].push_back(hits[hit]);
+        end
+        sent[coarse[5:0]]++;
+        serial++;
+      end
+      offer(valid, hits);
+    end
+    for (int bucket = 0; bucket < 64; bucket++) begin
+      expected_overflow[9984 + bucket] = extra[bucket];
+    end
+    cycles(10);
+    check(stored_total == 64 * 48, $sformatf("every bucket overflows: %0d stored", stored_total));
+    check(overflow_total == overflow_sum, $sformatf("every bucket overflows: %0d overflow events, expected %0d",
+                                                    overflow_total, overflow_sum));
+
+    // closures, checked as they come
+    repeat (70) begin
+      step();
+      cycles(35);
+      foreach (frame_times[index]) begin
+        if (frame_times[index] - 16'd9984 < 16'd64 && frame_counts[index] == 48 && frame_overflows[index] > 0) begin
+          full_frames[int'(frame_times[index])] = 1'b1;
+        end
+      end
+      check_frames();
+    end
+    wait_drain();
+    check(full_frames.size() == 64, $sformatf("every bucket overflows: %0d full frames with an overflow", full_frames.size()));
+    check(frames_checked >= 64, $sformatf("every bucket overflows: %0d frames", frames_checked));
+    check(overrun_total == 0, $sformatf("every bucket overflows: %0d hits discarded", overrun_total));
+  endtask
+
   // MAIN
   initial begin
     if ($test$plusargs("wrong")) begin
@@ -890,6 +964,8 @@ module slot_alloc_tb;
     double_writes_at_barrier();
     frames_checked = 0;
     pipeline_full();
+    frames_checked = 0;
+    every_bucket_overflows();
     check_gates();
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
