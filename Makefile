@@ -41,7 +41,7 @@ slack: $(PLACED_DEF)
 routed: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	python3 scripts/check_slack.py routed_slow $(FLOW_BUILD)/report/slow/timing_clocks.txt signoff/pending --hold
 	python3 scripts/check_slack.py routed_fast $(FLOW_BUILD)/report/fast/timing_clocks.txt signoff/pending --hold
-	python3 scripts/check_routed.py $(FLOW_BUILD)/close/route_drc.txt $(FLOW_BUILD)/close/close.txt \
+	python3 scripts/check_routed.py $(FLOW_BUILD)/skew/route_drc.txt $(FLOW_BUILD)/skew/close.txt \
 		$(FLOW_BUILD)/report/slow/clock_tree.txt \
 		$(FLOW_BUILD)/report/fast/clock_tree.txt signoff/pending
 

@@ -16,6 +16,18 @@ tool_settings
 source [file dirname [info script]]/extract.tcl
 set block [ord::get_db_block]
 
+# ROUTER MARKERS
+proc router_markers {report} {
+    if {![file exists $report]} { return 0 }
+    set count 0
+    set channel [open $report]
+    while {[gets $channel line] >= 0} {
+        if {[regexp -nocase {^\s*violation type} $line]} { incr count }
+    }
+    close $channel
+    return $count
+}
+
 # JUDGE THE ROUTED WIRES
 proc judge {round} {
     global out corner constraints clock_layers signal_layers
@@ -138,9 +150,17 @@ while {$round < $max_rounds} {
     global_route -end_incremental
 
     # FILL AND ROUTE
+    # A call that leaves markers is followed by up to two more, which go on from its wires: on the gated
+    # layout one call ended after 18 minutes with two Metal5 spacing markers over an SRAM, whose shorts
+    # then stopped the extraction.
     filler_placement $fill_cells
     global_connect
     detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -verbose 1
+    set calls 1
+    while {[router_markers $out/drc.rpt] > 0 && $calls < 3} {
+        detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -verbose 1
+        incr calls
+    }
     global_connect
     set figures [judge $round]
 }
@@ -158,12 +178,8 @@ if {$round == 0} {
     set channel [open [file dirname $previous]/route_drc.txt]
     regexp {router_violations (\d+)} [read $channel] -> violations
     close $channel
-} elseif {[file exists $out/drc.rpt]} {
-    set channel [open $out/drc.rpt]
-    while {[gets $channel line] >= 0} {
-        if {[regexp -nocase {^\s*violation type} $line]} { incr violations }
-    }
-    close $channel
+} else {
+    set violations [router_markers $out/drc.rpt]
 }
 lassign $figures slews caps setup hold
 set summary [open $out/route_drc.txt w]

@@ -19,7 +19,8 @@ DETAIL_DB := $(FLOW_BUILD)/detail/route.odb
 ECO_SLOW_DB := $(FLOW_BUILD)/eco_slow/route.odb
 ECO_FAST_DB := $(FLOW_BUILD)/eco_fast/route.odb
 ECO_SHIFT_DB := $(FLOW_BUILD)/eco_shift/route.odb
-ROUTED_DB := $(FLOW_BUILD)/close/route.odb
+CLOSE_DB := $(FLOW_BUILD)/close/route.odb
+ROUTED_DB := $(FLOW_BUILD)/skew/route.odb
 FINAL_DEF := $(FLOW_BUILD)/final/$(TOP).def
 FINAL_GDS := $(FLOW_BUILD)/final/$(TOP).gds
 FINAL_NETLIST := $(FLOW_BUILD)/final/$(TOP).v
@@ -149,8 +150,16 @@ $(ECO_SHIFT_DB): $(FLOW_BUILD)/eco_shift/inputs.sha256
 $(FLOW_BUILD)/close/inputs.sha256: $(ECO_SHIFT_DB) $(FUNC_SDC) flow/close.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
-$(ROUTED_DB): $(FLOW_BUILD)/close/inputs.sha256
+$(CLOSE_DB): $(FLOW_BUILD)/close/inputs.sha256
 	$(call stage_env,$(@D),$(ECO_SHIFT_DB)) $(call pnr_run,flow/close.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	cat $(@D)/route_drc.txt $(@D)/close.txt
+
+# USEFUL SKEW: LEAVES OF REGISTERS THAT STILL MISS SETUP, DELAYED WHERE THEIR OWN PATHS CAN GIVE THE TIME
+$(FLOW_BUILD)/skew/inputs.sha256: $(CLOSE_DB) $(FUNC_SDC) flow/skew.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
+	$(input_sums)
+
+$(ROUTED_DB): $(FLOW_BUILD)/skew/inputs.sha256
+	$(call stage_env,$(@D),$(CLOSE_DB)) $(call pnr_run,flow/skew.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	cat $(@D)/route_drc.txt $(@D)/close.txt
 
 # ROUTED TIMING
@@ -169,8 +178,8 @@ $(FLOW_BUILD)/report/%/timing_clocks.txt: $(FLOW_BUILD)/report/inputs.sha256
 # The routed stage writes the DEF and netlist; the GDS is streamed by KLayout with the kit's layouts.
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(ROUTED_DB)
 	mkdir -p $(@D)
-	cp $(FLOW_BUILD)/close/route.def $(FINAL_DEF)
-	cp $(FLOW_BUILD)/close/route.v $(FINAL_NETLIST)
+	cp $(FLOW_BUILD)/skew/route.def $(FINAL_DEF)
+	cp $(FLOW_BUILD)/skew/route.v $(FINAL_NETLIST)
 
 $(FLOW_BUILD)/final/gds_inputs.sha256: $(FINAL_DEF) flow/merge_gds.py FORCE
 	$(input_sums)

@@ -33,14 +33,15 @@ def main():
     figures = {}
     with open(close) as text:
         for line in text.read().splitlines():
-            match = re.fullmatch(r"(rounds|slew_violations|capacitance_violations|setup_slack|hold_slack) (-?[\d.]+)", line)
+            match = re.fullmatch(r"(rounds|skew_leaves|slew_violations|capacitance_violations|setup_slack|hold_slack) (-?[\d.]+)", line)
             if not match:
                 sys.exit(f"{close}: cannot read the line '{line}'")
             figures[match.group(1)] = match.group(2)
     for key in ("slew_violations", "capacitance_violations"):
         if key not in figures:
             sys.exit(f"{close}: no {key} line")
-    print(f"closing rounds: {figures.get('rounds')}, slew misses {figures['slew_violations']}, "
+    print(f"closing rounds: {figures.get('rounds')}, delayed leaves {figures.get('skew_leaves', 0)}, "
+          f"slew misses {figures['slew_violations']}, "
           f"capacitance misses {figures['capacitance_violations']}")
     if int(figures["slew_violations"]) or int(figures["capacitance_violations"]):
         found.add("routed_electrical")
