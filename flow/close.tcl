@@ -107,6 +107,8 @@ proc strengthen_drivers {report} {
 }
 
 set max_rounds 4
+set route_calls 5
+set route_iterations 8
 set setup_margin 0.1                     ;# the slack that moves from layout to layout
 set round 0
 set figures [judge $round]
@@ -150,15 +152,14 @@ while {$round < $max_rounds} {
     global_route -end_incremental
 
     # FILL AND ROUTE
-    # A call that leaves markers is followed by up to two more, which go on from its wires: on the gated
-    # layout one call ended after 18 minutes with two Metal5 spacing markers over an SRAM, whose shorts
-    # then stopped the extraction.
+    # Each call ends after eight iterations, and one that leaves markers is followed by more, which go on
+    # from its wires. On the gated layout a single call reached 50 markers in three minutes and then spent
+    # sixteen on the last two Metal5 spacing markers over an SRAM, which a second call cleared in 31 s.
     filler_placement $fill_cells
     global_connect
-    detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -verbose 1
-    set calls 1
-    while {[router_markers $out/drc.rpt] > 0 && $calls < 3} {
-        detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -verbose 1
+    set calls 0
+    while {$calls == 0 || ([router_markers $out/drc.rpt] > 0 && $calls < $route_calls)} {
+        detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -droute_end_iter $route_iterations -verbose 1
         incr calls
     }
     global_connect

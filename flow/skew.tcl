@@ -101,6 +101,7 @@ proc delay_leaves {leaves} {
             insert_buffer -load_pins $loads -buffer_cell $skew_cell -location $location \
                 -buffer_name skew_buffer -net_name skew_net
         }
+        guard_scan_inputs $leaf $loads
         puts [format "skew: %s delayed by %d buffers, capture %.3f launch %.3f hold %.3f" \
             $leaf $steps $capture $launch $hold]
         incr moved
@@ -108,6 +109,31 @@ proc delay_leaves {leaves} {
     return $moved
 }
 
+# SCAN HOLD
+# A delayed register takes its scan input later too, and in shift the scan input comes straight from
+# the chain's previous register. Where that register is clocked by another leaf, a delay cell goes
+# ahead of the scan input, which has some 14 ns of shift setup to spare: without it the fast corner's
+# shift hold read -0.055 ns into a drain read word behind a bank's read register.
+proc guard_scan_inputs {leaf loads} {
+    global block scan_guard_cell
+    set own {}
+    foreach load $loads { dict set own [get_full_name [get_cells -of_objects $load]] 1 }
+    foreach load $loads {
+        set cell [get_cells -of_objects $load]
+        set scan_pin [get_pins -quiet -of_objects $cell -filter "name == SCD"]
+        if {$scan_pin eq ""} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $scan_pin] -filter "direction == output"]
+        if {$driver ne "" && [dict exists $own [get_full_name [get_cells -of_objects $driver]]]} continue
+        set inst [$block findInst [get_full_name $cell]]
+        lassign [$inst getLocation] x y
+        set micron [$block getDbUnitsPerMicron]
+        insert_buffer -load_pins $scan_pin -buffer_cell $scan_guard_cell \
+            -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+            -buffer_name skew_scan_buffer -net_name skew_scan_net
+    }
+}
+
+set scan_guard_cell sg13g2_dlygate4sd3_1
 set moved 0
 for {set pass 1} {$pass <= 3} {incr pass} {
     set leaves [late_leaves $out/failing$pass.txt]
@@ -138,8 +164,6 @@ global_route -end_incremental
 # FILL AND ROUTE
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -verbose 1
-set calls 1
 proc router_markers {report} {
     if {![file exists $report]} { return 0 }
     set count 0
@@ -150,8 +174,10 @@ proc router_markers {report} {
     close $channel
     return $count
 }
-while {[router_markers $out/drc.rpt] > 0 && $calls < 3} {
-    detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -verbose 1
+# As in the closing rounds, calls of eight iterations go on from each other's wires.
+set calls 0
+while {$calls == 0 || ([router_markers $out/drc.rpt] > 0 && $calls < 5)} {
+    detailed_route -output_drc $out/drc.rpt -or_seed $route_seed -droute_end_iter 8 -verbose 1
     incr calls
 }
 global_connect
