@@ -12,7 +12,8 @@ built, by working a counter read in the cycle after an event, a clear while even
 in C3 at a step or restart, the first cycles after a core reset and each shift step of a chain through
 them (rows S1 and S2). A fifth review took the sign-off of ``6d42284`` and the bench's surviving
 mutants (rows H1 to H4). A sixth reviewed the plan to put a CRC stage into the release 1.1 layout as a
-functional ECO (rows J1 to J5; J6 came from the records).
+functional ECO (rows J1 to J5; J6 came from the records). A seventh reviewed the release 1.2 plan to
+gate the core registers' clocks on a new layout and take the CRC stage into the RTL (rows K1 to K5).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
 stage.
@@ -443,3 +444,53 @@ stage.
      - The stage is on main since ``9afe58e`` as ``eco/rtl.patch``; runs/closing.rst names that commit
        and says that the trial's two figures cannot be rebuilt.
      - runs/closing.rst
+   * - K1
+     - The first gating list did not reach the power goal: it counted about 13,000 core flops where the
+       core has 10,819, took stages that load on every accepted beat as always loading, left out the lane
+       heads, and kept 4,137 low-duty flops, for 78 to 91 mW against at most 80.
+     - serious
+     - Release 1.1's power run was summed by unit and register group before any RTL change
+       (``runs/power.rst``, ``scripts/power_by_unit.py``): a core flop costs about 9.3 uW with its share
+       of the tree, and the chosen groups hold 7,425 flops, 47.1 mW of flop and 22.0 mW of tree power.
+       Stages gate on the feeding stage's valid, the lane heads and read pointers are gated, and enables
+       may be registered supersets. 183 core gates; estimate 47 to 55 mW, sign-off 54.4 mW on the
+       workload (cf1bd93).
+     - runs/power.rst; sign-off power and goals
+   * - K2
+     - Gates at the leaf level break the core tree budget: a gated entry below a leaf buffer lands at
+       about 3.42 ns against 3.0 ns, with 0.90 ns of skew, because the tree stage built each gated net as
+       a tree of its own without balancing it against the rest.
+     - serious
+     - The tree stage builds the trees behind the gates first, without a root buffer of their own, and
+       then the core tree, which then drives every gate from above the leaves and balances it (built in
+       one call, 48 of 118 trial gates hung on leaf buffers). ``make clock-gates`` fails on a gate driven
+       by a leaf buffer (seen on the one-call trial). Tree trial on the placed gates: core pins 2.322 to
+       2.671 ns, gated pins 2.483 to 2.671 ns, gates at levels 4 to 10. Routed, the gated subtrees came
+       out up to 0.3 ns from the free ones, so a useful-skew stage delays the leaves of registers that
+       still miss setup. Routed (flow, slow): 2.286 to 2.838 ns, skew 0.552 ns.
+     - runs/gated_layouts.rst; ``make clock-gates``, ``make clock-figures``
+   * - K3
+     - The fill counters' enable cannot meet timing: computed from C3's fire and keep it would add the
+       hold mux, the flop setup and the gate's early clock to the one-cycle fill loop.
+     - serious
+     - Each bucket's gate opens on a registered flag (next head or closing bucket) or a nonzero C3
+       increment, an OR of four flops; the exact update stays in the D mux. Placed slack of the bucket
+       gates' enables +4.532 ns (tree stage +3.744 ns); all 183 core gates +1.496 ns placed. The gating
+       checks are timed in both modes at every corner by the flow's reports and sign-off.
+     - tests/slot_alloc (every gated group, held-closed runs, every bucket overflowed); sign-off slack
+   * - K4
+     - Two enables were not the load condition: a read register gated on the port's request takes stale
+       data, and gated link registers hold the CRC on the pins in the idle cycle after a frame.
+     - serious
+     - The SRAM read registers and the link registers stay ungated; the specification lists them under
+       never gated.
+     - bench on the RTL and in sign-off's gate-level simulation
+   * - K5
+     - The CRC stage on a new layout, and the margin aims: the only whole layout with a CRC stage read
+       -0.365 ns after closing, and the ECO's header path -0.755 ns across the upper SRAM row; the aims of
+       +0.1 ns setup and +0.02 ns fast hold had no stated outcome for a miss.
+     - serious
+     - The stage's registers and XOR trees (1,100 cells) are traced and held in a region where the
+       drain's rows meet the framer; placed slack into the part +1.631 ns and into the framer's CRC
+       +1.898 ns (aim +0.8 ns). The aims are own pending rows when missed, with their figures.
+     - runs/gated_layouts.rst; signoff/pending

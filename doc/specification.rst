@@ -869,7 +869,11 @@ ungated ones do. In ``shift`` every gate is open and the gated flops shift in th
 Each core gate stands at the root of its own subtree, driven from the upper levels of the core tree in
 place of a region or cluster buffer, with its cluster and leaf buffers below it. It is never driven by a
 leaf buffer. The gated subtrees are balanced against the free ones, and the insertion and skew limits
-count the sinks behind the gates.
+count the sinks behind the gates. The tree stage balances them on estimated wires, and routed they can
+come out up to 0.3 ns apart. The flow therefore delays, on the routed layout, the leaf of a register
+that still misses setup by one or two buffers (about 0.12 ns each at the slow corner) where the paths
+that the leaf's registers launch keep 0.05 ns and their hold 0.15 ns, and puts a delay cell ahead of
+the scan input of each such register whose previous register in the chain hangs on another leaf.
 
 .. list-table::
    :header-rows: 1
