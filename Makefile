@@ -13,7 +13,9 @@ include tools/equiv.mk
 .PHONY: test unit function slack routed model early signoff lane-margins clock-figures clock-gates views clean
 
 # CI ENTRY
-test: unit function reset-x flow-check slack routed scan-shift equiv early
+# The scan shift and the equivalence proof of the routed netlist run with the whole sign-off, since the
+# gated layout's closing rounds leave CI no room for them within half an hour.
+test: unit function reset-x flow-check slack routed early
 
 # UNIT SIMULATIONS
 UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))

@@ -442,3 +442,57 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 16
      - n/a
      - eco.rst
+   * - gated 1, trees behind the gates built first
+     - routed; closing stopped on router shorts
+     - -0.399 (closing round 0)
+     - n/a
+     - +0.099
+     - 8,383
+     - 2
+     - n/a
+     - gated_layouts.rst
+   * - gated A, gated trees without the non-default rule
+     - routed and closed
+     - -0.151
+     - -2.450
+     - +0.099
+     - 6,981
+     - 0
+     - n/a
+     - gated_layouts.rst
+   * - gated B and C, CRC region at 0.4 density; gated trees of small buffers
+     - global and detailed route, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 9,761 and 9,387
+     - n/a
+     - 64.4% (C)
+     - gated_layouts.rst
+   * - gated D, router follow-ups in the closing rounds, skew stage
+     - routed, closed, sign-off slack and power
+     - +0.000 (sign-off +0.042; shift hold fast -0.055)
+     - 0
+     - +0.04 fast
+     - 8,392
+     - 0
+     - n/a
+     - gated_layouts.rst
+   * - gated E, F, H: tree skew bound 0.2 ns; routed trees evened out; 0.3 ns margin at global route
+     - stopped at closing or detailed route
+     - -0.551, -0.399, -3.582
+     - n/a
+     - n/a
+     - 7,551 (E)
+     - n/a
+     - n/a
+     - gated_layouts.rst
+   * - gated G, router calls of eight iterations, scan inputs of delayed registers guarded
+     - routed, closed, whole sign-off
+     - +0.002
+     - 0
+     - +0.04 fast
+     - 8,392
+     - 0
+     - n/a
+     - gated_layouts.rst
