@@ -454,3 +454,64 @@ and the recorded figures of the whole run (runs/signoff.csv) were compared.
          note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS solapur_eoc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Sign-off of release 1.2
+-----------------------
+
+``make signoff`` ran on the layout of ``9e8cf9e`` (layout G of ``gated_layouts.rst``), built in the
+working tree at ``6819e20``, whose RTL, constraints and flow are those of ``9e8cf9e``. A clean clone of
+``9e8cf9e`` rebuilt the same DEF and netlist byte for byte (DEF sha256 ``16ebdcd6...``). The checks
+took 51 minutes. Verdict: SIGNOFF PASS, 29 checks pass and 5 have nothing to judge (frozen, rebuilt,
+levels, faults, record); the run wrote ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1060 s
+   PASS  slack        36 of 36 items passed, 1115 s
+   PASS  power        21 of 21 items passed, 1756 s
+   PASS  drc          3 of 3 items passed, 2587 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS solapur_eoc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - dc36abb (release 1.1)
+     - 9e8cf9e (release 1.2)
+   * - func setup, slow / typical / fast (ns)
+     - +0.027 / +0.994 / +0.192
+     - +0.022 / +0.976 / +0.181
+   * - func hold, slow / typical / fast (ns)
+     - +0.095 / +0.069 / +0.019
+     - +0.104 / +0.117 / +0.035
+   * - shift setup, slow / typical / fast (ns)
+     - +14.209 / +16.339 / +17.265
+     - +14.216 / +16.098 / +17.072
+   * - shift hold, slow / typical / fast (ns)
+     - +0.159 / +0.069 / +0.020
+     - +0.257 / +0.111 / +0.020
+   * - port skew in shift (ns)
+     - 0.33
+     - 0.38
+   * - IR drop
+     - 0.136% (1.63 mV)
+     - 0.109% (1.30 mV)
+   * - power on the workload (mW, typical)
+     - 109.2
+     - 54.4
+   * - utilization
+     - 62.3%
+     - 64.7%
+   * - coverage, lines / branches
+     - 98.9% / 95.9%
+     - 99.0% / 96.6%
+   * - mutants caught
+     - 26 of 30, 20 of 20
+     - 26 of 30, 19 of 20
+
+The worst setup path at the slow corner is slot allocation's C3 bucket of hit 1 into C4's valid,
+``u_slot_alloc.g_c3[1].held_bucket[0]`` to ``u_slot_alloc.c4_valid[1]`` (+0.022 ns), on the leaf that the
+skew stage could not delay because its own paths lack the time. The worst hold is in shift at the fast
+corner, ``u_slot_alloc.write_valid[2]`` into the scan input of ``g_bank[4].u_port.queue_word[4]``
+(+0.0199 ns). Both miss the aims beyond the limits and stand as own rows in signoff/pending.
