@@ -195,3 +195,80 @@ slot allocation stages (any of four groups valid), 10% for the framer stores and
 flop and leaf power of the chosen groups falls by about 56 mW, and by about 62 mW if the cluster
 buffers below the gates stop as well. About 250 gates at 3.4 uW each add about 1 mW. The estimate for
 release 1.2 is therefore 47 to 55 mW, against the plan's 46 to 72 mW and the goal of 80 mW.
+
+Release 1.2
+-----------
+
+The whole sign-off of the gated layout (``9e8cf9e``, ``sign_off.rst``) reads 54.40 mW on the same
+workload: sequential 25.99 mW, clock network 25.00 mW, combinational 3.14 mW, SRAMs 0.26 mW. The same
+script on that run's power folder and netlist gives ``runs/power_1v2_units.tsv`` and
+``runs/power_1v2_groups.tsv``::
+
+    python3 scripts/power_by_unit.py build/signoff/full build/flow/final/solapur_eoc.v \
+        runs/power_1v2_units.tsv runs/power_1v2_groups.tsv
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 17 17 17 17
+
+   * - unit
+     - flop, 1.1 (mW)
+     - flop, 1.2 (mW)
+     - tree, 1.1 (mW)
+     - tree, 1.2 (mW)
+   * - bank ports
+     - 20.70
+     - 4.60
+     - 10.20
+     - 4.60
+   * - slot allocation
+     - 19.61
+     - 3.89
+     - 8.44
+     - 5.30
+   * - lanes, core side
+     - 11.09
+     - 5.04
+     - 5.65
+     - 4.62
+   * - register block and port
+     - 5.60
+     - 5.42
+     - 2.27
+     - 2.88
+   * - framer
+     - 4.82
+     - 1.22
+     - 2.05
+     - 1.19
+   * - group select
+     - 3.37
+     - 2.19
+     - 1.61
+     - 2.00
+   * - drain
+     - 3.45
+     - 1.53
+     - 1.50
+     - 2.00
+   * - lanes, lane side
+     - 1.72
+     - 1.71
+     - 2.47
+     - 1.98
+   * - time synchronizer and other
+     - 0.65
+     - 0.64
+     - 0.37
+     - 0.43
+   * - all
+     - 71.01
+     - 26.25
+     - 34.56
+     - 25.00
+
+The registers fell by 44.8 mW, close to the estimate, but the tree by only 9.6 mW against the 14 to 20
+mW estimated. The trees behind the gates carry 2,715 buffers of their own, many of them padding that
+balances small gated branches against the free tree, and every gate and the tree above it still
+switch on every edge. The tree share rose in the group selects, the drain and the register block; we
+have not broken the tree power down further than this table.
