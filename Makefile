@@ -14,7 +14,9 @@ include tools/equiv.mk
 
 # CI ENTRY
 # The scan shift and the equivalence proof of the routed netlist run with the whole sign-off, since the
-# gated layout's closing rounds leave CI no room for them within half an hour.
+# gated layout's closing rounds leave CI no room for them within half an hour. The simulations run at a
+# lower priority, so that the flow, which sets CI's run time, keeps its eight cores.
+BESIDE_FLOW := nice -n 10
 test: unit function reset-x flow-check slack routed early
 
 # UNIT SIMULATIONS
@@ -24,7 +26,7 @@ unit:
 	@status=0; passed=0; failed=0; \
 	for script in $(UNIT_TESTS); do \
 	  echo "== $$script"; \
-	  if bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
+	  if $(BESIDE_FLOW) bash $$script; then passed=$$((passed + 1)); else failed=$$((failed + 1)); status=1; fi; \
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; \
 	exit $$status
@@ -33,7 +35,7 @@ unit:
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	$(BESIDE_FLOW) signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # PLACED SLACK AGAINST THE PENDING LIST
 slack: $(PLACED_DEF)
