@@ -55,7 +55,7 @@ model:
 
 # CONSTRAINTS ON THE PLACED LAYOUT
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
+	$(BESIDE_FLOW) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF (outside CI)
 # The sign-off's verdict is kept while the project's own checks run on the same layout.
