@@ -515,3 +515,21 @@ The worst setup path at the slow corner is slot allocation's C3 bucket of hit 1 
 skew stage could not delay because its own paths lack the time. The worst hold is in shift at the fast
 corner, ``u_slot_alloc.write_valid[2]`` into the scan input of ``g_bank[4].u_port.queue_word[4]``
 (+0.0199 ns). Both miss the aims beyond the limits and stand as own rows in signoff/pending.
+
+The release run (``signoff run signoff/solapur_eoc.toml --release``) on the same layout, beside the
+project's own checks and the views, took 41 minutes:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 726 s
+   PASS  power        21 of 21 items passed, 1239 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS solapur_eoc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks of ``make signoff`` on the layout: lane margin table positive on both edges at
+both corners in every lane (slow hold +0.104 ns falling and +0.318 ns rising at least, fast setup
++0.181 ns at least); clock figures on the sign-off's parasitics, core 2.278 to 2.824 ns with 0.546 ns
+of skew at the slow corner (behind the gates 2.410 to 2.824 ns, free 2.278 to 2.707 ns) and 0.991 to
+1.297 ns at the fast corner; timed lane capture simulation PASS at both corners (25,216 checks each);
+routed slack PASS; scan shift PASS (16 chains, 31,885 flops, 128,771 bits at the scan outputs);
+equivalence proof PASS in 41 s.

@@ -43,3 +43,38 @@ Liberty model was written in a session of its own corner.
 
 Not done: the abstract and models were not used in a chip-level place-and-route run. A truncated LEF
 was shown once to stop the read-back with an error (on an earlier layout).
+
+Release 1.2
+-----------
+
+``make views`` and then ``make views-check`` ran on the layout of release 1.2 (``9e8cf9e``) after its
+whole sign-off, from that sign-off's parasitics, in 42 and 10 minutes with one job, beside the release
+run. They built the same set of views (GDS 204 MB), each Liberty model in a session of its own corner,
+and read each back: 47 checks, all pass. The abstract has 394 pins, as the DEF, VDD and VSS on
+TopMetal1 only, every signal pin on the die edge and nothing inside the notch. The timer, from the
+netlist, SPEF and written SDC alone, with 0 unannotated drivers at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, views / sign-off (ns)
+     - hold, views / sign-off (ns)
+   * - func, slow
+     - +0.022 / +0.022
+     - +0.104 / +0.104
+   * - func, typical
+     - +0.976 / +0.976
+     - +0.117 / +0.117
+   * - func, fast
+     - +0.181 / +0.181
+     - +0.035 / +0.035
+   * - shift, slow
+     - +14.216 / +14.216
+     - +0.257 / +0.257
+   * - shift, typical
+     - +16.097 / +16.097
+     - +0.111 / +0.111
+   * - shift, fast
+     - +17.072 / +17.072
+     - +0.020 / +0.020

@@ -11,122 +11,118 @@ Registers by unit: lanes (blue), group select (orange), slot allocation (red), b
 (green), framer (yellow), register block (purple), timestamp (pink); logic and clock cells grey, SRAMs
 in outline. The notch for the bias block is the empty lower right corner.
 
-**Release 1.1, commit `dc36abb`, is signed off, and it stands as the release.** The whole sign-off of that commit (`make signoff`
-from a clean checkout, `runs/sign_off.rst`) gives SIGNOFF PASS: 29 checks pass and 5 have nothing to
-judge. The release run (`signoff run signoff/solapur_eoc.toml --release`) gives SIGNOFF PASS as
-well (30 checks pass). The project's own checks pass on the same layout. One own figure stays open: the flow's own extraction
-reads -0.040 ns at the slow corner on the framer's CRC path, where the sign-off reads +0.027 ns
-(signoff/pending). A CRC stage that fixes that path in the RTL is on main as a patch (`eco/`), with the
-scripts that put it into the release 1.1 layout as a functional ECO; four ECO layouts were built and
-none met the routed aims (`runs/eco.rst`), so it is not released.
+**Release 1.2, the commit tagged `release-1.2`, is signed off; its layout is that of `9e8cf9e`.** Its
+core registers take their clock through 183 clock gates, and the workload power at the typical corner
+falls from 109.19 mW (release 1.1) to 54.40 mW, against the goal of at most 80 mW. The CRC stage of the
+framer is in the RTL. The whole sign-off of that layout (`make signoff`, `runs/sign_off.rst`) gives
+SIGNOFF PASS: 29 checks pass and 5 have nothing to judge. The release run (`signoff run
+signoff/solapur_eoc.toml --release`) gives SIGNOFF PASS as well: 30 checks pass and 4 have nothing to judge. The project's own checks pass on the same
+layout: lane margin table, clock figures, timed lane capture, routed slack, the scan shift of 31,885
+flops in 16 chains and the equivalence proof. Two aims beyond the
+limits are missed and stand as own rows in signoff/pending: core setup +0.022 ns at the slow corner
+(aim +0.1 ns) and hold +0.0199 ns in shift at the fast corner (aim +0.02 ns).
 
 ## Targets and results
 
-Figures come from the whole sign-off of `dc36abb` (`runs/sign_off.rst`) unless another run is
-named.
+Figures come from the whole sign-off of the layout of `9e8cf9e` (`make signoff`, `runs/sign_off.rst`,
+"Sign-off of release 1.2") unless another run is named. The flow's figures are its own extraction at
+the slow corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
+| power on the workload | at most 80 mW at the typical corner | 54.40 mW (release 1.1: 109.19 mW); sequential 25.99, clock network 25.00, combinational 3.14, SRAMs 0.26 | sign-off power and goals |
 | throughput on the links | at least 155 Mhit/s | 190.7 Mhit/s | bench `+test=workload +seed=1` |
-| bench on the RTL | every run passes | 32 of 32 items | sign-off bench |
-| coverage | 90% of lines and branches | 98.9% of lines, 95.9% of branches | sign-off coverage |
-| mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 100% (20 of 20); each of the four survivors fails a unit test or a bound check (tb/README.rst) | sign-off mutants |
-| size | about 105,000 cells (size check up to 315,000) | 112,387 synthesized, 104,711 without buffers and ties | sign-off size |
-| utilization | 62% at the start | 62.3% routed | sign-off placement |
+| bench on the RTL and the netlist | every run passes | 32 of 32 items; gate-level simulation 20 of 20 | sign-off bench, gatesim |
+| coverage | 90% of lines and branches | 99.0% of lines, 96.6% of branches | sign-off coverage |
+| mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 95.0% (19 of 20); each of the five survivors fails a unit test or a bound check (tb/README.rst) | sign-off mutants |
+| size | about 105,000 cells (size check up to 315,000) | 109,118 synthesized, 101,338 without buffers and ties | sign-off size |
+| utilization | 62% at the start | 64.7% routed | sign-off placement |
 | die area | at most 7,201,732 um2 (the frozen outline) | 7,201,731 um2 | sign-off goals |
-| core setup, `func` | slack at least 0, slow, typical and fast | +0.027 ns slow (the framer's CRC); +0.994 typical; +0.192 fast | sign-off slack |
-| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.095 slow, +0.069 typical, +0.019 fast; `shift` +0.159, +0.069, +0.020 | sign-off slack |
-| `shift` setup and port timing | slack at least 0 | setup +14.209 slow, +16.339 typical, +17.265 fast; port skew 0.33 ns (at most 1.2) | sign-off slack, clocks |
+| core setup, `func` | slack at least 0, slow, typical and fast | +0.022 ns slow (slot allocation's C3 bucket into C4's valid); +0.976 typical; +0.181 fast; flow +0.002 slow | sign-off slack, flow report |
+| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.104 slow, +0.117 typical, +0.035 fast; `shift` +0.257, +0.111, +0.020 | sign-off slack |
+| `shift` setup and port timing | slack at least 0 | setup +14.216 slow, +16.098 typical, +17.072 fast; port skew 0.38 ns (at most 1.2) | sign-off slack, clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over, both modes, every corner | sign-off electrical |
-| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 2.515 to 2.883 ns, skew 0.368 ns slow; 1.037 to 1.228 ns, 0.191 ns fast | `make clock-figures` on the sign-off's parasitics |
-| lane capture clock spread | at most 0.4 ns | 0.223 ns at most (slow), 0.031 ns (fast) | `make clock-figures` |
-| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.095 ns (falling), +0.306 ns (rising) at least; fast setup +0.192 ns at least; timed simulation passes at both corners | `make lane-margins` (`runs/lane_margins.rst`), `make lane-capture` |
-| static IR drop | at most 3% per rail (1% given to the block) | 0.136% (1.63 mV), fed over the TopMetal1 straps | sign-off ir |
-| routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 11.8 m of wire; global route ends with 5,180 overflowed tracks (open) | sign-off routing, flow |
+| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 2.278 to 2.824 ns, skew 0.546 ns slow (behind the gates 2.410 to 2.824 ns, 7,712 pins; free 2.278 to 2.707 ns); 0.991 to 1.297 ns, 0.307 ns fast | `make clock-figures` on the sign-off's parasitics |
+| lane capture clock spread | at most 0.4 ns | 0.224 ns at most (slow), 0.031 ns (fast) | `make clock-figures` |
+| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.104 ns (falling), +0.318 ns (rising) at least; fast setup +0.181 ns at least; timed simulation passes at both corners (25,216 checks each) | `make lane-margins`, `make lane-capture` |
+| static IR drop | at most 3% per rail (1% given to the block) | 0.109% (1.30 mV), fed over the TopMetal1 straps | sign-off ir |
+| routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 12.1 m of wire; global route ends with 8,392 overflowed tracks (open) | sign-off routing, flow |
 | DRC and LVS | no marker; clean | 0 markers (extra rules left out); LVS clean | sign-off drc, lvs |
-| power on the workload | (no limit) | 109.2 mW at the typical corner | sign-off power |
+
+Power by unit, flop and tree power in mW from the sign-off power runs (`scripts/power_by_unit.py`,
+`runs/power.rst`):
+
+| unit | release 1.1 | release 1.2 |
+|---|---|---|
+| bank ports | 20.70 + 10.20 | 4.60 + 4.60 |
+| slot allocation | 19.61 + 8.44 | 3.89 + 5.30 |
+| lanes, core side | 11.09 + 5.65 | 5.04 + 4.62 |
+| register block and port | 5.60 + 2.27 | 5.42 + 2.88 |
+| framer | 4.82 + 2.05 | 1.22 + 1.19 |
+| group select | 3.37 + 1.61 | 2.19 + 2.00 |
+| drain | 3.45 + 1.50 | 1.53 + 2.00 |
+| lanes, lane side | 1.72 + 2.47 | 1.71 + 1.98 |
+| time synchronizer and other | 0.65 + 0.37 | 0.64 + 0.43 |
+| all registers and tree | 71.01 + 34.56 | 26.25 + 25.00 |
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit, the bucket store's Murphi models (`make model`), the testbench and reference
-  model, unit simulations, coverage and the mutation check, with a unit test or bound check that fails
-  on each mutant that survives the bench.
-- Constraints for both modes; synthesis, floorplan, scan swap and stitching (16 chains of 1,985 or 1,986
-  flops, each starting with an input stage beside its lane), power grid, placement, clock trees, routing,
-  four ECO stages on extracted wires (slew, capacitance, setup and hold of `func` at the slow corner, its
-  hold at the fast corner, and the scan clock balance, setup and hold of `shift`), the closing stage
-  that extracts, judges and repairs the routed layout until no slew or capacitance miss is left
-  (`runs/closing.rst`), and the GDS.
-- The whole sign-off: SIGNOFF PASS on `dc36abb`.
-- The flow's timing correlates with the sign-off's within 30 ps on most paths (`runs/parasitics.rst`);
-  on the framer's CRC path the two differ by 67 ps.
+- The RTL of every unit with the core clock gates and the CRC stage, the bucket store's Murphi models
+  (`make model`), the testbench and reference model, unit simulations (each gated group checked at
+  every edge, each gate held closed once and seen to fail), coverage and the mutation check, with a
+  unit test or bound check that fails on each mutant that survives the bench.
+- Constraints for both modes; synthesis, floorplan, scan swap and stitching (16 chains, gated flops in
+  their chains), power grid, placement with the CRC stage held in its own region, clock trees with the
+  gated trees built first, routing, three ECO stages on extracted wires, the closing stage, the skew
+  stage and the GDS.
+- The whole sign-off: SIGNOFF PASS on the layout of `9e8cf9e`, with the power goal met.
 - The project's own checks: floorplan and scan plan, placed and routed slack against signoff/pending,
-  router violations, closing-stage slew and capacitance and clock limits, the scan shift through every
-  chain, the four-state reset check, the equivalence proof of the routed netlist, the lane margin
-  table, the clock figures on the sign-off's parasitics and the timed lane capture simulation
-  (`runs/lane_capture.rst`).
-- The hand-off views of release 1.1 (`make views`, read back by `make views-check`, `runs/views.rst`).
-- The CRC stage patch at RTL: its unit tests, the bench, mutants and coverage pass in the patched copy
-  of the sources (`make eco-unit`, `make eco-function`, tb/README.rst), and `make eco-base` holds the
-  base of any ECO to the release 1.1 layout.
+  router violations, closing-stage slew and capacitance and clock limits, the gate check of the tree
+  (`make clock-gates`), the scan shift through every chain, the four-state reset check, the
+  equivalence proof of the routed netlist, the lane margin table, the clock figures on the sign-off's
+  parasitics and the timed lane capture simulation.
+- The hand-off views of release 1.2 (`make views`, read back by `make views-check`: 47 checks pass,
+  `runs/views.rst`).
 
 Open:
-- The framer's CRC path has +0.027 ns at sign-off and -0.040 ns in the flow's own extraction, less
-  than the 0.1 ns that moves from layout to layout. Listed in signoff/pending. The CRC stage of
-  `eco/rtl.patch` meets its margin on the ECO's placement (+0.838 ns and +3.182 ns on its two sides),
-  but the routed wires of the new nets round the SRAM rows came out far longer than estimated (best
-  routed: -0.121 ns into the new stage, -0.755 ns on the header's D1 to D2 path), and the router took 6
-  minutes or more on each ECO, so base and ECO do not fit CI's 30 minutes (`runs/eco.rst`, design review
-  J1 to J6).
+- Aims beyond the limits (own rows in signoff/pending): core setup +0.022 ns at sign-off and +0.002 ns
+  in the flow (aim +0.1 ns), and shift hold at the fast corner +0.0199 ns (aim +0.02 ns).
+- Routed, the gated subtrees come out up to 0.3 ns from the free ones, because the tree stage balances
+  them on estimated wires; the skew stage delays 37 leaves to close setup (`runs/gated_layouts.rst`).
+- Global routing ends with overflow (8,392 tracks on this layout; design review G2). Nets that cross an
+  SRAM row are routed round it, and the three ECO stages and the closing rounds repair them.
 - The layout has no spare cells, so any fix after release needs every layer.
-- Global routing ends with overflow (5,180 tracks on this layout). Fourteen floorplans with planned
-  channels were tried; the best reached 460 tracks, but a routed channel floorplan missed core setup by
-  1.85 ns, so the release floorplan is kept (`runs/floorplan_channels.rst`, design review G2). The
-  router's detours across the SRAM rows, which the closing stage now catches, come from it.
-- The core tree's depth and routed skew follow the placement (design review G6); insertion is 2.883 ns
-  at the slow corner against 3.0 ns.
 - The scan clock padding of design review G5 is unchanged (optional).
-- Hold at the fast corner is thin: +0.019 ns in `func` and +0.020 ns in `shift`, into bank 9's SRAM
-  address pins.
+- CI's flow takes most of its 30 minutes, so the scan shift and the equivalence proof run with the
+  whole sign-off only.
 
 ## Releases
 
-Release 1.1 is commit `dc36abb` (SIGNOFF PASS, and SIGNOFF PASS from `--release`). It is rebuilt from
-its own commit with `git checkout dc36abb` and `make final` (or `make signoff`), from an empty `build/`;
-later commits keep its sources, constraints and flow scripts, and `make eco-base` checks that their
-routed DEF and netlist still carry its sums. CI on a clean clone of `345d5b7` rebuilt them with those
-sums, and passed the whole test command in 23 min 11 s. Release 1.0 is commit
-`82c72ed`, whose layout is that of `97a0e51`; it was not signed off (SIGNOFF OPEN, core setup -0.967 ns
-and the shift mode open).
+Release 1.2 is the commit tagged `release-1.2` (SIGNOFF PASS from the whole sign-off; the `--release`
+run gives SIGNOFF PASS too, 30 checks). Its layout is that of `9e8cf9e`: later commits change documents, run records, the
+aims' pending rows and CI's test list, not the RTL, constraints or flow. CI on a clean clone of
+`9e8cf9e` rebuilt its DEF and netlist byte for byte (DEF sha256 `16ebdcd6...`). Changes in release 1.2,
+each for a line of a report:
+- RTL: core registers that hold in most cycles are clock-gated, 183 gates over 7,712 flops (power run
+  of release 1.1, `runs/power.rst`: registers and their tree 105.6 of 109.2 mW).
+- RTL: the CRC stage in the drain and framer (sign-off of release 1.1: +0.027 ns at sign-off and
+  -0.040 ns in the flow on the transfer register to the framer's CRC).
+- Flow: gated trees built first, the CRC stage's region, router calls of eight iterations with
+  follow-ups, the skew stage with its scan-input guard (`runs/gated_layouts.rst`).
 
-Changes in release 1.1, each for a line of an earlier sign-off:
-- RTL: slot allocation registers the time synchronizer's time in a stage of its own, registers each
-  hit's outcome flags and counts them a cycle later, and the register block registers the event counts
-  before adding them (release 1.0 sign-off: `now` to `late_events` -0.939 ns, `c3_bucket` to
-  `overflow_events` -0.764 ns, `overrun_events` to `u_regs.overrun` -0.729 ns). A counter shows a hit
-  four core cycles after slot allocation decides it (doc/interface.rst).
-- Scan: each chain starts with an input stage on its lane's rising capture clock (shift setup -3.83 ns
-  from `scan_in[15]`).
-- Shift constraints: the reset pins are held high while shifting (shift removal -0.66 ns at
-  `rst_reg_n`); doc/integration.rst tells the tester.
-- Floorplan: the outline comes from its frozen figures, not from the cell area.
-- Closing stage after the last ECO round (sign-off of `6d42284`: slew 2.973 ns at
-  `load_slew69440/A`, and core setup -0.087 ns through the same net).
-- Testbench and tests: `ts_gray` is sampled inside its output budget; new runs, the drain-read-to-link
-  check, and tests that fail on each mutant that survives the bench.
-
-Later commits change documents, run records, the number of jobs in CI with the make rule that it
-needed, and a case of the closing stage that the release layout does not meet. CI's flow from an empty
-build on commit `d8a213c` writes the release's DEF and netlist byte for byte (DEF sha256
-`0d3ac9f6...`), in 17 min 54 s for the whole test command.
+Release 1.1 is commit `dc36abb` (SIGNOFF PASS, and SIGNOFF PASS from `--release`), signed off before
+the power goal was added to the limits; with the goal its 109.19 mW would fail. It is rebuilt from its
+own commit with `git checkout dc36abb` and `make final` (or `make signoff`) from an empty `build/`. The
+CRC stage's ECO stages on its layout, which did not meet their routed aims (`runs/eco.rst`), stand at
+`c48be49`. Release 1.0 is commit `82c72ed`, whose layout is that of `97a0e51`; it was not signed off.
 
 ## RTL freeze
 
 The RTL is frozen at commit `0834f7e`, with the outline that it fixes: die 4624.32 x 1557.36 um, core
 4604.16 x 1534.68 um, and the notch of 2584.80 x 468.72 um in the lower right corner. From here an RTL
-change needs a reason from a report, a review finding or a failing test, named in its commit. The one
-made since is listed under Releases.
+change needs a reason from a report, a review finding or a failing test, named in its commit. Those
+made since are listed under Releases.
 
 ## Layout of the repository
 
@@ -142,7 +138,6 @@ made since is listed under Releases.
 | doc/ | specification, interface, integration notes, design review, model check |
 | runs/ | run table and records; `signoff.csv` holds the recorded figures of the whole sign-off |
 | tools/ | tool-specific includes, settings and synthesis script; tools/README.rst says which tool runs each step |
-| eco/ | the CRC stage as a patch on the released sources, and the stages of a functional ECO on the release 1.1 layout (`eco/README.rst`); not released |
 
 ## Building and testing
 
@@ -150,15 +145,14 @@ The test command, which CI runs, is:
 
     make -j3 test
 
-With three jobs the unit simulations and the bench's mutant runs go beside the flow. It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown,
-the whole flow to the routed DEF, netlist and GDS with the floorplan check, the placed and routed
-slack, router violations, the closing stage's slew and capacitance misses and clock tree limits
-against signoff/pending, the scan shift through every
-chain on the routed netlist, the equivalence proof of that netlist against the RTL, and
-`signoff run --early` on the placed DEF. Beside these it runs the CRC stage patch's unit simulations
-and function checks in the patched copy of the sources (`make eco-unit`, `make eco-function`) and the
-check of the base's sums (`make eco-base`). The ECO's layout stages (`make eco-patch`, `eco-close`,
-`eco-reports`, `eco-final`) are not in CI: the patch stage alone took 7 to 14 minutes (`runs/eco.rst`).
+With three jobs the unit simulations and the bench's mutant runs go beside the flow. It runs the unit
+simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown, the whole flow to
+the routed DEF, netlist and GDS with the floorplan check, the placed and routed slack, router
+violations, the closing stage's slew and capacitance misses and clock tree limits against
+signoff/pending, and `signoff run --early` on the placed DEF. CI on a clean clone of `9e8cf9e`, with
+the scan shift and the equivalence proof still in the list and the whole sign-off running beside it,
+passed in 49 min 33 s. Since then the simulations beside the flow run at a lower priority, so that the flow keeps its
+eight cores.
 
 `make signoff` builds the layout, runs the whole sign-off with `--record` (about 45 minutes) and then
 the project's own checks on it: the lane margin table (`make lane-margins`), the clock figures
