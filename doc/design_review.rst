@@ -12,7 +12,8 @@ built, by working a counter read in the cycle after an event, a clear while even
 in C3 at a step or restart, the first cycles after a core reset and each shift step of a chain through
 them (rows S1 and S2). A fifth review took the sign-off of ``6d42284`` and the bench's surviving
 mutants (rows H1 to H4). A sixth reviewed the plan to put a CRC stage into the release 1.1 layout as a
-functional ECO (rows J1 to J5; J6 came from the records). A seventh reviewed the release 1.2 plan to
+functional ECO (rows J1 to J5; J6 came from the records); the ECO stages that those rows name were retired
+from main with release 1.2 and stand at ``c48be49``. A seventh reviewed the release 1.2 plan to
 gate the core registers' clocks on a new layout and take the CRC stage into the RTL (rows K1 to K5).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
