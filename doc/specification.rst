@@ -175,11 +175,12 @@ different banks. The read path is fixed, because a drain read never waits for a 
    * - D1
      - the read register at the macro pins captures A_DOUT
    * - D2
-     - two 12 to 1 muxes into the drain registers
+     - two 12 to 1 muxes into the drain registers; the header's CRC from the D1 header registers
    * - D3
-     - transfer register beside the framer
+     - transfer register beside the framer, with the transfer's part of the frame CRC
    * - D4
-     - CRC update and word formation in the framer
+     - running CRC advanced over the transfer's hits and joined with its part, and word formation in
+       the framer
    * - D5
      - link output register, which drives the pins
 
@@ -188,6 +189,13 @@ positions, and idle words come only between frames. The drain paces its reads by
 count, four cycles ahead. It issues the read of a hit in the cycle that brings the hit into the transfer
 register just as the framer reaches the hit's first word. Since a hit takes three positions and a cycle
 has four, at most two hits start in one cycle, which is the drain's limit of two reads.
+
+The CRC (0x1021 from 0xFFFF, most significant bit first) is linear, so what a transfer's hits add to it
+does not depend on the state before them. The drain therefore registers each transfer's part of the
+CRC at D3: with a header, the CRC of the header and the transfer's hits, and without one, the CRC of the
+hits from a zero state. The framer takes the part as its running CRC when a header comes, and otherwise
+advances its running CRC over one or two hits of zeros and adds the part. Each bit of the part and of
+the advance is an XOR under a mask computed at elaboration, which keeps the D3 and D4 paths shallow.
 
 Rates and latency
 -----------------
