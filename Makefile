@@ -15,8 +15,10 @@ include tools/equiv.mk
 # CI ENTRY
 # The scan shift and the equivalence proof of the routed netlist run with the whole sign-off, since the
 # gated layout's closing rounds leave CI no room for them within half an hour. The simulations run at a
-# lower priority, so that the flow, which sets CI's run time, keeps its eight cores.
-BESIDE_FLOW := nice -n 10
+# lower priority and, on twelve processors or more, on the last five, so that the flow, which sets CI's
+# run time, keeps its eight cores: beside unpinned simulations its detailed route took twice as long.
+SIM_CPUS := $(shell n=$$(nproc); [ $$n -ge 12 ] && echo $$((n - 5))-$$((n - 1)))
+BESIDE_FLOW := nice -n 10 $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
 test: unit function reset-x flow-check slack routed early
 
 # UNIT SIMULATIONS
