@@ -4,6 +4,7 @@ EQUIV := eqcheck
 EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 600
 EQUIV_NETLIST ?= build/flow/final/$(TOP).v
+EQUIV_RUN ?= proof
 EQUIV_BUILD := build/equiv
 EQUIV_SCAN_OUTPUTS := scan_out
 
@@ -44,7 +45,7 @@ endef
 # The flow's script is run as it is, at four threads, with the inner stages written beside the netlist.
 $(EQUIV_STAGES_NETLIST): $(EQUIV_RTL) constraints/func.sdc $(SYNTH_SCRIPT) tools/equiv_synth.tcl
 	rm -rf $(@D) && mkdir -p $(@D)
-	SYNTH_STAGES=$(@D)/stages $(call synth_run,$(EQUIV_RTL),constraints/func.sdc,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	$(BESIDE_FLOW) env SYNTH_STAGES=$(@D)/stages $(call synth_run,$(EQUIV_RTL),constraints/func.sdc,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 
 $(EQUIV_STAGES_NETLIST): SYNTH_SCRIPT := tools/equiv_synth.tcl
 $(EQUIV_STAGES_NETLIST): SYNTH_THREADS := $(EQUIV_THREADS)
@@ -53,7 +54,7 @@ $(EQUIV_STAGES_NETLIST): SYNTH_THREADS := $(EQUIV_THREADS)
 # The scan outputs are left out: the RTL ties them to 0, and the chains are stitched in layout.
 $(EQUIV_REFERENCE): $(EQUIV_RTL)
 	rm -rf $(@D) && mkdir -p $(@D)
-	gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --ignore-assertions \
+	$(BESIDE_FLOW) gatesyn ref --top $(TOP) $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --ignore-assertions \
 	    $(foreach port,$(EQUIV_SCAN_OUTPUTS),--remove-port $(port)) --threads $(EQUIV_THREADS) \
 	    --findings $(@D)/findings.txt -o $@ $(EQUIV_RTL) > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
 	@grep '^x ' $(@D)/findings.txt || true
@@ -63,9 +64,9 @@ $(EQUIV_REFERENCE): $(EQUIV_RTL)
 equiv: $(EQUIV_NETLIST) $(EQUIV_STAGES_NETLIST) $(EQUIV_REFERENCE)
 	@if cmp -s $(EQUIV_STAGES_NETLIST) $(SYNTH_NETLIST); then echo "stages: netlist equal to the flow's synthesis"; \
 	  else echo "stages: netlist differs from the flow's synthesis, or that is not built"; fi
-	$(call equiv_run,$(EQUIV_NETLIST),proof)
-	@test "$$(cat $(EQUIV_BUILD)/proof/exit_code)" = 0 && grep -q '"verdict": *"EQUIVALENT"' $(EQUIV_BUILD)/proof/report.json \
-	  || { echo "equiv: FAIL, exit $$(cat $(EQUIV_BUILD)/proof/exit_code), see $(EQUIV_BUILD)/proof/run.txt"; exit 1; }
+	$(call equiv_run,$(EQUIV_NETLIST),$(EQUIV_RUN))
+	@test "$$(cat $(EQUIV_BUILD)/$(EQUIV_RUN)/exit_code)" = 0 && grep -q '"verdict": *"EQUIVALENT"' $(EQUIV_BUILD)/$(EQUIV_RUN)/report.json \
+	  || { echo "equiv: FAIL, exit $$(cat $(EQUIV_BUILD)/$(EQUIV_RUN)/exit_code), see $(EQUIV_BUILD)/$(EQUIV_RUN)/run.txt"; exit 1; }
 	@echo "equiv: PASS $(EQUIV_NETLIST)"
 
 # BAD INPUT
