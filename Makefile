@@ -13,13 +13,14 @@ include tools/equiv.mk
 .PHONY: test unit function slack routed model early signoff lane-margins clock-figures clock-gates views clean
 
 # CI ENTRY
-# The scan shift and the equivalence proof of the routed netlist run with the whole sign-off, since the
-# gated layout's closing rounds leave CI no room for them within half an hour. The simulations run at a
-# lower priority and, on twelve processors or more, on the last five, so that the flow, which sets CI's
-# run time, keeps its eight cores: beside unpinned simulations its detailed route took twice as long.
+# The simulations, the early sign-off run and the equivalence proof's own synthesis run at a lower
+# priority and, on twelve processors or more, on the last five, so that the flow, which sets CI's run
+# time, keeps its eight cores. CI gives make a job for each of them beside the flow's stage, since a flow
+# stage that waits for a job slot waits for the longest simulation. The scan shift runs with the whole
+# sign-off.
 SIM_CPUS := $(shell n=$$(nproc); [ $$n -ge 12 ] && echo $$((n - 5))-$$((n - 1)))
 BESIDE_FLOW := nice -n 10 $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
-test: unit function reset-x flow-check slack routed early
+test: unit function reset-x flow-check slack routed early equiv
 
 # UNIT SIMULATIONS
 UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))
