@@ -9,8 +9,9 @@ include flow/flow.mk
 include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
+include eco/eco.mk
 
-.PHONY: test unit function slack routed model early signoff lane-margins clock-figures clock-gates views clean
+.PHONY: test unit function slack routed model early signoff signoff-base lane-margins clock-figures clock-gates views clean
 
 # CI ENTRY
 # The simulations, the early sign-off run and the equivalence proof's own synthesis run at a lower
@@ -61,8 +62,11 @@ early: $(PLACED_DEF)
 	$(BESIDE_FLOW) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF (outside CI)
-# The sign-off's verdict is kept while the project's own checks run on the same layout.
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
+# Release 1.3 (spares) and release 1.3.1 (the metal-only ECO) are signed off in turn, each with the
+# project's own checks on its layout. signoff-base signs off release 1.2's own layout, as its commit did.
+signoff: signoff-spares signoff-metal
+
+signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) lane-margins clock-figures lane-capture routed scan-shift equiv || status=1; \
 	exit $$status
@@ -76,13 +80,15 @@ equiv: $(FINAL_NETLIST)
 
 # LANE MARGIN TABLE (outside CI)
 # Worst capture margins of every lane from the whole sign-off run's extracted parasitics.
-LANE_MARGINS := build/lane_margins
+LANE_MARGINS ?= build/lane_margins
+MARGIN_DEF ?= $(FINAL_DEF)
+MARGIN_RUN ?= full
 
 lane-margins:
 	mkdir -p $(LANE_MARGINS)
 	for corner in slow fast; do \
 	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
-	  MARGIN_DEF=$(FINAL_DEF) MARGIN_SPEF=$(SIGNOFF_OUT)/full/parasitics/$$spef.spef MARGIN_CORNER=$$corner \
+	  MARGIN_DEF=$(MARGIN_DEF) MARGIN_SPEF=$(SIGNOFF_OUT)/$(MARGIN_RUN)/parasitics/$$spef.spef MARGIN_CORNER=$$corner \
 	    MARGIN_OUT=$(LANE_MARGINS)/$$corner.txt $(OPENROAD) -no_init -exit scripts/lane_margins.tcl \
 	    > $(LANE_MARGINS)/$$corner.log 2>&1 || { tail -3 $(LANE_MARGINS)/$$corner.log; exit 1; }; \
 	done
@@ -92,7 +98,7 @@ lane-margins:
 # Core insertion and skew, with the pins behind the core gates apart, and the lanes' capture spread from
 # the whole sign-off run's parasitics.
 # With CLOCK_RUN empty the wires of CLOCK_FIGURES_DEF are estimated from its placement, as for a tree trial.
-CLOCK_FIGURES := build/clock_figures
+CLOCK_FIGURES ?= build/clock_figures
 CLOCK_RUN ?= full
 CLOCK_FIGURES_DEF ?= $(FINAL_DEF)
 
