@@ -97,23 +97,88 @@ dict set bands lower [list $core_left $core_bottom $notch_left [expr {$lower_bot
 set cell_area 0.0
 set macro_area 0.0
 set band_cells {}
+# Fillers and spare cells are counted apart from the design's cells.
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set rect [box [$inst getBBox]]
     set area [overlap $rect $rect]
     if {[[$inst getMaster] isBlock]} { set macro_area [expr {$macro_area + $area}]; continue }
+    if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}]; continue }
     set cell_area [expr {$cell_area + $area}]
     dict for {band bounds} $bands {
         set sum [expr {[dict exists $band_cells $band] ? [dict get $band_cells $band] : 0.0}]
         dict set band_cells $band [expr {$sum + [overlap $rect $bounds]}]
     }
 }
+# The bound holds for the placed layout; a routed one also holds the trees and the repairs' cells.
 set utilization [expr {($cell_area + $macro_area) / $l_area}]
-verdict utilization [expr {$utilization >= $utilization_start && $utilization <= $utilization_start + 0.1}] \
-    [format "%.1f%% of the L-shaped core (%.0f um2), start %.0f%%; cells %.0f um2, macros %.0f um2" \
-        [expr {100 * $utilization}] $l_area [expr {100 * $utilization_start}] $cell_area $macro_area]
+set utilization_text [format "%.1f%% of the L-shaped core (%.0f um2), start %.0f%%; cells %.0f um2, macros %.0f um2" \
+    [expr {100 * $utilization}] $l_area [expr {100 * $utilization_start}] $cell_area $macro_area]
+if {[info exists ::env(FLOW_CHECK_ROUTED)] && $::env(FLOW_CHECK_ROUTED)} {
+    puts [format "%-6s %-14s %s" SKIP utilization "$utilization_text; not judged on a routed layout"]
+} else {
+    verdict utilization [expr {$utilization >= $utilization_start && $utilization <= $utilization_start + 0.1}] $utilization_text
+}
 dict for {band bounds} $bands {
     puts [format "       band %-7s %.1f%% of %.0f um2" $band \
         [expr {100 * [dict get $band_cells $band] / [overlap $bounds $bounds]}] [overlap $bounds $bounds]]
+}
+
+# SPARE CELLS
+# Spares hold no flop. An unused spare has every input on a spare tie net and its output open; a tie
+# net drives only spare inputs, at most eight. Spares in use are counted.
+set spare_masters {}
+set unused 0
+set in_use {}
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    set master [[$inst getMaster] getName]
+    dict incr spare_masters $master
+    if {[string match sg13g2_*df* $master] || [string match sg13g2_*dl* $master] && ![string match sg13g2_dlygate* $master]} {
+        lappend spare_faults "$name is a storage cell"
+    }
+    if {$master eq "sg13g2_tielo"} {
+        set net [[$inst findITerm L_LO] getNet]
+        if {$net eq "NULL"} continue
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            incr loads
+            if {![string match spare_* [[$iterm getInst] getName]] || ![$iterm isInputSignal]} {
+                lappend spare_faults "[$net getName] reaches [plain [[$iterm getInst] getName]]"
+            }
+        }
+        if {$loads > 8} { lappend spare_faults "[$net getName] ties $loads inputs" }
+        continue
+    }
+    set tied 1
+    set open 1
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL"} { set open 0 }
+        } elseif {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+            set tied 0
+        }
+    }
+    if {$tied && $open} {
+        incr unused
+    } elseif {$tied || $open} {
+        lappend spare_faults "$name is half connected"
+    } else {
+        lappend in_use $name
+    }
+}
+set spare_count [tcl::mathop::+ 0 {*}[dict values $spare_masters]]
+verdict spares [expr {![llength $spare_faults]}] \
+    [format "%d spare cells (%.0f um2) apart from the design's cells, %d unused, %d in use; %s" \
+        $spare_count $spare_area $unused [llength $in_use] [lrange $spare_faults 0 3]]
+if {$spare_count} {
+    puts "       spares by cell: [join [lmap {master count} $spare_masters {format "%s %d" $master $count}] {, }]"
 }
 
 # PINS
@@ -224,7 +289,7 @@ proc next_stage {net} {
                 lappend found $inst
                 if {$parity} { set inverted 1 }
             }
-            if {[string match sg13g2_buf* $master]} {
+            if {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
                 set out [[$inst findITerm X] getNet]
                 if {$out ne "NULL"} { lappend queue [list $out $parity] }
             }
@@ -263,9 +328,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts [format "       chain %2d: %d flops" $chain $length]
 }
 set unstitched 0
+set spares_stitched 0
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![dict exists $stitched $inst]} { incr unstitched }
+    if {[string match spare_* [$inst getName]] && [dict exists $stitched $inst]} { incr spares_stitched }
 }
+puts "       $spare_count spare cells apart from the chains, $spares_stitched of them on a chain"
+if {$spares_stitched} { lappend broken "$spares_stitched spare cells on a chain" }
 verdict scan_chains [expr {$chains == $scan_chains && !$unstitched && ![llength $broken]}] \
     "$chains of $scan_chains chains from scan_in to scan_out; $unstitched flops on no chain; [lrange $broken 0 3]"
 
