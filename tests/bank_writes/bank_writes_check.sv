@@ -34,8 +34,8 @@ module bank_writes_check (
   end
 
   // GATE HELD CLOSED OR EVERY GATE OPEN
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "solapur_eoc_tb.svh"
 `endif
 `ifdef SCAN_ENABLE
   initial force solapur_eoc_tb.dut.scan_en = 1'b1;

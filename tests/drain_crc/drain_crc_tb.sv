@@ -57,8 +57,8 @@ module drain_crc_tb;
   always #(PERIOD / 2.0) clock = ~clock;
 
   // GATE HELD CLOSED
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "drain_crc_tb.svh"
 `endif
 
   // RESULTS

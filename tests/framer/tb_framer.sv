@@ -47,8 +47,8 @@ module tb_framer;
   always #(PERIOD / 2.0) clock = ~clock;
 
   // GATE HELD CLOSED
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "tb_framer.svh"
 `endif
 
   // RESULTS

@@ -23,8 +23,8 @@ module group_select_tb;
   eoc_group_select dut (.*);
 
   // GATE HELD CLOSED
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "group_select_tb.svh"
 `endif
 
   // CHECK BOOKKEEPING

@@ -29,8 +29,8 @@ module lane_fifo_tb;
   end
 
   // GATE HELD CLOSED
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "lane_fifo_tb.svh"
 `endif
 
   initial begin

@@ -94,8 +94,8 @@ module lane_tb;
   assign head_take = head_valid && take_enable;
 
   // GATE HELD CLOSED
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "lane_tb.svh"
 `endif
 
   // CORE CLOCK AND RESET

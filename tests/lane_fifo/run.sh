@@ -9,8 +9,15 @@ passed=0
 failed=0
 mkdir -p "$build"
 
-# HOLD_GATE names an eoc_clock_gate instance to hold closed, SCAN_ENABLE=1 opens every gate.
-hold=${HOLD_GATE:+-DHOLD_GATE=$HOLD_GATE}
+# HOLD_GATE names a core clock gate to hold closed from HOLD_FROM ns on (0 by default), and only the
+# bench that contains it runs. HELD_GATES=1 makes the same builds without holding one, and HELD_REUSE=1
+# runs them again without a compile or lint. SCAN_ENABLE=1 opens every gate.
+held=
+reuse=
+if [ -n "${HOLD_GATE:-}${HELD_GATES:-}" ]; then
+  held="-DHELD_GATES +incdir+$root/tests/held_gates"
+  reuse=${HELD_REUSE:-}
+fi
 scan=${SCAN_ENABLE:++scan_enable}
 
 record() {
@@ -38,16 +45,18 @@ rtl="$root/rtl/eoc_pkg.sv $root/rtl/eoc_sync.sv $root/rtl/eoc_reset_sync.sv $roo
 models="$build/sg13g2_stdcell.v $cells/sg13g2_udp.v $root/tb/models/sg13g2_dlygate4sd3_1.v"
 
 # LINT
-for top in eoc_lane eoc_lane_fifo eoc_lane_rx eoc_lane_delay; do
-  verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $top \
-    "$root/tests/lane_fifo/lint.vlt" $rtl $models > "$build/lint_$top.log" 2>&1
-  record $? "lint $top"
-done
-for depth in 4 6 12 16 20 24; do
-  verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module eoc_lane_fifo -GDEPTH=$depth \
-    "$root/tests/lane_fifo/lint.vlt" $rtl $models > "$build/lint_fifo_$depth.log" 2>&1
-  record $? "lint eoc_lane_fifo depth $depth"
-done
+if [ -z "$reuse" ]; then
+  for top in eoc_lane eoc_lane_fifo eoc_lane_rx eoc_lane_delay; do
+    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module $top \
+      "$root/tests/lane_fifo/lint.vlt" $rtl $models > "$build/lint_$top.log" 2>&1
+    record $? "lint $top"
+  done
+  for depth in 4 6 12 16 20 24; do
+    verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module eoc_lane_fifo -GDEPTH=$depth \
+      "$root/tests/lane_fifo/lint.vlt" $rtl $models > "$build/lint_fifo_$depth.log" 2>&1
+    record $? "lint eoc_lane_fifo depth $depth"
+  done
+fi
 
 # BENCHES
 for bench in lane_fifo_tb lane_tb; do
@@ -55,19 +64,23 @@ for bench in lane_fifo_tb lane_tb; do
     lane_fifo_tb) files="$root/tests/lane_fifo/lane_fifo_case.sv $root/tests/lane_fifo/lane_fifo_tb.sv" ;;
     lane_tb) files="$root/tests/lane_fifo/lane_tb.sv" ;;
   esac
-  # a held gate lies in one of the two benches
-  case ${HOLD_GATE:-} in
-    $bench.*) bench_hold=$hold ;;
-    *) bench_hold= ;;
+  case ${HOLD_GATE:-$bench.} in
+    $bench.*) ;;
+    *) continue ;;
   esac
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
-    -j 4 $bench_hold --top-module $bench -Mdir "$build/$bench" $rtl $models $files > "$build/$bench.build.log" 2>&1
-  status=$?
-  record $status "build $bench"
-  [ $status -eq 0 ] || continue
+  obj=$build/$bench
+  [ -n "$held" ] && obj=${HELD_OBJ:-$build/held}/$bench
+  if [ -z "$reuse" ]; then
+    verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+      -j 4 $held --top-module $bench -Mdir "$obj" $rtl $models $files > "$build/$bench.build.log" 2>&1
+    status=$?
+    record $status "build $bench"
+    [ $status -eq 0 ] || continue
+  fi
   for seed in $seeds; do
     log=$build/$bench.seed$seed.log
-    timeout 10 "$build/$bench/V$bench" +seed=$seed $scan > "$log" 2>&1
+    timeout 10 "$obj/V$bench" +seed=$seed $scan ${HOLD_GATE:+"+hold_gate=$HOLD_GATE"} \
+      ${HOLD_FROM:+"+hold_from=$HOLD_FROM"} > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && [ "$(grep -v '^- ' "$log" | tail -n 1)" != "BENCH PASS" ]; then
       status=1
@@ -76,6 +89,7 @@ for bench in lane_fifo_tb lane_tb; do
       status=1
     fi
     record $status "$bench seed $seed"
+    [ $status -eq 0 ] || grep -E '^FAIL|Assertion failed|%Error' "$log" | head -3
   done
 done
 

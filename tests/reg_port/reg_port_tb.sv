@@ -127,8 +127,8 @@ module reg_port_tb;
   endtask
 
   // GATE HELD CLOSED
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "reg_port_tb.svh"
 `endif
 
   // GATED CONFIGURATION

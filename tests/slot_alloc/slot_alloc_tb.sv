@@ -91,8 +91,8 @@ module slot_alloc_tb;
   end
 
   // GATE HELD CLOSED
-`ifdef HOLD_GATE
-  initial force `HOLD_GATE.enable = 1'b0;
+`ifdef HELD_GATES
+`include "slot_alloc_tb.svh"
 `endif
 
   // GATED REGISTERS
