@@ -10,7 +10,7 @@ include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: test unit function slack routed model early signoff lane-margins clock-figures clock-gates views clean
+.PHONY: test unit function slack routed model early signoff lane-margins clock-figures clock-gates held-gates views clean
 
 # CI ENTRY
 # The scan shift and the equivalence proof of the routed netlist run with the whole sign-off, since the
@@ -32,6 +32,16 @@ unit:
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; \
 	exit $$status
+
+# HELD-CLOSED CLOCK GATES (outside CI)
+# Every core clock gate held closed once in a unit test whose hierarchy contains it, the bucket and bank
+# queue gates also from a time after reset. Fails on a held gate whose test still passes, on a test that
+# fails with no gate held, and on a force table that no longer matches the RTL.
+HELD_JOBS ?= 4
+
+held-gates:
+	python3 tests/held_gates/generate.py --check
+	python3 tests/held_gates/held_gates.py --jobs $(HELD_JOBS)
 
 # LOCK, DESIGN, BENCH AND MUTANTS
 FUNCTION_CHECKS ?= lock,design,bench,mutants
