@@ -190,7 +190,10 @@ def main():
     after = count(lambda job: job[3] > 0)
     design_failed = {job[2] for job, outcome in results if job[2] and job[3] == 0 and outcome[0] == "fails"}
     baseline_failed = [test for test, status in baseline.items() if status != 0]
+    edges = [outcome[2] for job, outcome in results if job[3] > 0 and outcome[0] == "fails"]
     print("from time 0: %d held runs, %d fail; from after reset: %d held runs, %d fail" % (zero + after))
+    if edges:
+        print("gated edges since the last reset before a hold after reset: %d to %d" % (min(edges), max(edges)))
     print("core clock gates of solapur_eoc held from time 0: %d of %d, %d failing"
           % (len(design_held), len(design_all), len(design_failed)))
     print("no gate held: %d of %d tests pass; %.0f s"

@@ -69,7 +69,7 @@ for bench in lane_fifo_tb lane_tb; do
     *) continue ;;
   esac
   obj=$build/$bench
-  [ -n "$held" ] && obj=${HELD_OBJ:-$build/held}/$bench
+  [ -n "$held" ] && obj=${HELD_OBJ:-$build/held}/$bench && mkdir -p "$obj"
   if [ -z "$reuse" ]; then
     verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
       -j 4 $held --top-module $bench -Mdir "$obj" $rtl $models $files > "$build/$bench.build.log" 2>&1
