@@ -10,21 +10,24 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join(ROOT, "tests", "held_gates")
 
 # BENCHES
-# Each bench holds the gates of the units that it instantiates. A unit is elaborated alone from the RTL,
-# its gates are found by their clock, and their paths are placed under the unit's instance in the bench.
-# The count reset is the unit's own core reset, seen from the bench.
+# Each bench holds the gates of the units that it instantiates. A unit is elaborated alone from the RTL
+# with the parameters of its instance, its gates are told apart by the clock that reaches them, and their
+# paths are placed under the unit's instance in the bench. The count reset is the unit's own core reset,
+# seen from the bench. The lane buffer benches also list the word gates on the lane clock, so that those
+# can be held by hand.
 BENCHES = [
-    # bench, test, [(unit, instance in the bench)], core clock of the unit, core reset of the unit
-    ("slot_alloc_tb", "slot_alloc", [("eoc_slot_alloc", "slot_alloc_tb.dut")], "clock", "reset_n"),
-    ("group_select_tb", "group_select", [("eoc_group_select", "group_select_tb.dut")], "clock", "reset_n"),
-    ("drain_crc_tb", "drain_crc", [("eoc_drain", "drain_crc_tb.dut")], "clock", "reset_n"),
-    ("tb_framer", "framer", [("eoc_framer", "tb_framer.dut")], "clock", "reset_n"),
-    ("reg_port_tb", "reg_port", [("eoc_regs", "reg_port_tb.u_regs")], "clock", "reset_n"),
+    # bench, test, [(unit, instance in the bench, parameters)], core clock and reset of the unit, lane gates
+    ("slot_alloc_tb", "slot_alloc", [("eoc_slot_alloc", "slot_alloc_tb.dut", {})], "clock", "reset_n", False),
+    ("group_select_tb", "group_select", [("eoc_group_select", "group_select_tb.dut", {})], "clock", "reset_n", False),
+    ("drain_crc_tb", "drain_crc", [("eoc_drain", "drain_crc_tb.dut", {})], "clock", "reset_n", False),
+    ("tb_framer", "framer", [("eoc_framer", "tb_framer.dut", {})], "clock", "reset_n", False),
+    ("reg_port_tb", "reg_port", [("eoc_regs", "reg_port_tb.u_regs", {})], "clock", "reset_n", False),
     ("lane_fifo_tb", "lane_fifo",
-     [("eoc_lane_fifo", "lane_fifo_tb.u_depth%d.dut" % depth) for depth in (4, 12, 16, 24)],
-     "clock_core", "reset_core_n"),
-    ("lane_tb", "lane_fifo", [("eoc_lane", "lane_tb.dut")], "clock_core", "reset_core_n"),
-    ("solapur_eoc_tb", "bank_writes", [("solapur_eoc", "solapur_eoc_tb.dut")], "clock_core", "reset_core_n"),
+     [("eoc_lane_fifo", "lane_fifo_tb.u_depth%d.dut" % depth, {"DEPTH": depth}) for depth in (4, 12, 16, 24)],
+     "clock_core", "reset_core_n", True),
+    ("lane_tb", "lane_fifo", [("eoc_lane", "lane_tb.dut", {"LANE": 5})], "clock_core", "reset_core_n", True),
+    ("solapur_eoc_tb", "bank_writes", [("solapur_eoc", "solapur_eoc_tb.dut", {})], "clock_core", "reset_core_n",
+     False),
 ]
 
 DESIGN = "solapur_eoc"
@@ -39,14 +42,16 @@ def design_files():
     return [os.path.join(ROOT, name) for name in design["files"]]
 
 
-def elaborate(unit, work):
+def elaborate(unit, parameters, work):
     pdk = os.environ.get("PDK_ROOT", "/opt/pdk")
     cells = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_stdcell", "verilog")
     sram = os.path.join(pdk, "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    output = os.path.join(work, unit + ".json")
-    command = ["verilator", "--json-only", "--json-only-output", output, "--Mdir", os.path.join(work, unit),
+    name = unit + "".join("_%s%d" % item for item in sorted(parameters.items()))
+    output = os.path.join(work, name + ".json")
+    command = ["verilator", "--json-only", "--json-only-output", output, "--Mdir", os.path.join(work, name),
                "--top-module", unit, "--timescale", "1ns/1ps", "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-SPECIFYIGN", "-Wno-MODDUP"]
+    command += ["-G%s=%d" % item for item in sorted(parameters.items())]
     command += design_files()
     command += ["-v", os.path.join(cells, "sg13g2_stdcell.v"), "-v", os.path.join(cells, "sg13g2_udp.v"),
                 "-v", os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
@@ -135,20 +140,20 @@ def driving_net(instance, pin, variables):
     return variable["name"] if variable is not None else None, holder
 
 
-def core_gates(unit, clock, work):
-    instances, variables = hierarchy(elaborate(unit, work), unit)
+def clock_gates(unit, parameters, clock, work):
+    # every gate with "core" or the net that clocks it
+    instances, variables = hierarchy(elaborate(unit, parameters, work), unit)
     gates = []
     for path, instance in instances.items():
         if instance.module.get("origName") != GATE_MODULE:
             continue
         net, holder = driving_net(instance, "clock", variables)
-        if net == clock and holder.parent is None:
-            gates.append(path.split(".", 1)[1])
+        gates.append((path.split(".", 1)[1], "core" if net == clock and holder.parent is None else net))
     units = {}
     for path, instance in instances.items():
         if instance.parent is not None:
             units.setdefault(instance.module.get("origName"), []).append(path.split(".", 1)[1])
-    return sorted(gates, key=natural_key), units
+    return sorted(gates, key=lambda gate: natural_key(gate[0])), units
 
 
 def natural_key(path):
@@ -166,7 +171,7 @@ def table(parts):
     # parts: the gates of each unit instance, with the reset that clears their counts
     gates = [gate for part, reset in parts for gate in part]
     lines = [NOTE, "\n",
-             "  // +hold_gate=PATH holds the enable of that core clock gate at 0 from +hold_from=NS on, or from time 0.\n",
+             "  // +hold_gate=PATH holds the enable of that clock gate at 0 from +hold_from=NS on, or from time 0.\n",
              "  int held_gate_edges [%d];   // gated clock edges since the last reset, by gate\n" % len(gates),
              "\n",
              "  // GATED EDGES\n"]
@@ -195,7 +200,7 @@ def table(parts):
                   "        end\n"]
     lines += ["        default: ;\n",
               "      endcase\n",
-              "      if (index < 0) $fatal(1, \"%s is no core clock gate of this testbench\", gate);\n",
+              "      if (index < 0) $fatal(1, \"%s is not a clock gate of this table\", gate);\n",
               "      $display(\"HOLD %s from %0d ns, %0d gated edges since reset\", gate, from_ns, held_gate_edges[index]);\n",
               "    end\n",
               "  end\n"]
@@ -210,16 +215,20 @@ def main():
     files = {}
     rows = []
     with tempfile.TemporaryDirectory() as work:
-        design_gates, units = core_gates(DESIGN, "clock_core", work)
-        elaborated = {DESIGN: design_gates}
-        for bench, test, parts, clock, reset in BENCHES:
+        design_gates, units = clock_gates(DESIGN, {}, "clock_core", work)
+        core = [gate for gate, clock in design_gates if clock == "core"]
+        elaborated = {(DESIGN, ()): design_gates}
+        for bench, test, parts, clock, reset, lane_gates in BENCHES:
             held = []
-            for unit, place in parts:
-                gates = []
-                if unit not in elaborated:
-                    elaborated[unit] = core_gates(unit, clock, work)[0]
+            for unit, place, parameters in parts:
+                key = (unit, tuple(sorted(parameters.items())))
+                if key not in elaborated:
+                    elaborated[key] = clock_gates(unit, parameters, clock, work)[0]
                 single = units.get(unit, [])
-                for gate in elaborated[unit]:
+                gates = []
+                for gate, gate_clock in elaborated[key]:
+                    if gate_clock != "core" and not lane_gates:
+                        continue
                     if unit == DESIGN:
                         design = gate
                     elif len(single) == 1:
@@ -227,19 +236,21 @@ def main():
                     else:
                         design = ""
                     gates.append(place + "." + gate)
-                    rows.append((test, bench, place + "." + gate, design))
+                    rows.append((test, bench, place + "." + gate, "core" if gate_clock == "core" else "lane",
+                                 design))
                 held.append((gates, place + "." + reset))
             files[bench + ".svh"] = table(held)
 
     summary = {}
-    for gate in design_gates:
+    for gate in core:
         unit = gate.split(".")[0].split("[")[0]
         summary[unit] = summary.get(unit, 0) + 1
     listing = ["# Generated by tests/held_gates/generate.py from the RTL. Do not edit.\n",
-               "# %d core clock gates in %s: %s\n" % (len(design_gates), DESIGN,
-                                                      ", ".join("%s %d" % item for item in summary.items())),
-               "test\tbench\tgate\tdesign gate\n"]
-    listing += ["%s\t%s\t%s\t%s\n" % row for row in rows]
+               "# %d core clock gates in %s: %s; %d gates on other clocks\n"
+               % (len(core), DESIGN, ", ".join("%s %d" % item for item in summary.items()),
+                  len(design_gates) - len(core)),
+               "test\tbench\tgate\tclock\tdesign gate\n"]
+    listing += ["%s\t%s\t%s\t%s\t%s\n" % row for row in rows]
     files["gates.tsv"] = "".join(listing)
 
     stale = []

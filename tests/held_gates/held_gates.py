@@ -39,8 +39,9 @@ def read_gates():
         for line in handle:
             if line.startswith("#") or line.startswith("test\t"):
                 continue
-            test, bench, gate, design = line.rstrip("\n").split("\t")
-            rows.append((test, bench, gate, design))
+            test, bench, gate, clock, design = line.rstrip("\n").split("\t")
+            if clock == "core":
+                rows.append((test, bench, gate, design))
     return rows
 
 
