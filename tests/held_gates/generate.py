@@ -17,17 +17,23 @@ HERE = os.path.join(ROOT, "tests", "held_gates")
 # can be held by hand.
 BENCHES = [
     # bench, test, [(unit, instance in the bench, parameters)], core clock and reset of the unit, lane gates
-    ("slot_alloc_tb", "slot_alloc", [("eoc_slot_alloc", "slot_alloc_tb.dut", {})], "clock", "reset_n", False),
-    ("group_select_tb", "group_select", [("eoc_group_select", "group_select_tb.dut", {})], "clock", "reset_n", False),
-    ("drain_crc_tb", "drain_crc", [("eoc_drain", "drain_crc_tb.dut", {})], "clock", "reset_n", False),
-    ("tb_framer", "framer", [("eoc_framer", "tb_framer.dut", {})], "clock", "reset_n", False),
-    ("reg_port_tb", "reg_port", [("eoc_regs", "reg_port_tb.u_regs", {})], "clock", "reset_n", False),
+    ("slot_alloc_tb", "slot_alloc", [("eoc_slot_alloc", "slot_alloc_tb.dut", {})],
+     "clock", "reset_n", False),
+    ("group_select_tb", "group_select", [("eoc_group_select", "group_select_tb.dut", {})],
+     "clock", "reset_n", False),
+    ("drain_crc_tb", "drain_crc", [("eoc_drain", "drain_crc_tb.dut", {})],
+     "clock", "reset_n", False),
+    ("tb_framer", "framer", [("eoc_framer", "tb_framer.dut", {})],
+     "clock", "reset_n", False),
+    ("reg_port_tb", "reg_port", [("eoc_regs", "reg_port_tb.u_regs", {})],
+     "clock", "reset_n", False),
     ("lane_fifo_tb", "lane_fifo",
      [("eoc_lane_fifo", "lane_fifo_tb.u_depth%d.dut" % depth, {"DEPTH": depth}) for depth in (4, 12, 16, 24)],
      "clock_core", "reset_core_n", True),
-    ("lane_tb", "lane_fifo", [("eoc_lane", "lane_tb.dut", {"LANE": 5})], "clock_core", "reset_core_n", True),
-    ("solapur_eoc_tb", "bank_writes", [("solapur_eoc", "solapur_eoc_tb.dut", {})], "clock_core", "reset_core_n",
-     False),
+    ("lane_tb", "lane_fifo", [("eoc_lane", "lane_tb.dut", {"LANE": 5})],
+     "clock_core", "reset_core_n", True),
+    ("solapur_eoc_tb", "bank_writes", [("solapur_eoc", "solapur_eoc_tb.dut", {})],
+     "clock_core", "reset_core_n", False),
 ]
 
 DESIGN = "solapur_eoc"
