@@ -11,7 +11,7 @@ include tools/sim.mk
 include tools/equiv.mk
 include eco/eco.mk
 
-.PHONY: test unit function slack routed model early signoff signoff-base lane-margins clock-figures clock-gates views clean
+.PHONY: test unit function slack routed model early signoff signoff-base lane-margins clock-figures clock-gates held-gates views clean
 
 # CI ENTRY
 # The simulations, the early sign-off run and the equivalence proof's own synthesis run at a lower
@@ -34,6 +34,16 @@ unit:
 	done; \
 	echo "unit: $$passed passed, $$failed failed"; \
 	exit $$status
+
+# HELD-CLOSED CLOCK GATES (outside CI)
+# Every core clock gate held closed once in a unit test whose hierarchy contains it, the bucket and bank
+# queue gates also from a time after reset. Fails on a held gate whose test still passes, on a test that
+# fails with no gate held, and on a force table that no longer matches the RTL.
+HELD_JOBS ?= 4
+
+held-gates:
+	python3 tests/held_gates/generate.py --check
+	python3 tests/held_gates/held_gates.py --jobs $(HELD_JOBS)
 
 # LOCK, DESIGN, BENCH AND MUTANTS
 FUNCTION_CHECKS ?= lock,design,bench,mutants
