@@ -66,7 +66,7 @@ $(SPARES_PLACED): $(ECO_BUILD)/spares/inputs.sha256
 	grep -h '^spares:' $(@D)/log.txt
 
 # Only the tie nets are routed, below Metal4, with every other wire held.
-$(ECO_BUILD)/spares_route/inputs.sha256: $(SPARES_PLACED) eco/route_held.tcl $(FLOW_SETTINGS) FORCE
+$(ECO_BUILD)/spares_route/inputs.sha256: $(SPARES_PLACED) eco/route_held.tcl eco/eco.mk $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
 $(SPARES_TIES): $(ECO_BUILD)/spares_route/inputs.sha256
@@ -93,12 +93,12 @@ $(METAL_SWAPS): $(ECO_BUILD)/metal/inputs.sha256
 		$(call pnr_run,eco/metal.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	grep -h '^metal:' $(@D)/log.txt
 
-# The changed nets are routed below Metal5, with every other wire held.
-$(ECO_BUILD)/metal_route/inputs.sha256: $(METAL_SWAPS) eco/route_held.tcl $(FLOW_SETTINGS) FORCE
+# The changed nets are routed below Metal4, with every other wire held.
+$(ECO_BUILD)/metal_route/inputs.sha256: $(METAL_SWAPS) eco/route_held.tcl eco/eco.mk $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
 $(METAL_ROUTE): $(ECO_BUILD)/metal_route/inputs.sha256
-	ROUTE_NETS=$(ECO_BUILD)/metal/route_nets.txt ROUTE_LAYERS=Metal2-Metal4 $(call stage_env,$(@D),$(METAL_SWAPS)) \
+	ROUTE_NETS=$(ECO_BUILD)/metal/route_nets.txt ROUTE_LAYERS=Metal2-Metal3 $(call stage_env,$(@D),$(METAL_SWAPS)) \
 		$(call pnr_run,eco/route_held.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	grep -h '^route:' $(@D)/log.txt; cat $(@D)/route_drc.txt
 
@@ -184,3 +184,22 @@ floorplan-check-bad: $(SPARES_DEF)
 	grep '^FAIL   spares' $(ECO_BUILD)/bad_check/check.log \
 	  && echo "spare check bad: PASS, the joined output fails the check" \
 	  || { echo "spare check bad: FAIL, the joined output was not caught"; exit 1; }
+
+# ECO PLANNING AND JUDGING (outside make signoff)
+# metal-plan: the swap trials of eco/metal_plan.tcl on the spare layout's sign-off parasitics.
+# eco-judge-STAGE: endpoint slacks of a stage's layout on extracted wires, setup at the slow corner and
+# hold of both modes at the fast corner, for comparing an ECO attempt with its start.
+.PHONY: metal-plan
+metal-plan: $(SPARES_DB)
+	mkdir -p $(ECO_BUILD)/plan
+	PLAN_DB=$(SPARES_DB) PLAN_SPEF=$(SIGNOFF_OUT)/spares/parasitics/slow_1p08V_125C.spef PLAN_SDC=$(FUNC_SDC) \
+	  PLAN_OUT=$(ECO_BUILD)/plan/swaps.tsv $(call pnr_run,eco/metal_plan.tcl,$(ECO_BUILD)/plan) || { tail -20 $(ECO_BUILD)/plan/log.txt; exit 1; }
+	grep -h '^plan:' $(ECO_BUILD)/plan/log.txt
+
+eco-judge-%: $(ECO_BUILD)/%_final/route.odb
+	for check in slow:func fast:func fast:shift; do \
+	  corner=$${check%%:*}; mode=$${check#*:}; folder=$(ECO_BUILD)/judge_$*_$${corner}_$$mode; mkdir -p $$folder; \
+	  JUDGE_CORNER=$$corner $(call stage_env,$$folder,$<) FLOW_SDC=constraints/$$mode.sdc \
+	    $(call pnr_run,eco/judge.tcl,$$folder) || { tail -20 $$folder/log.txt; exit 1; }; \
+	  grep -h '^judge:' $$folder/log.txt; \
+	done
