@@ -6,10 +6,10 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
-include eco/eco.mk
 
 .PHONY: test unit function slack routed model early signoff signoff-base lane-margins clock-figures clock-gates held-gates views clean
 
