@@ -15,11 +15,11 @@ include tools/equiv.mk
 
 # CI ENTRY
 # The simulations, the early sign-off run and the equivalence proof's own synthesis run at a lower
-# priority and, on twelve processors or more, on the last five, so that the flow, which sets CI's run
-# time, keeps its eight cores. CI gives make a job for each of them beside the flow's stage, since a flow
+# priority and, on twelve processors or more, on the last five (seven from fifteen on), so that the
+# flow, which sets CI's run time, keeps its eight cores. CI gives make a job for each of them beside the flow's stage, since a flow
 # stage that waits for a job slot waits for the longest simulation. The scan shift runs with the whole
 # sign-off.
-SIM_CPUS := $(shell n=$$(nproc); [ $$n -ge 12 ] && echo $$((n - 5))-$$((n - 1)))
+SIM_CPUS := $(shell n=$$(nproc); s=$$([ $$n -ge 15 ] && echo 7 || echo 5); [ $$n -ge 12 ] && echo $$((n - s))-$$((n - 1)))
 BESIDE_FLOW := nice -n 10 $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
 test: unit function reset-x flow-check slack routed early equiv
 
