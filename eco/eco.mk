@@ -131,6 +131,9 @@ $(ECO_BUILD)/metal_report/%/timing_clocks.txt: $(METAL_DB) flow/report.tcl flow/
 	FLOW_CORNER=$* $(call stage_env,$(@D),$(METAL_DB)) FLOW_SDC=$(FUNC_SDC) $(call pnr_run,flow/report.tcl,$(@D)) \
 		|| { tail -20 $(@D)/log.txt; exit 1; }
 
+.PRECIOUS: $(ECO_BUILD)/spares_report/%/timing_clocks.txt $(ECO_BUILD)/metal_report/%/timing_clocks.txt \
+	$(ECO_BUILD)/%_report/electrical.txt
+
 $(ECO_BUILD)/%_report/electrical.txt: $(ECO_BUILD)/%_report/slow/timing_clocks.txt
 	awk '/^max slew/ {section = "slew"} /^max capacitance/ {section = "capacitance"} /^max fanout/ {section = "fanout"} \
 	  /VIOLATED/ {count[section]++} \
