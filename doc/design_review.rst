@@ -14,7 +14,9 @@ them (rows S1 and S2). A fifth review took the sign-off of ``6d42284`` and the b
 mutants (rows H1 to H4). A sixth reviewed the plan to put a CRC stage into the release 1.1 layout as a
 functional ECO (rows J1 to J5; J6 came from the records); the ECO stages that those rows name were retired
 from main with release 1.2 and stand at ``c48be49``. A seventh reviewed the release 1.2 plan to
-gate the core registers' clocks on a new layout and take the CRC stage into the RTL (rows K1 to K5).
+gate the core registers' clocks on a new layout and take the CRC stage into the RTL (rows K1 to K5),
+and an eighth the plan to add spare cells to the release 1.2 layout and mend its missed aims with a
+metal-only ECO on them (rows L1 to L4).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
 stage.
@@ -495,3 +497,48 @@ stage.
        drain's rows meet the framer; placed slack into the part +1.631 ns and into the framer's CRC
        +1.898 ns (aim +0.8 ns). The aims are own pending rows when missed, with their figures.
      - runs/gated_layouts.rst; signoff/pending
+   * - L1
+     - A new layout for the spares can break a limit: layouts D and G of release 1.2 share RTL and
+       floorplan and differ only in router calls and a scan-input guard, yet D missed shift hold at the
+       fast corner by 0.055 ns and G met core setup only through the skew stage. Spares inserted after
+       global placement would change legalization, trees, repair and routing.
+     - serious
+     - Release 1.3 is an ECO stage on release 1.2's routed database (``eco/spares.tcl``): the spares go
+       into filler space, only their tie nets are routed, below Metal4 and with every other wire held,
+       and ``[frozen]`` keeps placement, clock tree, ports, pins, pin order and outline, with Metal4 and
+       above held. The frozen check counts no replaced filler as a moved cell, so the table has no
+       ``except`` (a list of the 2,339 fillers failed as matching no change).
+     - sign-off of ``signoff/solapur_eoc_spares.toml`` (frozen and every limit); runs/spares_eco.rst
+       compares its figures with release 1.2's
+   * - L2
+     - Grid spares are too far away to mend setup: a spare 100 um from the cell it replaces adds about
+       19 fF to each net it joins, so a nand2_2 swapped for a nand2_1 makes the path 0.13 to 0.15 ns
+       slower, where the worst path needs 0.078 ns.
+     - serious
+     - Timing singles within 15 um of the drivers on the paths under +0.15 ns setup or +0.05 ns fast hold
+       (216 placed; 146 of the 362 drivers chosen had no filler space that close and are listed). Each
+       ECO change was judged on extracted wires. The setup aim was still missed: the worst path's loss
+       lies in a 3.6 mm route that detours round the SRAM rows on Metal5, which a change that holds
+       Metal5 cannot reroute, and swapping a driver leaves its inputs on their nets, so the input nets
+       carry both cells (runs/spares_eco.rst).
+     - goals of ``signoff/solapur_eoc_metal.toml``; ``singles_missed.tsv`` of the spare stage
+   * - L3
+     - Spare flops with a tied clock fail the constraints check and cannot be used metal-only: they are
+       unclocked registers in both modes, and using one needs a new clock sink, which a frozen clock tree
+       forbids, on leaves already at a fanout of eight.
+     - serious
+     - No spare flops; the specification says that a fix needing a new register is not metal-only. The
+       floorplan and scan check fails on a spare flop.
+     - sign-off constrained and structure checks of the spare configuration; ``make floorplan-check-bad``
+   * - L4
+     - The frozen layers were named the wrong way round: ``[frozen]`` names what stays, so listing Metal1
+       to Metal3 fails the ECO on its first Metal2 wire and leaves Metal4, Metal5 and the clock trunks
+       unchecked, while the router moves neighbours whatever their wire type.
+     - serious
+     - ``layers`` names the held layers: Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 for the spare
+       stage; Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2 for the metal-only ECO. The changed
+       nets are routed in a scratch session in which every other net is special wiring
+       (``eco/route_held.tcl``) and spliced back (``eco/splice.py``). An ECO attempt that rerouted six
+       long nets failed the check on Metal5 and Via4, since their old routes used Metal5.
+     - frozen check of both configurations
+

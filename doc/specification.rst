@@ -1107,6 +1107,51 @@ and changes them only with ``scan_en`` low and the scan clock stopped. The shift
 at 1 by case analysis for that reason.
 The project's scan shift simulation flushes patterns with zeros in those flops through every chain.
 
+Spare cells
+-----------
+
+From release 1.3 the layout holds spare cells, so that a later logic or timing fix can be made in the
+metal and via layers alone. They were put into the filler space of the release 1.2 layout without moving
+a cell or a clock wire, so the design's paths, trees and chains are those of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - kind
+     - cells
+     - place
+   * - grid group
+     - 2 sg13g2_inv_2, 2 sg13g2_nand2_2, 2 sg13g2_nor2_2, sg13g2_a21oi_2, sg13g2_o21ai_1, sg13g2_mux2_2,
+       sg13g2_xor2_1, sg13g2_buf_4 and sg13g2_dlygate4sd3_1, with three sg13g2_tielo
+     - one group for each tile of about 200 x 200 um that is at least half standard-cell rows (126
+       groups), in the filler space nearest the tile's centre
+   * - timing single
+     - sg13g2_buf_8, sg13g2_inv_4, sg13g2_nand2_2, sg13g2_nor2_2 or sg13g2_dlygate4sd3_1, each with
+       its own sg13g2_tielo
+     - within 15 um of a driver on a path that release 1.2's sign-off left under +0.15 ns of setup at the
+       slow corner or +0.05 ns of hold at the fast corner (216 placed)
+
+A spare swapped in for a logic cell pays only close to it, because a spare 100 um away adds about 19 fF of
+wire to every net that it joins; the grid groups therefore serve logic fixes and the singles timing
+fixes. Of the 362 drivers chosen for a single, 146 had no filler space within 15 um and are listed by the
+spare stage (``singles_missed.tsv``).
+
+- Names begin with ``spare_`` (``spare_group_NNN_...`` and ``spare_single_NNN_...``), and the cells and
+  their tie nets are dont_touch.
+- Every input is tied low by a tie cell beside it, at most eight inputs to a tie cell (Liberty's fanout
+  limit), and every output is open.
+- Spares stay clear of the SRAMs and their halo, the notch, the CRC stage's region and each lane's
+  capture cluster (capture flops, delay line and capture clock mux, with 5 um of margin).
+- Each spare stands where every one of its signal pins has a free Metal2 track over it, so that the
+  router can reach the pin with all other wires held.
+- There are no spare flops. A flop needs a clock, and a flop with a tied clock is an unclocked register
+  for the constraints, while a clock from a leaf would add a sink to the tree, which a metal-only change
+  cannot do. A fix that needs a new register is therefore not a metal-only change.
+
+The floorplan and scan check counts the spares apart from the design's cells and chains, and fails on a
+spare flop, a half-connected spare or a tie net that reaches a design pin or ties more than eight inputs.
+
 Resets
 ------
 

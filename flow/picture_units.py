@@ -5,6 +5,7 @@ Synthesis names only the registers by their unit, so those are coloured; logic c
 and clock trees are drawn in grey, and the SRAMs in outline. With a global route's congestion report,
 its overflowed gcells are drawn over the cells in black instead.
 """
+import os
 import re
 import sys
 
@@ -21,6 +22,14 @@ UNITS = [
     ("registers", r"u_regs?\.|u_reg_port\.", "#b07aa1"),
     ("timestamp", r"u_timestamp\.|u_time_sync\.", "#ff9da7"),
 ]
+
+# With PICTURE_CELLS=spares the spare cells are coloured instead of the registers.
+SPARES = [
+    ("grid group spares", r"spare_group_", "#e15759"),
+    ("timing singles", r"spare_single_", "#4e79a7"),
+]
+if os.environ.get("PICTURE_CELLS") == "spares":
+    UNITS = SPARES
 
 
 def cell_sizes(path):
@@ -116,7 +125,7 @@ def main():
     view.zoom_fit()
     view.save_image(sys.argv[3], 1600, 560)
     for (unit, _, _), count in zip(UNITS, counts):
-        print(f"{unit}: {count} registers")
+        print(f"{unit}: {count} cells")
     if overflowed:
         print(f"congested gcells: {overflowed}")
 
