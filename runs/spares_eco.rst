@@ -40,6 +40,24 @@ clear of other wires and vias. After that every pin was reached.
 The stage changes every layer up to Metal3 and Via2 (new transistors, their Metal1 and the tie wires)
 and holds Metal4 and above, which ``[frozen]`` of ``signoff/solapur_eoc_spares.toml`` checks.
 
+The 146 drivers without a single are listed in ``spares_singles_missed.tsv`` (84 for a buf_8, 27 an
+inv_4, 12 a nand2_2, 4 a nor2_2 and 19 a delay cell).
+
+The floorplan and scan check on the routed layout (``make floorplan-check-spares``) counts the spares
+apart and passes; the utilization bound of the placed layout is skipped there and said so::
+
+   SKIP   utilization    77.6% of the L-shaped core (5888287 um2), start 62%; ...; not judged on a routed layout
+   PASS   spares         2322 spare cells (26341 um2) apart from the design's cells, 1728 unused, 0 in use;
+          2322 spare cells apart from the chains, 0 of them on a chain
+   PASS   scan_chains    16 of 16 chains from scan_in to scan_out; 0 flops on no chain;
+
+``make floorplan-check-bad`` joins one unused spare's output to its tie net, and the check fails as it
+should::
+
+   FAIL   spares         2322 spare cells (26341 um2) apart from the design's cells, 1727 unused, 0 in use;
+          {spare_group_000_0_low reaches spare_group_000_inv_2_0} {spare_group_000_0_low ties 9 inputs}
+          {spare_group_000_inv_2_0 is half connected}
+
 .. image:: spares.png
 
 Grid groups in red, timing singles in blue, the design's cells grey (``PICTURE_CELLS=spares
