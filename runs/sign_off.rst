@@ -533,3 +533,72 @@ of skew at the slow corner (behind the gates 2.410 to 2.824 ns, free 2.278 to 2.
 1.297 ns at the fast corner; timed lane capture simulation PASS at both corners (25,216 checks each);
 routed slack PASS; scan shift PASS (16 chains, 31,885 flops, 128,771 bits at the scan outputs);
 equivalence proof PASS in 41 s.
+
+Sign-off of release 1.3
+-----------------------
+
+``make signoff-spares`` ran ``signoff run signoff/solapur_eoc_spares.toml --record`` on the spare cell
+stage's layout (spares DEF sha256 ``e730e33e...``, built at ``ad8b71e`` from release 1.2's DEF
+``16ebdcd6...``), then the project's own checks on it. A first attempt was stopped by the kernel's
+out-of-memory killer after 20 minutes, while a second sign-off process (the ECO's slack check) ran beside
+it; the run below had the machine to itself. The checks took 47 minutes. Verdict: SIGNOFF PASS, 30
+checks pass and 4 have nothing to judge (rebuilt, levels, faults, record); the run wrote ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 714 s
+   PASS  slack        36 of 36 items passed, 728 s
+   PASS  frozen       12 of 12 items passed, 878 s
+   PASS  power        21 of 21 items passed, 1274 s
+   PASS  lvs          10 of 10 items passed, 1972 s
+   PASS  drc          3 of 3 items passed, 2635 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS solapur_eoc-spares: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check counts 2,322 cells added, none removed, resized or moved, and 594 nets routed (the tie
+nets); Metal4, Metal5, TopMetal1 and their vias are unchanged, and so are the Metal4 and Metal5 wire
+lengths in the routing figures (2,294,099 and 3,171,035 um in both runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 9e8cf9e (release 1.2)
+     - spares (release 1.3)
+   * - func setup, slow / typical / fast (ns)
+     - +0.0222 / +0.976 / +0.181
+     - +0.0217 / +0.976 / +0.181
+   * - func hold, slow / typical / fast (ns)
+     - +0.104 / +0.117 / +0.0345
+     - +0.104 / +0.117 / +0.0347
+   * - shift setup, slow / typical / fast (ns)
+     - +14.216 / +16.097 / +17.072
+     - +14.217 / +16.098 / +17.073
+   * - shift hold, slow / typical / fast (ns)
+     - +0.257 / +0.111 / +0.0199
+     - +0.256 / +0.111 / +0.0199
+   * - port skew in shift (ns)
+     - 0.38
+     - 0.38
+   * - IR drop
+     - 0.109% (1.30 mV)
+     - 0.109% (1.30 mV)
+   * - power on the workload (mW, typical)
+     - 54.397 (leakage 0.0610)
+     - 54.401 (leakage 0.0614)
+   * - utilization
+     - 64.7%
+     - 65.1%
+   * - placed cells, cell area
+     - 159,855, 3,721,728 um2
+     - 162,177, 3,748,070 um2
+   * - wire, vias
+     - 12,138,844 um, 1,345,524
+     - 12,144,699 um, 1,351,502
+   * - coverage, lines / branches; mutants
+     - 99.0% / 96.6%; 26 of 30, 19 of 20
+     - the same
+
+The worst setup path is release 1.2's (``u_slot_alloc.g_c3[1].held_bucket[0]`` to ``c4_valid[1]``),
+0.4 ps less, and the worst hold is release 1.2's shift path into ``g_bank[4].u_port.queue_word[4]``'s scan
+input. Both aims stay missed in this release and stand as own rows in signoff/pending.

@@ -14,3 +14,18 @@ solapur_eoc,setup_slack_ns,0.022168
 solapur_eoc,synth_cells,109118
 solapur_eoc,timed_endpoints,76239
 solapur_eoc,wire_length_um,1.21388e+07
+solapur_eoc-spares,bench_throughput_mhits,190.7
+solapur_eoc-spares,cell_area_um2,3.74807e+06
+solapur_eoc-spares,core_area_um2,7.06591e+06
+solapur_eoc-spares,die_area_um2,7.20173e+06
+solapur_eoc-spares,excepted_endpoints,2940
+solapur_eoc-spares,exceptions,39
+solapur_eoc-spares,hold_slack_ns,0.019923
+solapur_eoc-spares,max_delays_ns,6.451
+solapur_eoc-spares,multicycles,0
+solapur_eoc-spares,period_ns,6.451
+solapur_eoc-spares,power_mw,54.4006
+solapur_eoc-spares,setup_slack_ns,0.021726
+solapur_eoc-spares,synth_cells,109118
+solapur_eoc-spares,timed_endpoints,76239
+solapur_eoc-spares,wire_length_um,1.21447e+07
