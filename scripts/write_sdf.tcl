@@ -18,11 +18,23 @@ link_design solapur_eoc
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 read_spef $::env(SDF_SPEF)
 
-# A SPEF of another netlist would leave wires without delay.
-with_output_to_variable annotation { report_parasitic_annotation }
-puts $annotation
-if {![regexp {Found 0 unannotated drivers} $annotation]
-    || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+# A SPEF of another netlist would leave wires without delay. An open output, such as an unused spare
+# cell's, drives no wire and needs none.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set open_outputs 0
+set unannotated 0
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line]} { set section drivers; continue }
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} { set section partial; continue }
+    set name [string trim $line]
+    if {$section ne "drivers" || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ($net eq "" || $net eq "NULL")} { incr open_outputs } else { incr unannotated }
+}
+puts "write sdf: $unannotated drivers without parasitics, $open_outputs open outputs, [expr {[info exists partial] ? $partial : "no count of"}] partially annotated"
+if {$unannotated || ![info exists partial] || $partial} {
     error "write sdf: some drivers have no parasitics"
 }
 
