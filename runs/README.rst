@@ -496,3 +496,48 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 0
      - n/a
      - gated_layouts.rst
+   * - release 1.3, spare cells in release 1.2's filler space (ECO stage)
+     - routed, whole sign-off
+     - +0.002 (sign-off +0.0217)
+     - 0
+     - +0.0199 fast (shift)
+     - n/a (tie nets only)
+     - 0
+     - n/a
+     - spares_eco.rst
+   * - release 1.3.1 attempt 1: 14 driver swaps, a repeater, a hold delay cell
+     - metal-only ECO, routed
+     - -0.110 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - spares_eco.rst
+   * - release 1.3.1 attempt 2: repeaters and new routes of five long nets
+     - metal-only ECO, routed
+     - -0.828 (flow)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - spares_eco.rst
+   * - release 1.3.1 attempt 3: the helping changes of attempt 2, two more new routes
+     - metal-only ECO, routed, sign-off slack and frozen
+     - -0.002 (flow), +0.036 (sign-off); frozen fails on Metal5
+     - n/a
+     - +0.025 fast
+     - n/a
+     - 0
+     - n/a
+     - spares_eco.rst
+   * - release 1.3.1: the hold delay cell alone
+     - metal-only ECO, routed, sign-off slack and frozen
+     - +0.0218 (sign-off)
+     - 0
+     - +0.0254 fast (shift)
+     - n/a
+     - 0
+     - n/a
+     - spares_eco.rst

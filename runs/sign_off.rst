@@ -602,3 +602,15 @@ lengths in the routing figures (2,294,099 and 3,171,035 um in both runs).
 The worst setup path is release 1.2's (``u_slot_alloc.g_c3[1].held_bucket[0]`` to ``c4_valid[1]``),
 0.4 ps less, and the worst hold is release 1.2's shift path into ``g_bank[4].u_port.queue_word[4]``'s scan
 input. Both aims stay missed in this release and stand as own rows in signoff/pending.
+
+The project's own checks on the same layout and the run's parasitics (``make signoff-spares``): the lane
+margin table is positive in every lane (slow hold +0.104 ns falling and +0.318 ns rising at least, fast
+setup +0.181 ns at least); the clock figures give clk_core 2.278 to 2.824 ns, skew 0.546 ns at the slow
+corner (behind the gates 2.410 to 2.824 ns on 7,712 pins, free 2.278 to 2.709 ns) and 0.991 to 1.298 ns
+at the fast corner, and a lane capture spread of 0.225 ns at most (capture0, slow) and 0.032 ns (fast);
+the timed lane capture simulation passes at both corners (25,216 checks each); routed slack and router
+violations pass against signoff/pending; the scan shift passes through 16 chains of 31,885 flops; the
+equivalence proof passes; and the floorplan and scan check passes with the spares counted apart. The
+timed lane capture first stopped at writing the SDF, whose check took the unused spares' 1,728 open
+outputs for drivers without parasitics; it now counts open outputs apart (``scripts/write_sdf.tcl``),
+and the timed runs above were made after that change.

@@ -11,43 +11,54 @@ Registers by unit: lanes (blue), group select (orange), slot allocation (red), b
 (green), framer (yellow), register block (purple), timestamp (pink); logic and clock cells grey, SRAMs
 in outline. The notch for the bias block is the empty lower right corner.
 
-**Release 1.2, the commit tagged `release-1.2`, is signed off; its layout is that of `9e8cf9e`.** Its
-core registers take their clock through 183 clock gates, and the workload power at the typical corner
-falls from 109.19 mW (release 1.1) to 54.40 mW, against the goal of at most 80 mW. The CRC stage of the
-framer is in the RTL. The whole sign-off of that layout (`make signoff`, `runs/sign_off.rst`) gives
-SIGNOFF PASS: 29 checks pass and 5 have nothing to judge. The release run (`signoff run
-signoff/solapur_eoc.toml --release`) gives SIGNOFF PASS as well: 30 checks pass and 4 have nothing to judge. The project's own checks pass on the same
-layout: lane margin table, clock figures, timed lane capture, routed slack, the scan shift of 31,885
-flops in 16 chains and the equivalence proof. Two aims beyond the
-limits are missed and stand as own rows in signoff/pending: core setup +0.022 ns at the slow corner
-(aim +0.1 ns) and hold +0.0199 ns in shift at the fast corner (aim +0.02 ns).
+**Release 1.3 is signed off: release 1.2's layout with 2,322 spare cells in its filler space, built by
+the spare cell stage (`eco/`, layout of `ad8b71e`, DEF sha256 `e730e33e...`).** The stage starts from
+release 1.2's routed database (commit `e299618`, layout of `9e8cf9e`, DEF sha256 `16ebdcd6...`), moves
+no cell or clock wire and routes only the spares' tie nets, below Metal4, so release 1.2's paths, trees
+and chains stay. The whole sign-off of that layout (`make signoff-spares`, `runs/sign_off.rst`, "Sign-off
+of release 1.3") gives SIGNOFF PASS: 30 checks pass and 4 have nothing to judge, with 54.40 mW on the
+workload against the goal of at most 80 mW. TBD_RELEASE_RUN The project's own checks pass on the same
+layout (`make signoff-spares`): lane margin table, clock figures, timed lane capture, routed slack, the
+scan shift of 31,885 flops in 16 chains, the equivalence proof, and the floorplan and scan check with
+the spares counted apart. The two aims beyond the limits stay as in release 1.2 and stand as own rows in
+signoff/pending: core setup +0.0217 ns at the slow corner (aim +0.1 ns) and hold +0.0199 ns in shift at
+the fast corner (aim +0.02 ns).
+
+Release 1.3.1, a metal-only ECO on release 1.3's spares, is not released. It meets the hold aim
+(+0.0254 ns in shift at the fast corner, aim +0.02 ns) with one spare delay cell and new wires on
+Metal1 to Metal3 only, but three attempts on the setup aim were rejected on extracted wires or by the
+frozen check (`runs/spares_eco.rst`), so its setup goal of +0.1 ns stands in signoff/pending at
++0.0218 ns. The worst path loses its time on a 3.6 mm route that detours round the lower SRAM
+row on Metal5, which a change that holds Metal5 cannot reroute. Release 1.3 therefore stands.
 
 ## Targets and results
 
-Figures come from the whole sign-off of the layout of `9e8cf9e` (`make signoff`, `runs/sign_off.rst`,
-"Sign-off of release 1.2") unless another run is named. The flow's figures are its own extraction at
-the slow corner.
+Figures come from the whole sign-off of release 1.3's layout (`make signoff-spares`,
+`runs/sign_off.rst`, "Sign-off of release 1.3") unless another run is named; release 1.2's are beside
+them there. The flow's figures are its own extraction at the slow corner.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| power on the workload | at most 80 mW at the typical corner | 54.40 mW (release 1.1: 109.19 mW); sequential 25.99, clock network 25.00, combinational 3.14, SRAMs 0.26 | sign-off power and goals |
+| power on the workload | at most 80 mW at the typical corner | 54.40 mW (release 1.1: 109.19 mW); sequential 25.99, clock network 25.01, combinational 3.15, leakage 0.06 | sign-off power and goals |
 | throughput on the links | at least 155 Mhit/s | 190.7 Mhit/s | bench `+test=workload +seed=1` |
 | bench on the RTL and the netlist | every run passes | 32 of 32 items; gate-level simulation 20 of 20 | sign-off bench, gatesim |
 | coverage | 90% of lines and branches | 99.0% of lines, 96.6% of branches | sign-off coverage |
 | mutants caught | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 95.0% (19 of 20); each of the five survivors fails a unit test or a bound check (tb/README.rst) | sign-off mutants |
 | size | about 105,000 cells (size check up to 315,000) | 109,118 synthesized, 101,338 without buffers and ties | sign-off size |
-| utilization | 62% at the start | 64.7% routed | sign-off placement |
+| utilization | 62% at the start | 65.1% routed, spares included (release 1.2: 64.7%) | sign-off placement |
 | die area | at most 7,201,732 um2 (the frozen outline) | 7,201,731 um2 | sign-off goals |
-| core setup, `func` | slack at least 0, slow, typical and fast | +0.022 ns slow (slot allocation's C3 bucket into C4's valid); +0.976 typical; +0.181 fast; flow +0.002 slow | sign-off slack, flow report |
-| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.104 slow, +0.117 typical, +0.035 fast; `shift` +0.257, +0.111, +0.020 | sign-off slack |
-| `shift` setup and port timing | slack at least 0 | setup +14.216 slow, +16.098 typical, +17.072 fast; port skew 0.38 ns (at most 1.2) | sign-off slack, clocks |
+| core setup, `func` | slack at least 0, slow, typical and fast | +0.0217 ns slow (slot allocation's C3 bucket into C4's valid); +0.976 typical; +0.181 fast; flow +0.002 slow | sign-off slack, `eco/judge.tcl` |
+| hold, `func` and `shift` | slack at least 0, every corner | `func` +0.104 slow, +0.117 typical, +0.035 fast; `shift` +0.256, +0.111, +0.0199 | sign-off slack |
+| `shift` setup and port timing | slack at least 0 | setup +14.217 slow, +16.098 typical, +17.073 fast; port skew 0.38 ns (at most 1.2) | sign-off slack, clocks |
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over, both modes, every corner | sign-off electrical |
-| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 2.278 to 2.824 ns, skew 0.546 ns slow (behind the gates 2.410 to 2.824 ns, 7,712 pins; free 2.278 to 2.707 ns); 0.991 to 1.297 ns, 0.307 ns fast | `make clock-figures` on the sign-off's parasitics |
-| lane capture clock spread | at most 0.4 ns | 0.224 ns at most (slow), 0.031 ns (fast) | `make clock-figures` |
-| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.104 ns (falling), +0.318 ns (rising) at least; fast setup +0.181 ns at least; timed simulation passes at both corners (25,216 checks each) | `make lane-margins`, `make lane-capture` |
+| core clock insertion and skew | at most 3.0 ns and 0.8 ns | 2.278 to 2.824 ns, skew 0.546 ns slow (behind the gates 2.410 to 2.824 ns, 7,712 pins; free 2.278 to 2.709 ns); 0.991 to 1.298 ns, 0.307 ns fast | `make clock-figures` on the sign-off's parasitics (`make signoff-spares`) |
+| lane capture clock spread | at most 0.4 ns | 0.225 ns at most (capture0, slow), 0.032 ns (fast) | `make clock-figures` (`make signoff-spares`) |
+| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.104 ns (falling), +0.318 ns (rising) at least; fast setup +0.181 ns at least; timed simulation passes at both corners (25,216 checks each) | `make lane-margins`, `make lane-capture` (`make signoff-spares`) |
 | static IR drop | at most 3% per rail (1% given to the block) | 0.109% (1.30 mV), fed over the TopMetal1 straps | sign-off ir |
 | routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 12.1 m of wire; global route ends with 8,392 overflowed tracks (open) | sign-off routing, flow |
 | DRC and LVS | no marker; clean | 0 markers (extra rules left out); LVS clean | sign-off drc, lvs |
+| spare cells | about 125 grid groups; timing singles within 15 um of the near-critical drivers; no spare flop | 126 groups, 216 singles, 594 tie cells (2,322 cells, 26,341 um2), only tie nets routed, Metal4 and above unchanged; 146 of 362 drivers without a single | spare stage, sign-off frozen |
+| aims of release 1.3.1 (goals of its configuration) | setup at least +0.1 ns, hold at least +0.02 ns | setup +0.0218 ns (missed), hold +0.0254 ns (met); not released | sign-off slack and frozen of `signoff/solapur_eoc_metal.toml` |
 
 Power by unit, flop and tree power in mW from the sign-off power runs (`scripts/power_by_unit.py`,
 `runs/power.rst`):
@@ -70,40 +81,50 @@ Power by unit, flop and tree power in mW from the sign-off power runs (`scripts/
 Closed:
 - The RTL of every unit with the core clock gates and the CRC stage, the bucket store's Murphi models
   (`make model`), the testbench and reference model, unit simulations (each gated group checked at
-  every edge, each gate held closed once and seen to fail), coverage and the mutation check, with a
-  unit test or bound check that fails on each mutant that survives the bench.
+  every edge; every one of the 183 core clock gates held closed once, and the bucket and bank queue
+  gates also from after reset, each run seen to fail, `make held-gates`), coverage and the mutation
+  check, with a unit test or bound check that fails on each mutant that survives the bench.
 - Constraints for both modes; synthesis, floorplan, scan swap and stitching (16 chains, gated flops in
   their chains), power grid, placement with the CRC stage held in its own region, clock trees with the
   gated trees built first, routing, three ECO stages on extracted wires, the closing stage, the skew
   stage and the GDS.
-- The whole sign-off: SIGNOFF PASS on the layout of `9e8cf9e`, with the power goal met.
-- The project's own checks: floorplan and scan plan, placed and routed slack against signoff/pending,
-  router violations, closing-stage slew and capacitance and clock limits, the gate check of the tree
-  (`make clock-gates`), the scan shift through every chain, the four-state reset check, the
-  equivalence proof of the routed netlist, the lane margin table, the clock figures on the sign-off's
-  parasitics and the timed lane capture simulation.
-- The hand-off views of release 1.2 (`make views`, read back by `make views-check`: 47 checks pass,
-  `runs/views.rst`).
+- The spare cell stage (release 1.3) and its whole sign-off; the metal-only ECO stage and its scratch
+  routing with every other net held.
+- The project's own checks: floorplan and scan plan (spares counted apart), placed and routed slack
+  against signoff/pending, router violations, closing-stage slew and capacitance and clock limits, the
+  gate check of the tree (`make clock-gates`), the scan shift through every chain, the four-state reset
+  check, the equivalence proof of the routed netlist, the lane margin table, the clock figures on the
+  sign-off's parasitics and the timed lane capture simulation.
+- TBD_VIEWS
 
 Open:
-- Aims beyond the limits (own rows in signoff/pending): core setup +0.022 ns at sign-off and +0.002 ns
-  in the flow (aim +0.1 ns), and shift hold at the fast corner +0.0199 ns (aim +0.02 ns).
+- The setup aim (own row in signoff/pending and the goal of release 1.3.1): core setup +0.022 ns at
+  sign-off in releases 1.2 and 1.3 and +0.0218 ns in release 1.3.1, against +0.1 ns. The hold aim
+  is met only in release 1.3.1, which is not released; releases 1.2 and 1.3 keep +0.0199 ns.
+- 146 of the 362 drivers chosen for a timing spare had no filler space with free tracks within 15 um.
 - Routed, the gated subtrees come out up to 0.3 ns from the free ones, because the tree stage balances
   them on estimated wires; the skew stage delays 37 leaves to close setup (`runs/gated_layouts.rst`).
 - Global routing ends with overflow (8,392 tracks on this layout; design review G2). Nets that cross an
-  SRAM row are routed round it, and the three ECO stages and the closing rounds repair them.
-- The layout has no spare cells, so any fix after release needs every layer.
+  SRAM row are routed round it, some by a few millimetres on Metal5 (the worst setup path among them).
 - The scan clock padding of design review G5 is unchanged (optional).
-- CI's flow takes most of its 30 minutes, so the scan shift and the equivalence proof run with the
-  whole sign-off only.
+- The ECO stages run in `make signoff`, not in CI.
 
 ## Releases
 
-Release 1.2 is the commit tagged `release-1.2` (SIGNOFF PASS from the whole sign-off; the `--release`
-run gives SIGNOFF PASS too, 30 checks). Its layout is that of `9e8cf9e`: later commits change documents, run records, the
-aims' pending rows and CI's test list, not the RTL, constraints or flow. CI on a clean clone of
-`9e8cf9e` rebuilt its DEF and netlist byte for byte (DEF sha256 `16ebdcd6...`). Changes in release 1.2,
-each for a line of a report:
+Release 1.3 is the spare cell stage on release 1.2's layout. Its layout is that of `ad8b71e` (spares
+DEF sha256 `e730e33e...`); later commits change documents, run records, pending rows, the views'
+source and CI's settings, not the RTL, constraints, flow or ECO stages. It adds no logic: 126 grid
+groups and 216 timing singles of spare gates, tied low, with open outputs (doc/specification.rst,
+"Spare cells"). `make spares` builds it from an empty `build/`.
+
+Release 1.3.1 (the metal-only ECO of `eco/metal_swaps.tsv`) is not released: its setup goal is missed
+(`runs/spares_eco.rst`).
+
+Release 1.2 is commit `e299618`, whose layout is that of `9e8cf9e` (SIGNOFF PASS from the whole
+sign-off, and SIGNOFF PASS from `--release`, 30 checks). It is rebuilt and signed off from its own
+commit with `git checkout e299618` and `make signoff` from an empty `build/`; from this commit
+`make signoff-base` does the same on the same layout, which the flow here rebuilds byte for byte (DEF
+sha256 `16ebdcd6...`, checked by `make eco-base`). Changes in release 1.2, each for a line of a report:
 - RTL: core registers that hold in most cycles are clock-gated, 183 gates over 7,712 flops (power run
   of release 1.1, `runs/power.rst`: registers and their tree 105.6 of 109.2 mW).
 - RTL: the CRC stage in the drain and framer (sign-off of release 1.1: +0.027 ns at sign-off and
@@ -133,6 +154,7 @@ made since are listed under Releases.
 | tests/ | unit simulations, each with a `run.sh`; the lane capture and scan shift benches of the netlist |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, extraction, ECO, report and view stages in OpenROAD Tcl; the GDS merge and pictures in KLayout |
+| eco/ | the spare cell stage and the metal-only ECO on release 1.2's routed layout, their scratch routing and splice, and the lists they read |
 | scripts/ | the project's own checks and measurements |
 | signoff/ | sign-off configuration, locked limits and the pending list |
 | doc/ | specification, interface, integration notes, design review, model check |
@@ -143,24 +165,26 @@ made since are listed under Releases.
 
 The test command, which CI runs, is:
 
-    make -j3 test
+    make -j10 test
 
-With three jobs the unit simulations and the bench's mutant runs go beside the flow. It runs the unit
-simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown, the whole flow to
-the routed DEF, netlist and GDS with the floorplan check, the placed and routed slack, router
-violations, the closing stage's slew and capacitance misses and clock tree limits against
-signoff/pending, and `signoff run --early` on the placed DEF. CI on a clean clone of `9e8cf9e`, with
-the scan shift and the equivalence proof still in the list and the whole sign-off running beside it,
-passed in 49 min 33 s. Since then the simulations beside the flow run at a lower priority and on the
-last five processors, so that the flow keeps its eight cores. On a clean clone of `aacc5d1`, before the
-pinning, CI passed in 30 min 37 s and rebuilt the release DEF byte for byte; its detailed route took
-twice as long as alone. CI's time after the pinning was not measured here.
+It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown,
+the whole flow to the routed DEF, netlist and GDS with the floorplan check, the placed and routed slack,
+router violations, the closing stage's slew and capacitance misses and clock tree limits against
+signoff/pending, `signoff run --early` on the placed DEF, and the equivalence proof of the routed
+netlist. Each check beside the flow gets a job of its own, at a lower priority and on the last seven
+processors, so that no flow stage waits for a job slot. TBD_CI_TIME The ECO stages of releases 1.3
+and 1.3.1 are not in CI: together they add about two minutes after the flow, which already takes most
+of CI's half hour, so `make signoff` builds and checks them.
 
-`make signoff` builds the layout, runs the whole sign-off with `--record` (about 45 minutes) and then
-the project's own checks on it: the lane margin table (`make lane-margins`), the clock figures
-(`make clock-figures`), the timed lane capture simulation (`make lane-capture`), the routed slack, the
-scan shift and the equivalence proof. `make views` builds the hand-off views into `build/views` and
-`make views-check` reads them back. `make model` runs the protocol models.
+`make signoff` builds release 1.2's layout, checks its DEF and netlist against `eco/base.sha256`, builds
+both ECO stages and their GDS, and signs off each ECO configuration with `--record`
+(`signoff/solapur_eoc_spares.toml`, then `signoff/solapur_eoc_metal.toml`, about 50 minutes each), each
+followed by the project's own checks on its layout: the lane margin table, the clock figures, the timed
+lane capture simulation, the routed slack, the scan shift, the equivalence proof and the floorplan and
+scan check with the spares counted apart. `make signoff-base` signs off release 1.2's own layout in the
+same way. `make views` builds the hand-off views of the released layout into `build/views` and `make
+views-check` reads them back. `make held-gates` holds every core clock gate closed once, and `make
+model` runs the protocol models.
 
 Stages keep a database each under `build/flow/` and rerun when the content of their inputs changes.
 `build/` may be a link to a cache folder.
