@@ -19,11 +19,24 @@ link_design $top
 read_sdc $views/${top}_${mode}_$corner.sdc
 read_spef $views/${top}_$corner.spef
 
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# An open output, such as an unused spare cell's, drives no wire and needs no parasitics.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     error "views check: no parasitic annotation report"
 }
-check "parasitics $corner" [expr {$unannotated == 0}] "$unannotated unannotated drivers"
+set unannotated 0
+set open_outputs 0
+set section ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} { set section drivers; continue }
+    if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
+    set name [string trim $line]
+    if {$section ne "drivers" || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+    if {$pin ne "" && ($net eq "" || $net eq "NULL")} { incr open_outputs } else { incr unannotated }
+}
+check "parasitics $corner" [expr {$unannotated == 0}] "$unannotated unannotated drivers, $open_outputs open outputs"
 
 # SLACK AGAINST THE SIGN-OFF
 set slack(setup) [worst_slack -max]
