@@ -78,3 +78,47 @@ netlist, SPEF and written SDC alone, with 0 unannotated drivers at each corner:
    * - shift, fast
      - +17.072 / +17.072
      - +0.020 / +0.020
+
+Release 1.3
+-----------
+
+``make views`` and then ``make views-check`` ran on release 1.3's layout (the spare cell stage of
+``ad8b71e``, spares DEF ``e730e33e...``) from the parasitics of its whole sign-off
+(``build/signoff/spares``), in 35 and 4 minutes with one job, beside its release run. They built the same
+set of views (GDS 214 MB), each Liberty model in a session of its own corner, and read each back: 47
+checks, all pass. The abstract has 394 pins, as the DEF, VDD and VSS on TopMetal1 only, every signal pin
+on the die edge and nothing inside the notch.
+
+The read-back's parasitic check first failed on the 1,728 open outputs of the unused spares, which drive
+no wire; it now counts open outputs apart and still fails on any other driver without parasitics. With
+release 1.2's SPEF read against release 1.3's netlist it fails as it should::
+
+   FAIL parasitics fast_1p32V_m40C: 594 unannotated drivers, 1728 open outputs
+
+The timer, from the netlist, SPEF and written SDC alone, with 0 unannotated drivers and 1,728 open
+outputs at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, views / sign-off (ns)
+     - hold, views / sign-off (ns)
+   * - func, slow
+     - +0.022 / +0.022
+     - +0.104 / +0.104
+   * - func, typical
+     - +0.976 / +0.976
+     - +0.117 / +0.117
+   * - func, fast
+     - +0.181 / +0.181
+     - +0.035 / +0.035
+   * - shift, slow
+     - +14.217 / +14.217
+     - +0.256 / +0.256
+   * - shift, typical
+     - +16.098 / +16.098
+     - +0.111 / +0.111
+   * - shift, fast
+     - +17.073 / +17.073
+     - +0.020 / +0.020

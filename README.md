@@ -17,7 +17,8 @@ release 1.2's routed database (commit `e299618`, layout of `9e8cf9e`, DEF sha256
 no cell or clock wire and routes only the spares' tie nets, below Metal4, so release 1.2's paths, trees
 and chains stay. The whole sign-off of that layout (`make signoff-spares`, `runs/sign_off.rst`, "Sign-off
 of release 1.3") gives SIGNOFF PASS: 30 checks pass and 4 have nothing to judge, with 54.40 mW on the
-workload against the goal of at most 80 mW. TBD_RELEASE_RUN The project's own checks pass on the same
+workload against the goal of at most 80 mW. The release run (`signoff run signoff/solapur_eoc_spares.toml --release`) gives SIGNOFF PASS as
+well: 31 checks pass, the record check among them, and 3 have nothing to judge. The project's own checks pass on the same
 layout (`make signoff-spares`): lane margin table, clock figures, timed lane capture, routed slack, the
 scan shift of 31,885 flops in 16 chains, the equivalence proof, and the floorplan and scan check with
 the spares counted apart. The two aims beyond the limits stay as in release 1.2 and stand as own rows in
@@ -95,7 +96,8 @@ Closed:
   gate check of the tree (`make clock-gates`), the scan shift through every chain, the four-state reset
   check, the equivalence proof of the routed netlist, the lane margin table, the clock figures on the
   sign-off's parasitics and the timed lane capture simulation.
-- TBD_VIEWS
+- The hand-off views of release 1.3 (`make views`, read back by `make views-check`: 47 checks pass,
+  `runs/views.rst`).
 
 Open:
 - The setup aim (own row in signoff/pending and the goal of release 1.3.1): core setup +0.022 ns at
