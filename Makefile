@@ -17,11 +17,13 @@ include tools/equiv.mk
 # The simulations, the early sign-off run and the equivalence proof's own synthesis run at a lower
 # priority and, on twelve processors or more, on the last five (seven from fifteen on), so that the
 # flow, which sets CI's run time, keeps its eight cores. CI gives make a job for each of them beside the flow's stage, since a flow
-# stage that waits for a job slot waits for the longest simulation. The scan shift runs with the whole
-# sign-off.
+# stage that waits for a job slot waits for the longest simulation. The ECO stages of releases 1.3 and
+# 1.3.1 follow the flow, with their routed slack and floorplan checks. The scan shift runs with the
+# whole sign-off.
 SIM_CPUS := $(shell n=$$(nproc); s=$$([ $$n -ge 15 ] && echo 7 || echo 5); [ $$n -ge 12 ] && echo $$((n - s))-$$((n - 1)))
 BESIDE_FLOW := nice -n 10 $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
-test: unit function reset-x flow-check slack routed early equiv
+test: unit function reset-x flow-check slack routed early equiv eco-routed-spares eco-routed-metal \
+	floorplan-check-spares floorplan-check-metal
 
 # UNIT SIMULATIONS
 UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))

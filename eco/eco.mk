@@ -171,7 +171,7 @@ eco-routed-%: $(ECO_BUILD)/%_report/slow/timing_clocks.txt $(ECO_BUILD)/%_report
 		$(ECO_BUILD)/$*_report/slow/clock_tree.txt $(ECO_BUILD)/$*_report/fast/clock_tree.txt signoff/pending
 
 # FLOORPLAN AND SCAN CHECK OF AN ECO LAYOUT, WITH ITS SPARES COUNTED APART
-floorplan-check-%:
+floorplan-check-%: $(ECO_BUILD)/%_final/$(TOP).def
 	FLOW_CHECK_ROUTED=1 FLOW_TOP=$(TOP) FLOW_NETLIST= FLOW_SDC= FLOW_OUT=$(ECO_BUILD)/$*_check FLOW_DEF=$(ECO_BUILD)/$*_final/$(TOP).def \
 		$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
