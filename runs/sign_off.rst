@@ -614,3 +614,15 @@ equivalence proof passes; and the floorplan and scan check passes with the spare
 timed lane capture first stopped at writing the SDF, whose check took the unused spares' 1,728 open
 outputs for drivers without parasitics; it now counts open outputs apart (``scripts/write_sdf.tcl``),
 and the timed runs above were made after that change.
+
+The release run on the same layout (``signoff run signoff/solapur_eoc_spares.toml --release``, 41 minutes,
+beside the own checks and the views) gives SIGNOFF PASS: 31 checks pass, among them the record check
+against the figures above (17 of 17 within 2%), and rebuilt, levels and faults have nothing to judge.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2171 s
+   PASS  lvs          10 of 10 items passed, 2374 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS solapur_eoc-spares: 31 passed; not applicable: rebuilt, levels, faults

@@ -120,7 +120,7 @@ share such routes or gain less from a stronger driver than its second input load
 again, those nets came out between a fifth and four fifths of their length, which is where attempt 3's
 +0.036 ns came from.
 
-The kept change moved two nets: ``net63092`` (from ``rebuffer63108`` to the scan input, 55.7 um before)
+The kept change (DEF sha256 ``8557f906...``) moved two nets: ``net63092`` (from ``rebuffer63108`` to the scan input, 55.7 um before)
 now ends at the delay cell's input (31.2 um), and the cell drives the scan input over 67.9 um of new
 wire. The cell is 48.9 um from the flop, the nearest free delay spare, which only adds hold. From the
 sign-off's slack check on the two layouts:
@@ -148,4 +148,8 @@ base layers and Metal4, Via3 and above are unchanged, which ``[frozen]`` of
 ``signoff/solapur_eoc_metal.toml`` checks (``base_layers`` and the held layers).
 
 Since the setup goal is missed after three attempts, release 1.3.1 is not released and release 1.3
-stands. Its goal stays in signoff/pending with the figure above.
+stands. Its goal stays in signoff/pending with the figure above. On its layout we ran the sign-off's
+slack and frozen checks and the project's routed slack (``make eco-routed-metal``: router violations 0,
+slack against signoff/pending passes) and floorplan and scan check (one spare in use, 16 chains traced
+through the delay cell); its whole sign-off and the other own checks of ``make signoff-metal`` were not
+run.

@@ -1,0 +1,43 @@
+CI run time
+===========
+
+CI runs ``.ci/run`` on a clean clone, with an empty ``build/``: the unit simulations, the sign-off's
+function checks and early run and the equivalence proof's synthesis beside the flow, then the routed
+checks. Each run below is a clean clone with ``CI=true`` and no HOME, timed from start to end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - commit
+     - make jobs
+     - time
+     - what ran beside it, and what we saw
+   * - ``e299618``
+     - 3
+     - stopped at 22 min
+     - nothing. The clock tree stage started 12 minutes after placement ended (09:28:30 to 09:40:25),
+       when the early sign-off run gave up its job: the unit tests, the function checks and the early run
+       held all three job slots, so the flow waited for the longest of them
+   * - ``be6e1c8``
+     - 10
+     - 30 min 47 s
+     - our ECO trials and sign-off slack runs, on all processors for part of the run. Detailed route
+       took 9 min 19 s and the closing stage 8 min 28 s; the function checks ended at 28 min (mutants
+       1,665 s on five processors)
+   * - ``fdd06f2``
+     - 10
+     - 19 min 56 s
+     - nothing. Detailed route 5 min 40 s, closing stage 5 min 16 s; function checks done at 9 min on seven
+       processors (mutants 512 s). The flow rebuilt release 1.2's DEF byte for byte
+   * - ``bcf6ba5``
+     - 10
+     - 23 min 32 s
+     - nothing. The ECO stages and their checks, now in CI's list, ran from 13:40:53 to 13:42:46, about
+       two minutes after the flow's last stage; detailed route took 6 min 45 s. The flow rebuilt release
+       1.2's DEF, and the spare and metal-only ECO stages their DEFs (``e730e33e...`` and ``8557f906...``),
+       byte for byte
+
+Two changes made the difference: CI gives every check beside the flow a make job of its own
+(``make -j10 test``), so no flow stage waits for a slot, and the simulations run on the last seven
+processors (of fifteen), so that the function checks end well before the flow.

@@ -15,22 +15,23 @@ in outline. The notch for the bias block is the empty lower right corner.
 the spare cell stage (`eco/`, layout of `ad8b71e`, DEF sha256 `e730e33e...`).** The stage starts from
 release 1.2's routed database (commit `e299618`, layout of `9e8cf9e`, DEF sha256 `16ebdcd6...`), moves
 no cell or clock wire and routes only the spares' tie nets, below Metal4, so release 1.2's paths, trees
-and chains stay. The whole sign-off of that layout (`make signoff-spares`, `runs/sign_off.rst`, "Sign-off
-of release 1.3") gives SIGNOFF PASS: 30 checks pass and 4 have nothing to judge, with 54.40 mW on the
-workload against the goal of at most 80 mW. The release run (`signoff run signoff/solapur_eoc_spares.toml --release`) gives SIGNOFF PASS as
-well: 31 checks pass, the record check among them, and 3 have nothing to judge. The project's own checks pass on the same
-layout (`make signoff-spares`): lane margin table, clock figures, timed lane capture, routed slack, the
-scan shift of 31,885 flops in 16 chains, the equivalence proof, and the floorplan and scan check with
-the spares counted apart. The two aims beyond the limits stay as in release 1.2 and stand as own rows in
+and chains stay. The whole sign-off of that layout (`make signoff-spares`, `runs/sign_off.rst`,
+"Sign-off of release 1.3") gives SIGNOFF PASS: 30 checks pass and 4 have nothing to judge, with 54.40 mW
+on the workload against the goal of at most 80 mW. The release run (`signoff run
+signoff/solapur_eoc_spares.toml --release`) gives SIGNOFF PASS as well: 31 checks pass, the record check
+among them, and 3 have nothing to judge. The project's own checks pass on the same layout (`make
+signoff-spares`): lane margin table, clock figures, timed lane capture, routed slack, the scan shift of
+31,885 flops in 16 chains, the equivalence proof, and the floorplan and scan check with the spares
+counted apart. The two aims beyond the limits stay as in release 1.2 and stand as own rows in
 signoff/pending: core setup +0.0217 ns at the slow corner (aim +0.1 ns) and hold +0.0199 ns in shift at
 the fast corner (aim +0.02 ns).
 
-Release 1.3.1, a metal-only ECO on release 1.3's spares, is not released. It meets the hold aim
-(+0.0254 ns in shift at the fast corner, aim +0.02 ns) with one spare delay cell and new wires on
-Metal1 to Metal3 only, but three attempts on the setup aim were rejected on extracted wires or by the
-frozen check (`runs/spares_eco.rst`), so its setup goal of +0.1 ns stands in signoff/pending at
-+0.0218 ns. The worst path loses its time on a 3.6 mm route that detours round the lower SRAM
-row on Metal5, which a change that holds Metal5 cannot reroute. Release 1.3 therefore stands.
+Release 1.3.1, a metal-only ECO on release 1.3's spares, is not released. It meets the hold aim (+0.0254
+ns in shift at the fast corner, aim +0.02 ns) with one spare delay cell and new wires on Metal1 to
+Metal3 only, but three attempts on the setup aim were rejected on extracted wires or by the frozen check
+(`runs/spares_eco.rst`), so its setup goal of +0.1 ns stands in signoff/pending at +0.0218 ns. The worst
+path loses its time on a 3.6 mm route that detours round the lower SRAM row on Metal5, which a change
+that holds Metal5 cannot reroute. Release 1.3 therefore stands.
 
 ## Targets and results
 
@@ -109,7 +110,6 @@ Open:
 - Global routing ends with overflow (8,392 tracks on this layout; design review G2). Nets that cross an
   SRAM row are routed round it, some by a few millimetres on Metal5 (the worst setup path among them).
 - The scan clock padding of design review G5 is unchanged (optional).
-- The ECO stages run in `make signoff`, not in CI.
 
 ## Releases
 
@@ -120,7 +120,10 @@ groups and 216 timing singles of spare gates, tied low, with open outputs (doc/s
 "Spare cells"). `make spares` builds it from an empty `build/`.
 
 Release 1.3.1 (the metal-only ECO of `eco/metal_swaps.tsv`) is not released: its setup goal is missed
-(`runs/spares_eco.rst`).
+(`runs/spares_eco.rst`). Of its configuration only the sign-off's slack and frozen checks were run
+(`--only slack,frozen`), with the project's routed slack and floorplan and scan check on its layout;
+its whole sign-off and its other own checks, which `make signoff-metal` runs, were not run for this
+commit.
 
 Release 1.2 is commit `e299618`, whose layout is that of `9e8cf9e` (SIGNOFF PASS from the whole
 sign-off, and SIGNOFF PASS from `--release`, 30 checks). It is rebuilt and signed off from its own
@@ -173,10 +176,12 @@ It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, th
 the whole flow to the routed DEF, netlist and GDS with the floorplan check, the placed and routed slack,
 router violations, the closing stage's slew and capacitance misses and clock tree limits against
 signoff/pending, `signoff run --early` on the placed DEF, and the equivalence proof of the routed
-netlist. Each check beside the flow gets a job of its own, at a lower priority and on the last seven
-processors, so that no flow stage waits for a job slot. TBD_CI_TIME The ECO stages of releases 1.3
-and 1.3.1 are not in CI: together they add about two minutes after the flow, which already takes most
-of CI's half hour, so `make signoff` builds and checks them.
+netlist. It then checks the flow's DEF and netlist against release 1.2's sums, builds the spare cell
+stage and the metal-only ECO on them, and checks their router violations and routed slack against
+signoff/pending and their floorplan and scan plan, spares counted apart. Each check beside the flow gets
+a job of its own, at a lower priority and on the last seven processors, so that no flow stage waits for
+a job slot. On a clean clone of `bcf6ba5`, with nothing else running on the machine, CI passed in 23 min
+32 s, and rebuilt release 1.2's DEF and both ECO layouts byte for byte (`runs/ci.rst`).
 
 `make signoff` builds release 1.2's layout, checks its DEF and netlist against `eco/base.sha256`, builds
 both ECO stages and their GDS, and signs off each ECO configuration with `--record`
