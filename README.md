@@ -101,8 +101,8 @@ Closed:
   `runs/views.rst`).
 
 Open:
-- The setup aim (own row in signoff/pending and the goal of release 1.3.1): core setup +0.022 ns at
-  sign-off in releases 1.2 and 1.3 and +0.0218 ns in release 1.3.1, against +0.1 ns. The hold aim
+- The setup aim (own row in signoff/pending and the goal of release 1.3.1): core setup at sign-off
+  +0.0222 ns in release 1.2, +0.0217 ns in release 1.3 and +0.0218 ns in release 1.3.1, against +0.1 ns. The hold aim
   is met only in release 1.3.1, which is not released; releases 1.2 and 1.3 keep +0.0199 ns.
 - 146 of the 362 drivers chosen for a timing spare had no filler space with free tracks within 15 um.
 - Routed, the gated subtrees come out up to 0.3 ns from the free ones, because the tree stage balances
