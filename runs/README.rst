@@ -533,7 +533,7 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - n/a
      - spares_eco.rst
    * - release 1.3.1: the hold delay cell alone
-     - metal-only ECO, routed, sign-off slack and frozen
+     - metal-only ECO, routed, whole sign-off (SIGNOFF OPEN on the setup goal)
      - +0.0218 (sign-off)
      - 0
      - +0.0254 fast (shift)

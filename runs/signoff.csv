@@ -14,6 +14,21 @@ solapur_eoc,setup_slack_ns,0.022168
 solapur_eoc,synth_cells,109118
 solapur_eoc,timed_endpoints,76239
 solapur_eoc,wire_length_um,1.21388e+07
+solapur_eoc-metal,bench_throughput_mhits,190.7
+solapur_eoc-metal,cell_area_um2,3.74807e+06
+solapur_eoc-metal,core_area_um2,7.06591e+06
+solapur_eoc-metal,die_area_um2,7.20173e+06
+solapur_eoc-metal,excepted_endpoints,2940
+solapur_eoc-metal,exceptions,39
+solapur_eoc-metal,hold_slack_ns,0.025413
+solapur_eoc-metal,max_delays_ns,6.451
+solapur_eoc-metal,multicycles,0
+solapur_eoc-metal,period_ns,6.451
+solapur_eoc-metal,power_mw,54.4007
+solapur_eoc-metal,setup_slack_ns,0.021827
+solapur_eoc-metal,synth_cells,109118
+solapur_eoc-metal,timed_endpoints,76239
+solapur_eoc-metal,wire_length_um,1.21447e+07
 solapur_eoc-spares,bench_throughput_mhits,190.7
 solapur_eoc-spares,cell_area_um2,3.74807e+06
 solapur_eoc-spares,core_area_um2,7.06591e+06

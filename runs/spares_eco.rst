@@ -148,8 +148,19 @@ base layers and Metal4, Via3 and above are unchanged, which ``[frozen]`` of
 ``signoff/solapur_eoc_metal.toml`` checks (``base_layers`` and the held layers).
 
 Since the setup goal is missed after three attempts, release 1.3.1 is not released and release 1.3
-stands. Its goal stays in signoff/pending with the figure above. On its layout we ran the sign-off's
-slack and frozen checks and the project's routed slack (``make eco-routed-metal``: router violations 0,
-slack against signoff/pending passes) and floorplan and scan check (one spare in use, 16 chains traced
-through the delay cell); its whole sign-off and the other own checks of ``make signoff-metal`` were not
-run.
+stands. Its goal stays in signoff/pending with the figure above. The whole sign-off of its
+configuration (``signoff run signoff/solapur_eoc_metal.toml --record``, 47 minutes) gives SIGNOFF OPEN:
+29 checks pass and the goals check is open on the listed setup goal alone::
+
+   PASS  frozen       15 of 15 items passed, 829 s
+   PASS  lvs          10 of 10 items passed, 1777 s
+   PASS  drc          3 of 3 items passed, 2167 s
+   OPEN  goals        4 of 5 items passed, 0 s
+           fail setup_slack_ns: 0.021827 (at least 0.1) [open: +0.0218 ns against the goal of +0.1 ns ...]
+   SIGNOFF OPEN solapur_eoc-metal (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+The frozen check counts no cell added, removed, resized or moved and 3 nets routed again (the two above
+and the delay cell's emptied tie net); power is 54.401 mW. On its layout the project's routed slack
+(``make eco-routed-metal``: router violations 0, slack against signoff/pending passes) and floorplan and
+scan check (one spare in use, 16 chains traced through the delay cell) pass; the lane margin table, clock
+figures, timed lane capture, scan shift and equivalence proof of ``make signoff-metal`` were not run on it.

@@ -60,7 +60,7 @@ them there. The flow's figures are its own extraction at the slow corner.
 | routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 12.1 m of wire; global route ends with 8,392 overflowed tracks (open) | sign-off routing, flow |
 | DRC and LVS | no marker; clean | 0 markers (extra rules left out); LVS clean | sign-off drc, lvs |
 | spare cells | about 125 grid groups; timing singles within 15 um of the near-critical drivers; no spare flop | 126 groups, 216 singles, 594 tie cells (2,322 cells, 26,341 um2), only tie nets routed, Metal4 and above unchanged; 146 of 362 drivers without a single | spare stage, sign-off frozen |
-| aims of release 1.3.1 (goals of its configuration) | setup at least +0.1 ns, hold at least +0.02 ns | setup +0.0218 ns (missed), hold +0.0254 ns (met); not released | sign-off slack and frozen of `signoff/solapur_eoc_metal.toml` |
+| aims of release 1.3.1 (goals of its configuration) | setup at least +0.1 ns, hold at least +0.02 ns | setup +0.0218 ns (missed), hold +0.0254 ns (met); SIGNOFF OPEN on that goal alone; not released | whole sign-off of `signoff/solapur_eoc_metal.toml` |
 
 Power by unit, flop and tree power in mW from the sign-off power runs (`scripts/power_by_unit.py`,
 `runs/power.rst`):
@@ -120,10 +120,12 @@ groups and 216 timing singles of spare gates, tied low, with open outputs (doc/s
 "Spare cells"). `make spares` builds it from an empty `build/`.
 
 Release 1.3.1 (the metal-only ECO of `eco/metal_swaps.tsv`) is not released: its setup goal is missed
-(`runs/spares_eco.rst`). Of its configuration only the sign-off's slack and frozen checks were run
-(`--only slack,frozen`), with the project's routed slack and floorplan and scan check on its layout;
-its whole sign-off and its other own checks, which `make signoff-metal` runs, were not run for this
-commit.
+(`runs/spares_eco.rst`). Its whole sign-off (`signoff run signoff/solapur_eoc_metal.toml --record`) gives
+SIGNOFF OPEN: 29 checks pass, among them frozen (no cell added, removed, resized or moved, 3 nets routed
+again, base layers and Metal4 and above unchanged), equivalence, DRC and LVS, and the goals check is open
+on the setup goal alone, which signoff/pending lists. On its layout the project's routed slack and
+floorplan and scan check pass; its other own checks, which `make signoff-metal` runs after the sign-off,
+were not run for this commit.
 
 Release 1.2 is commit `e299618`, whose layout is that of `9e8cf9e` (SIGNOFF PASS from the whole
 sign-off, and SIGNOFF PASS from `--release`, 30 checks). It is rebuilt and signed off from its own
