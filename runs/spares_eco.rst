@@ -149,7 +149,7 @@ base layers and Metal4, Via3 and above are unchanged, which ``[frozen]`` of
 
 Since the setup goal is missed after three attempts, release 1.3.1 is not released and release 1.3
 stands. Its goal stays in signoff/pending with the figure above. The whole sign-off of its
-configuration (``signoff run signoff/solapur_eoc_metal.toml --record``, 47 minutes) gives SIGNOFF OPEN:
+configuration (``signoff run signoff/solapur_eoc_metal.toml --record``, 45 minutes) gives SIGNOFF OPEN:
 29 checks pass and the goals check is open on the listed setup goal alone::
 
    PASS  frozen       15 of 15 items passed, 829 s
