@@ -37,6 +37,18 @@ checks. Each run below is a clean clone with ``CI=true`` and no HOME, timed from
        two minutes after the flow's last stage; detailed route took 6 min 45 s. The flow rebuilt release
        1.2's DEF, and the spare and metal-only ECO stages their DEFs (``e730e33e...`` and ``8557f906...``),
        byte for byte
+   * - ``62a85b0``
+     - 10
+     - failed at 21 min 48 s
+     - nothing. The closing stage stopped on "No space left on device": the machine's cache folders held
+       99 GB of earlier builds, and a run needs about 14 GB. The cache was cut to 25 GB, and ``.ci/run``
+       now checks the free space under ``build/`` first (at least 25 GB, ``CI_MIN_FREE_GB``) and stops at
+       once with a message otherwise; with ``CI_MIN_FREE_GB=100000`` it stopped at once, as it should
+   * - ``9cc93a2``
+     - 10
+     - 25 min 41 s
+     - nothing. Detailed route 6 min 46 s, closing stage 6 min 12 s, ECO stages from 15:18:25 to 15:19:19.
+       The disk use peaked 13.4 GB above its start (``df`` every 20 s); ``build/`` held 14 GB at the end
 
 Two changes made the difference: CI gives every check beside the flow a make job of its own
 (``make -j10 test``), so no flow stage waits for a slot, and the simulations run on the last seven
