@@ -19,7 +19,8 @@ link_design $top
 read_sdc $views/${top}_${mode}_$corner.sdc
 read_spef $views/${top}_$corner.spef
 
-# An open output, such as an unused spare cell's, drives no wire and needs no parasitics.
+# An open output drives no wire and needs no parasitics: an unused spare cell's, or a tie cell's whose
+# only load a metal-only change took onto a design net (its net then holds the driver alone).
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
     error "views check: no parasitic annotation report"
@@ -34,7 +35,13 @@ foreach line [split $annotation "\n"] {
     if {$section ne "drivers" || $name eq ""} continue
     set pin [get_pins -quiet $name]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$pin ne "" && ($net eq "" || $net eq "NULL")} { incr open_outputs } else { incr unannotated }
+    if {$pin ne "" && ($net eq "" || $net eq "NULL"
+                       || ([llength [get_pins -quiet -of_objects $net]] <= 1
+                           && [llength [get_ports -quiet -of_objects $net]] == 0))} {
+        incr open_outputs
+    } else {
+        incr unannotated
+    }
 }
 check "parasitics $corner" [expr {$unannotated == 0}] "$unannotated unannotated drivers, $open_outputs open outputs"
 

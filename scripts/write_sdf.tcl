@@ -18,8 +18,9 @@ link_design solapur_eoc
 read_sdc [file dirname [info script]]/../constraints/func.sdc
 read_spef $::env(SDF_SPEF)
 
-# A SPEF of another netlist would leave wires without delay. An open output, such as an unused spare
-# cell's, drives no wire and needs none.
+# A SPEF of another netlist would leave wires without delay. An open output drives no wire and needs
+# none: an unused spare cell's, or a tie cell's whose only load a metal-only change took onto a design
+# net (its net then holds the driver alone).
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set open_outputs 0
 set unannotated 0
@@ -31,7 +32,13 @@ foreach line [split $annotation "\n"] {
     if {$section ne "drivers" || $name eq ""} continue
     set pin [get_pins -quiet $name]
     set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
-    if {$pin ne "" && ($net eq "" || $net eq "NULL")} { incr open_outputs } else { incr unannotated }
+    if {$pin ne "" && ($net eq "" || $net eq "NULL"
+                       || ([llength [get_pins -quiet -of_objects $net]] <= 1
+                           && [llength [get_ports -quiet -of_objects $net]] == 0))} {
+        incr open_outputs
+    } else {
+        incr unannotated
+    }
 }
 puts "write sdf: $unannotated drivers without parasitics, $open_outputs open outputs, [expr {[info exists partial] ? $partial : "no count of"}] partially annotated"
 if {$unannotated || ![info exists partial] || $partial} {
