@@ -162,5 +162,23 @@ configuration (``signoff run signoff/solapur_eoc_metal.toml --record``, 45 minut
 The frozen check counts no cell added, removed, resized or moved and 3 nets routed again (the two above
 and the delay cell's emptied tie net); power is 54.401 mW. On its layout the project's routed slack
 (``make eco-routed-metal``: router violations 0, slack against signoff/pending passes) and floorplan and
-scan check (one spare in use, 16 chains traced through the delay cell) pass; the lane margin table, clock
-figures, timed lane capture, scan shift and equivalence proof of ``make signoff-metal`` were not run on it.
+scan check (one spare in use, 16 chains traced through the delay cell) pass. The other own checks of
+``make signoff-metal`` were then run on the same layout (DEF ``8557f906...``) and the recorded run's
+parasitics (``build/signoff/metal/parasitics``), each by its make target, at commit ``3d67950``:
+
+- lane margin table (``make lane-margins``): every lane, edge and corner positive, equal to release 1.3's
+  to the picosecond: slow hold at least +0.104 ns (lane 15, falling) and +0.318 ns (rising), fast setup
+  at least +0.181 ns (lane 4, rising).
+- clock figures (``make clock-figures``): clk_core 2.278 to 2.825 ns, skew 0.546 ns slow (release 1.3:
+  2.824 ns); behind the gates 2.410 to 2.825 ns on 7,712 pins; fast 0.991 to 1.298 ns; lane capture
+  spread at most 0.225 ns slow and 0.032 ns fast (capture0); no MISS line.
+- timed lane capture (``make lane-capture``): PASS at both corners, 25,216 checks each, 0 mismatches.
+  Its first run stopped in the SDF writer on one driver without parasitics: the tie cell whose only
+  load, the delay cell's input, the ECO moved onto the design net, left driving a net of one pin. The
+  writer (and the views read-back) now count such a net as an open output (commit ``3d67950``); with the
+  spare layout's SPEF on this netlist it still fails.
+- scan shift (``make scan-shift``): SCAN SHIFT PASS, 16 chains, 31,885 flops, 128,771 bits checked at
+  scan_out, 0 unknown.
+- equivalence proof (``make equiv``): EQUIVALENT (exit 0), 12 SRAMs compared at their pins.
+
+The own checks on this layout therefore all pass; the setup goal stays open.

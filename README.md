@@ -123,9 +123,10 @@ Release 1.3.1 (the metal-only ECO of `eco/metal_swaps.tsv`) is not released: its
 (`runs/spares_eco.rst`). Its whole sign-off (`signoff run signoff/solapur_eoc_metal.toml --record`) gives
 SIGNOFF OPEN: 29 checks pass, among them frozen (no cell added, removed, resized or moved, 3 nets routed
 again, base layers and Metal4 and above unchanged), equivalence, DRC and LVS, and the goals check is open
-on the setup goal alone, which signoff/pending lists. On its layout the project's routed slack and
-floorplan and scan check pass; its other own checks, which `make signoff-metal` runs after the sign-off,
-were not run for this commit.
+on the setup goal alone, which signoff/pending lists. On its layout and that run's parasitics the
+project's own checks pass: routed slack, floorplan and scan check, lane margin table (equal to release
+1.3's), clock figures, timed lane capture at both corners, scan shift and equivalence proof
+(`runs/spares_eco.rst`, run at `3d67950`).
 
 Release 1.2 is commit `e299618`, whose layout is that of `9e8cf9e` (SIGNOFF PASS from the whole
 sign-off, and SIGNOFF PASS from `--release`, 30 checks). It is rebuilt and signed off from its own
