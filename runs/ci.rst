@@ -49,6 +49,11 @@ checks. Each run below is a clean clone with ``CI=true`` and no HOME, timed from
      - 25 min 41 s
      - nothing. Detailed route 6 min 46 s, closing stage 6 min 12 s, ECO stages from 15:18:25 to 15:19:19.
        The disk use peaked 13.4 GB above its start (``df`` every 20 s); ``build/`` held 14 GB at the end
+   * - ``ee0de77``
+     - 10
+     - 23 min 59 s
+     - nothing. The disk use again peaked 13.4 GB above its start; the flow and both ECO stages rebuilt
+       their DEFs byte for byte (``16ebdcd6...``, ``e730e33e...``, ``8557f906...``)
 
 Two changes made the difference: CI gives every check beside the flow a make job of its own
 (``make -j10 test``), so no flow stage waits for a slot, and the simulations run on the last seven

@@ -183,8 +183,8 @@ netlist. It then checks the flow's DEF and netlist against release 1.2's sums, b
 stage and the metal-only ECO on them, and checks their router violations and routed slack against
 signoff/pending and their floorplan and scan plan, spares counted apart. Each check beside the flow gets
 a job of its own, at a lower priority and on the last seven processors, so that no flow stage waits for
-a job slot. On a clean clone of `9cc93a2`, with nothing else running on the machine, CI passed in 25 min
-41 s (23 min 32 s on `bcf6ba5`), and rebuilt release 1.2's DEF and both ECO layouts byte for byte
+a job slot. On a clean clone of `ee0de77`, with nothing else running on the machine, CI passed in 23 min
+59 s (25 min 41 s on `9cc93a2`), and rebuilt release 1.2's DEF and both ECO layouts byte for byte
 (`runs/ci.rst`). A run writes about 14 GB under `build/`; `.ci/run` stops at once with a message when
 less than 25 GB is free there (`CI_MIN_FREE_GB` sets the bound).
 
