@@ -47,8 +47,8 @@ held-gates:
 	python3 tests/held_gates/generate.py --check
 	python3 tests/held_gates/held_gates.py --jobs $(HELD_JOBS)
 
-# LOCK, DESIGN, BENCH AND MUTANTS
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# LOCK, DESIGN, BENCH, MUTANTS AND COVERAGE
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 function:
 	$(BESIDE_FLOW) signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function

@@ -175,7 +175,7 @@ The test command, which CI runs, is:
 
     make -j10 test
 
-It runs the unit simulations, `signoff run --only lock,design,bench,mutants`, the reset from unknown,
+It runs the unit simulations, `signoff run --only lock,design,bench,mutants,coverage`, the reset from unknown,
 the whole flow to the routed DEF, netlist and GDS with the floorplan check, the placed and routed slack,
 router violations, the closing stage's slew and capacitance misses and clock tree limits against
 signoff/pending, `signoff run --early` on the placed DEF, and the equivalence proof of the routed
