@@ -780,6 +780,9 @@ Crossings
    * - resets
      - each domain
      - asynchronous assertion, release through ``eoc_reset_sync``
+   * - core reset pin
+     - register port handshake
+     - two-stage synchronizer, used at ``clk_reg`` edges only
 
 Each crossing gets ``set_max_delay -ignore_clock_latency`` of at most the faster clock's period, with
 ``set_false_path -hold``. There are no clock groups.
@@ -1156,8 +1159,10 @@ Resets
 ------
 
 Every reset is asserted asynchronously and released through an ``eoc_reset_sync`` (two stages) in each
-clock domain that it reaches. No port accepts a transfer while the logic behind it is in reset. Lane
-words are ignored, the register port does not acknowledge, and the links stay idle.
+clock domain that it reaches. The register port's handshake is the exception, as it takes the core
+reset through a synchronizer of the pin at ``clk_reg`` edges. No port accepts a transfer while the
+logic behind it is in reset. Lane words are ignored, the register port does not acknowledge, and the
+links stay idle.
 
 In the functional mode the two lane resets of each slice (receiver and buffer, and the lane counters)
 are requested by core flops rather than by the pin: the enable sequence's run flop and the core's own
@@ -1178,9 +1183,9 @@ Each reset alone
    * - ``rst_core_n``
      - Clears the core, every lane (both sides of each buffer, its counts and its receiver), the
        configuration and all counters. Every lane stays in reset afterwards until its enable bit is
-       set. The register side drops its internal request and holds ``reg_ack`` low while its own copy of
-       the core reset is asserted. The timestamp generator runs on. After the reset now is 0 and the
-       window holds that time alone. The first time the core accepts is a time restart, counted in
+       set. ``reg_ack`` falls at once, and the rest of the register side drops its internal request
+       two or three ``clk_reg`` edges later (see Register port across one-sided resets). The timestamp
+       generator runs on. After the reset now is 0 and the window holds that time alone. The first time the core accepts is a time restart, counted in
        ``RESTART``, which closes the one open bucket (an empty frame for time 0) and reopens the window
        at the accepted time once that frame is sent.
    * - ``rst_bunch_n``
@@ -1212,14 +1217,16 @@ that another domain holds about it, through a synchronizer that this reset does 
      - needed
      - given
    * - ``rst_core_n``
-     - The register side's copy (``eoc_reset_sync`` on ``clk_reg``) asserts at once and releases two
-       ``clk_reg`` edges after the pin. The register side's acknowledge synchronizer, which only
-       ``rst_reg_n`` clears, must show the core's cleared acknowledge before a new request starts, which
-       takes two ``clk_reg`` edges after the assertion. The core side must see a real low of the request
-       before it takes one, which it does 26 ns after the pin rises (its own release and two synchronizer
-       edges), while the register side's copy still holds the request low. The lane counters release two
-       lane edges after the core's own release, and the rest of each lane only once its enable is set.
-     - 200 ns
+     - The register side drops its request at the third ``clk_reg`` edge after the pin falls, or the
+       fourth if the synchronizer's first stage resolves late, so within four ``clk_reg`` periods. The
+       core side must see that low before it can take a request, and it first samples the request more
+       than two core periods after the pin rises (its own release and one more edge). The register
+       side's acknowledge synchronizer, which only ``rst_reg_n`` clears, must show the core's cleared
+       acknowledge before a new request starts, which takes two ``clk_reg`` edges after the assertion.
+       The register side raises the request again no earlier than three ``clk_reg`` edges after the pin
+       rises. The lane counters release two lane edges after the core's own release, and the rest of
+       each lane only once its enable is set.
+     - 387 ns
      - 400 ns
    * - ``rst_bunch_n``
      - The core's copy asserts at once and reaches the hold two core edges later. The cleared Gray code
@@ -1247,12 +1254,22 @@ side), each synchronized into the other domain. The rules:
 - A side starts a new request or acknowledge only after it has seen the other side's level low. Each
   synchronizer is cleared to the value that means "not yet low", so a side that has been reset waits for
   a real low of the other's level.
-- The register side drops its internal request while its synchronized copy of the core reset is
-  asserted, and raises it again after the release for any ``reg_req`` that has not been acknowledged. So
-  a request that was pending when the core reset came, or raised during it, is performed once after the
-  reset. A request whose acknowledge had already risen is not performed again, and ``reg_ack`` rises
-  again after the release while ``reg_req`` is still high.
-- ``reg_ack`` stays low while that copy is asserted.
+- ``reg_ack`` is cleared at once by a copy of the core reset (``eoc_reset_sync`` on ``clk_reg``) and
+  stays low until that copy releases. It is the only register-side flop that this copy clears, because
+  it feeds nothing but its pin.
+- The rest of the register side takes ``rst_core_n`` through a two-stage synchronizer and acts on it
+  only at ``clk_reg`` edges, so the request, ``done`` and ``reg_rdata`` never see the reset between
+  edges. While the synchronizer shows the reset, the request is held low and no access starts or
+  completes.
+- If the synchronizer first shows the reset after edge n, the pin was high at edge n-2 and low at
+  edge n-1, so ``reg_ack`` reached the pin before the reset only if ``done`` was set at edge n-2 or
+  earlier. At edge n+1 the register side keeps ``done`` in that case, and the access is not performed
+  again. ``reg_ack`` then rises again after the release while ``reg_req`` is still high. Otherwise
+  ``done`` is cleared and the request starts again after the release, so a request that was pending
+  when the core reset came, or raised during it, is performed once after the reset and ``reg_rdata`` is
+  loaded afresh.
+- A pin that falls at the very edge at which ``done`` is set may give either outcome. ``reg_ack`` then
+  rises at most for the time that its clear takes to arrive after that edge.
 - The address, write data and read data are held registers that no reset clears, so a reset of either
   side never changes a value that the other side is about to read.
 

@@ -20,11 +20,13 @@ module eoc_reg_port (
 );
 
   // REGISTER SIDE RESETS
-  // The request level and reg_ack are also reset by the core reset, through a synchronizer of
-  // their own, so that the copy of the core reset never feeds the data of a flop.
+  // reg_ack is the only flop that the core reset clears here without a clock, because it feeds
+  // nothing but the pin. The rest of the register side takes the core reset through a
+  // synchronizer of the pin and acts on it at clock edges only.
   logic reset_reg_n;
   logic either_reset_n;
-  logic reset_request_n;
+  logic reset_ack_n;
+  logic core_running;             // rst_core_n as sampled two edges ago
 
   eoc_reset_sync u_reset_reg (
     .clock      (clock_reg),
@@ -35,11 +37,21 @@ module eoc_reg_port (
 
   assign either_reset_n = rst_reg_n && rst_core_n;
 
-  eoc_reset_sync u_reset_request (
+  eoc_reset_sync u_reset_ack (
     .clock      (clock_reg),
     .reset_in_n (either_reset_n),
     .test_mode  (test_mode),
-    .reset_out_n(reset_request_n)
+    .reset_out_n(reset_ack_n)
+  );
+
+  eoc_sync #(
+    .WIDTH (1),
+    .STAGES(2)
+  ) u_core_running (
+    .clock   (clock_reg),
+    .reset_n (reset_reg_n),
+    .data_in (rst_core_n),
+    .data_out(core_running)
   );
 
   // REGISTER SIDE HANDSHAKE
@@ -52,6 +64,7 @@ module eoc_reg_port (
   logic        request_sample;
   logic        request;           // level towards the core
   logic        done;              // this reg_req is performed and waits for its fall
+  logic [1:0]  done_history;
   logic        start;
   logic        complete;
   logic        done_next;
@@ -71,32 +84,45 @@ module eoc_reg_port (
   );
 
   assign core_ack_low = ack_refill[1] && !core_ack_seen;
-  assign start = request_sample && !request && !done && core_ack_low;
+  assign start = core_running && request_sample && !request && !done && core_ack_low;
   assign complete = request && core_ack_seen;
-  assign done_next = request_sample && (done || complete);
+
+  // If core_running first falls after edge n, the pin was high at edge n-2 and low at edge n-1.
+  // reg_ack reached the pin before the reset only if done was set by edge n-2, so at edge n+1
+  // done is kept in that case and dropped otherwise, and a dropped request starts again after
+  // the reset.
+  always_comb begin
+    if (core_running) begin
+      done_next = request_sample && (done || complete);
+    end else begin
+      done_next = request_sample && done && done_history[1];
+    end
+  end
 
   always_ff @(posedge clock_reg or negedge reset_reg_n) begin
     if (!reset_reg_n) begin
       ack_refill <= '0;
       request_sample <= 1'b0;
+      request <= 1'b0;
       done <= 1'b0;
+      done_history <= '0;
       reg_rdata <= '0;
     end else begin
       ack_refill <= {ack_refill[0], 1'b1};
       request_sample <= reg_req;
+      request <= start || (core_running && request && !core_ack_seen);
       done <= done_next;
-      if (complete && !done) begin
+      done_history <= {done_history[0], done};
+      if (core_running && complete && !done) begin
         reg_rdata <= read_data_held;
       end
     end
   end
 
-  always_ff @(posedge clock_reg or negedge reset_request_n) begin
-    if (!reset_request_n) begin
-      request <= 1'b0;
+  always_ff @(posedge clock_reg or negedge reset_ack_n) begin
+    if (!reset_ack_n) begin
       reg_ack <= 1'b0;
     end else begin
-      request <= start || (request && !core_ack_seen);
       reg_ack <= done_next;
     end
   end
@@ -157,12 +183,12 @@ module eoc_reg_port (
   end
 
   // ASSERTIONS
-  ack_needs_request : assert property (@(posedge clock_reg) disable iff (!reset_request_n)
+  ack_needs_request : assert property (@(posedge clock_reg) disable iff (!reset_ack_n)
     $rose(reg_ack) |-> $past(request_sample));
-  ack_means_done : assert property (@(posedge clock_reg) disable iff (!reset_request_n)
+  ack_means_done : assert property (@(posedge clock_reg) disable iff (!reset_ack_n)
     reg_ack |-> done);
-  request_after_ack_low : assert property (@(posedge clock_reg) disable iff (!reset_request_n)
-    $rose(request) |-> $past(core_ack_low) && !$past(done));
+  request_after_ack_low : assert property (@(posedge clock_reg) disable iff (!reset_reg_n)
+    $rose(request) |-> $past(core_ack_low) && !$past(done) && $past(core_running));
   request_or_done : assert property (@(posedge clock_reg) disable iff (!reset_reg_n)
     !(request && done));
   core_ack_after_access : assert property (@(posedge clock_core) disable iff (!reset_core_n)

@@ -57,7 +57,13 @@ reason = "read data are held by the core before it raises its acknowledge, which
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_core_n", "rst_bunch_n", "rst_reg_n"]
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage*", "u_reg_port.u_reset_ack.stage*", "u_reg_port.u_core_running.stage[0]*"]
+reason = "core reset pin: asserted asynchronously and released through a reset synchronizer in the core, and on clk_reg in a reset synchronizer that clears reg_ack alone, which feeds only its pin; the rest of the register side takes the pin through a two-stage synchronizer and acts on it at clk_reg edges only"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_bunch_n", "rst_reg_n"]
 reason = "reset pins, asserted asynchronously and released through a reset synchronizer in every domain they reach"
 
 [[crossing]]

@@ -367,6 +367,14 @@ module reg_port_tb;
     ack_rises++;
   end
 
+  // A rise of reg_ack that comes after the fall of rst_core_n, even within the same time step,
+  // was never given to the user.
+  int ack_rises_running = 0;
+
+  always @(posedge reg_ack) begin
+    if (rst_core_n === 1'b1) ack_rises_running++;
+  end
+
   // reg_ack may rise one edge after the edge that samples reg_req high.
   logic [1:0] request_history = '0;
   logic       ack_previous = 1'b0;
@@ -433,6 +441,63 @@ module reg_port_tb;
       waited++;
     end
     accesses++;
+  endtask
+
+  // ACKNOWLEDGE TIMING
+  // Edges are counted from the edge that first samples reg_req high to the edge at which reg_ack
+  // rises, and from the edge that first samples it low to the fall. A request first sampled within
+  // eight edges of the end of a reset is counted apart, and an access that meets a reset is left out.
+  int  rise_edges = -1;
+  int  fall_edges = -1;
+  int  edges_since_reset = 0;
+  bit  after_reset = 1'b0;
+  bit  cut_by_reset = 1'b0;
+  bit  request_previous = 1'b0;
+  int  timing_minimum [3] = '{1000, 1000, 1000};   // normal rise, rise after a reset, fall
+  int  timing_maximum [3] = '{-1, -1, -1};
+  string timing_name [3] = '{"rise", "rise after a reset", "fall"};
+
+  function automatic void timing_record(input int kind, input int edges);
+    if (edges < timing_minimum[kind]) timing_minimum[kind] = edges;
+    if (edges > timing_maximum[kind]) timing_maximum[kind] = edges;
+  endfunction
+
+  always @(posedge clock_reg) begin
+    if (!rst_core_n || !rst_reg_n) begin
+      edges_since_reset = 0;
+      cut_by_reset = 1'b1;
+    end else begin
+      edges_since_reset++;
+    end
+    if (rise_edges >= 0) rise_edges++;
+    if (fall_edges >= 0) fall_edges++;
+    if (monitoring && reg_req && !request_previous && !reg_ack) begin
+      rise_edges = 0;
+      after_reset = edges_since_reset <= 8;
+      cut_by_reset = !rst_core_n || !rst_reg_n;
+    end
+    if (!reg_req && request_previous && fall_edges < 0) begin
+      fall_edges = 0;
+    end
+    request_previous = reg_req;
+  end
+
+  always @(negedge clock_reg) begin
+    if (!rst_core_n || !rst_reg_n) cut_by_reset = 1'b1;
+    if (rise_edges >= 0 && reg_ack) begin
+      if (!cut_by_reset) timing_record(after_reset ? 1 : 0, rise_edges);
+      rise_edges = -1;
+    end
+    if (fall_edges >= 0 && !reg_ack) begin
+      if (!cut_by_reset) timing_record(2, fall_edges);
+      fall_edges = -1;
+    end
+  end
+
+  task automatic report_timing();
+    for (int kind = 0; kind < 3; kind++) begin
+      $display("ACK TIMING %s: edges %0d to %0d", timing_name[kind], timing_minimum[kind], timing_maximum[kind]);
+    end
   endtask
 
   // ACCESS ENGINE
@@ -667,6 +732,13 @@ module reg_port_tb;
       pending_across_core_reset(offset, reset_length());
     end
 
+    // a core reset at the edge at which an access completes, before it, with it and after it
+    for (int round = 0; round < 4; round++) begin
+      for (int index = 0; index < 5; index++) begin
+        reset_at_completion(1'(round), completion_offset(index));
+      end
+    end
+
     // a request raised while the core reset is asserted
     for (int round = 0; round < 6; round++) begin
       raised_during_core_reset();
@@ -694,6 +766,10 @@ module reg_port_tb;
              pending_before, pending_after, pending_redone);
     check(pending_before > 0 && pending_redone > 0 && pending_after > pending_redone,
           "core reset met a write in every phase");
+    $display("core reset at the completing edge: %0d acknowledged before it, %0d performed after it",
+             completion_given, completion_redone);
+    check(completion_given > 0 && completion_redone > 0, "core reset at the completing edge met both outcomes");
+    report_timing();
     check_gates();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
@@ -759,6 +835,100 @@ module reg_port_tb;
                                   offset, performed));
       read_expect(8'h03, data, $sformatf("write pending across a core reset at %0.1f ns", offset));
     end
+  endtask
+
+  // Offset of the core reset from the edge at which done and reg_rdata take the access, in ns.
+  // Zero asserts it in the same time step as that edge.
+  function automatic real completion_offset(input int index);
+    case (index)
+      0: return -reg_cycles(0.3);
+      1: return -0.001;
+      2: return 0.0;
+      3: return 0.001;
+      default: return reg_cycles(0.3);
+    endcase
+  endfunction
+
+  int  completion_given = 0;
+  int  completion_redone = 0;
+
+  // An access whose reg_ack rose before the core reset was performed before it and is not performed
+  // again. Any other is performed once after the reset, and only then acknowledged. A read returns
+  // the value of the one read that counts, never the previous access's word or a mix.
+  task automatic reset_at_completion(input bit write, input real phase);
+    logic [15:0] old_value;
+    logic [15:0] data;
+    logic [15:0] value;
+    logic [15:0] expected_read;
+    logic [15:0] expected_after;
+    bit acknowledged;
+    bit given;
+    int first;
+    int rises;
+    int performed_before;
+    int performed_after;
+    int waited;
+    realtime reset_start;
+    realtime reset_end;
+    string what;
+    old_value = 16'($urandom()) | 16'h0101;
+    if (old_value == 16'hE0C5) old_value = 16'h5A5A;
+    data = ~old_value;
+    what = $sformatf("%0s with a core reset %0.3f ns from the completing edge", write ? "write" : "read", phase);
+    write_register(8'h03, old_value);
+    read_register(8'h00);
+    first = strobes.size();
+    rises = ack_rises_running;
+    raise(write, 8'h03, data);
+    fork
+      begin
+        waited = 0;
+        do begin
+          @(negedge clock_reg);
+          waited++;
+        end while (!(u_port.complete === 1'b1 && u_port.done === 1'b0) && waited < 300);
+        check(waited < 300, $sformatf("%s: access completes", what));
+        if (phase == 0.0) begin
+          @(posedge clock_reg);
+        end else begin
+          #(reg_cycles(0.5) + phase);
+        end
+        reset_start = $realtime;
+        rst_core_n = 1'b0;
+        #(reset_length());
+        given = ack_rises_running > rises;
+        reset_end = $realtime;
+        rst_core_n = 1'b1;
+      end
+      finish_access(value, acknowledged);
+    join
+
+    performed_before = 0;
+    performed_after = 0;
+    for (int index = first; index < strobes.size(); index++) begin
+      if (strobes[index].at < reset_start) performed_before++;
+      if (strobes[index].at > reset_end) performed_after++;
+    end
+    check(acknowledged, $sformatf("%s: acknowledged", what));
+    if (given) begin
+      completion_given++;
+      check(performed_before == 1 && performed_after == 0,
+            $sformatf("%s: acknowledged before the reset, performed %0d times before and %0d after it",
+                      what, performed_before, performed_after));
+      expected_read = old_value;
+      expected_after = 16'h0000;
+    end else begin
+      completion_redone++;
+      check(performed_after == 1,
+            $sformatf("%s: acknowledged after the reset, performed %0d times before and %0d after it",
+                      what, performed_before, performed_after));
+      expected_read = 16'h0000;
+      expected_after = write ? data : 16'h0000;
+    end
+    if (!write) begin
+      check(value === expected_read, $sformatf("%s: reads %h, expected %h", what, value, expected_read));
+    end
+    read_expect(8'h03, expected_after, what);
   endtask
 
   task automatic raised_during_core_reset();
