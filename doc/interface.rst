@@ -106,10 +106,10 @@ rising-edge word with valid high as the start of a hit. The column group must le
 enabling a lane.
 
 A hit is rejected as an alignment error, and not stored, when its column bits 15:12 differ from the lane
-number, when valid falls before its fourth word, or when a falling-edge word with valid high comes
-without a rising-edge start. The receiver then waits for a whole lane cycle of valid low again, not
-counting the cycle in which the error was found. Each error adds one to the lane's ``LANE_ALIGN``
-counter.
+number (checked on its first word, so the error is found in the hit's first lane cycle), when valid falls
+before its fourth word, or when a falling-edge word with valid high comes without a rising-edge start.
+The receiver then waits for a whole lane cycle of valid low again, not counting the cycle in which the
+error was found. Each error adds one to the lane's ``LANE_ALIGN`` counter.
 
 Each lane has an elastic buffer of 24 hits plus a head register, 25 hits in all. A hit that arrives
 while it is full is lost and counted in ``LANE_DROP``. A disabled lane (enable bit 0) stores nothing and
@@ -122,6 +122,11 @@ Bucket store
 
 The core keeps the current time ``now``, taken from the timestamp generator. The age of a hit is
 ``now`` minus its coarse time, modulo 2\ :sup:`16`, at the moment it is sorted.
+
+The core's ``now`` follows ``ts_gray`` 5 to 7 core cycles after it changes. A hit that nothing holds is
+sorted 10 to 12 core cycles after its last word reaches the pins, and up to three cycles later when other
+lanes of its group offer hits in the same cycles. Whether a hit is early is judged one core cycle before
+it is sorted, so a hit that enters the window in that cycle is counted in ``EARLY``.
 
 .. list-table::
    :header-rows: 1
@@ -148,21 +153,29 @@ hits are discarded and counted in ``OVERRUN``, and its frame is sent with a hit 
 count is kept). A frame that has started is always completed.
 
 Any change of ``now`` other than a step of one, and the end of a bunch reset, is a time restart, counted
-in ``RESTART``. At a restart, hits that are being sorted are dropped and counted as late, and every time
-of the window closes in ring order (oldest time first). A bucket that still waits to send an earlier
-closure keeps it and also sends an empty frame for its current time, so frame times between two
-restarts are consecutive. No hit is stored until every closed bucket has been sent, and hits that arrive
-in the window meanwhile are counted as late. The window then opens at the current ``now`` with every
-bucket empty and grows by one time a step: until it has grown to 64 times, hits older than the reopen
-time are late. Times that pass during the wait get no frame, and the first frame after it is for the
-reopen time. After ``rst_core_n`` the core's time is 0 until it takes the first time from the
-timestamp generator. That is a restart: it sends one empty frame for time 0 and opens the window at the
-time taken.
+in ``RESTART``. Two bunch resets less than four core cycles (26 ns) apart may count as one restart. At a
+restart, hits that are being sorted are dropped and counted as late, and every time of the window closes
+in ring order (oldest time first). A bucket that still waits to send an earlier closure keeps it and also
+sends an empty frame for its current time, so frame times between two restarts are consecutive.
+
+No hit is stored until every closed bucket has been read out. Meanwhile heads in the window wait in their
+lane buffers, and every other hit that is sorted is dropped and counted as late, early ones too. A restart
+during this wait closes nothing more, but it is counted. The window then opens at the current ``now`` with
+every bucket empty and grows by one time a step: until it has grown to 64 times, hits older than the
+reopen time are late. Times that pass during the wait get no frame, and the first frame after it is for
+the reopen time.
+
+After ``rst_core_n`` the core's time is 0 until it takes the first time from the timestamp generator,
+and the window holds time 0 meanwhile. That is one restart, also when it is the end of a bunch reset: it
+sends the frame for time 0, with any hits of time 0 stored meanwhile, and opens the window at the current
+``now`` once that frame has been read out.
 
 Frames
 ------
 
-Every closed bucket is sent as one frame, also when it is empty. Frames leave in closure order.
+Every closed bucket is sent as one frame, also when it is empty. Frames leave in closure order. A
+bucket's frame starts at most 38 core cycles after ``ts_gray`` shows the time that closes it, provided
+every earlier frame with hits has ended before that change.
 
 .. list-table::
    :header-rows: 1
@@ -209,18 +222,26 @@ The register port is a four-phase handshake on ``clk_reg``. Inputs are sampled o
 4. The block lowers ``reg_ack``. The next request may be raised in the cycle after ``reg_ack`` is seen
    low.
 
-An access takes about ten ``clk_reg`` cycles. While ``rst_core_n`` or its synchronized copy is asserted,
-no access is performed and ``reg_ack`` is low. A request that is pending at that time, or raised during
-it, is performed once after the reset ends. If ``reg_ack`` had risen before ``rst_core_n`` was asserted,
-the access was performed before the reset (which then undoes a write), and ``reg_ack`` rises again after
-the reset while ``reg_req`` is still high, without a second access. After ``rst_reg_n`` the port waits until the core has
-finished any access that was in progress before it takes the next request. An access interrupted by
-``rst_reg_n`` may or may not have been performed.
+``reg_ack`` rises at the fourth ``clk_reg`` edge after the edge that first samples ``reg_req`` high (at
+the seventh at most for a request raised in the first cycles after a reset ends), and falls at the edge
+after the one that samples ``reg_req`` low. While ``rst_core_n`` or its synchronized copy is asserted, no
+access is performed and ``reg_ack`` is low. A request that is pending at that time, or raised during it,
+is performed once after the reset ends, and ``reg_ack`` rises at the sixth ``clk_reg`` edge after
+``rst_core_n`` rises. If ``reg_ack`` had risen before ``rst_core_n`` was asserted, the access was
+performed before the reset (which then undoes a write), and ``reg_ack`` rises again after the reset while
+``reg_req`` is still high, without a second access.
+
+After ``rst_reg_n`` the port waits until the core has finished any access that was in progress before it
+takes the next request. An access interrupted by ``rst_reg_n`` may or may not have been performed. A
+``reg_req`` that is still high when ``rst_reg_n`` ends is taken as a new request, acknowledged at the
+eighth ``clk_reg`` edge after ``rst_reg_n`` rises, so an access interrupted by that reset can be performed
+twice.
 
 Registers
 ---------
 
-All registers are 16 bits. Reads of unlisted addresses return 0 and writes to them are ignored.
+All registers are 16 bits. Reads of unlisted addresses return 0, and writes to them, to ``ID`` and to
+``NOW`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +370,9 @@ Resets
        send idle words, and lanes ignore their words. The register port does not acknowledge.
    * - ``rst_bunch_n``
      - 4 ``clk_bunch`` periods (100 ns)
-     - the timestamp generator, which restarts at 0. ``ts_gray`` is 0 during the reset. The core holds
-       ``now`` during the reset and sees its end as a time restart.
+     - the timestamp generator, which restarts at 0. ``ts_gray`` is 0 during the reset and becomes 1 at
+       the third rising edge of ``clk_bunch`` after ``rst_bunch_n`` rises. The core holds ``now`` during
+       the reset and sees its end as a time restart.
    * - ``rst_reg_n``
      - 4 ``clk_reg`` periods (400 ns)
      - the register port handshake only. The configuration and counters are kept.

@@ -280,6 +280,27 @@ hits a cycle up to nine are held at once, which a schedule of back-to-back frame
 confirms. So ``FRAMER_HIT_CREDITS`` must be at least 9. An RTL assertion in the framer checks the
 seven-cycle bound for every hit.
 
+Time and hit latency
+~~~~~~~~~~~~~~~~~~~~
+
+Whether a hit near a window edge is stored depends on two latencies, which the interface note gives. We
+count core edges from a change of ``ts_gray`` at the pins. The first stage of the Gray synchronizer takes
+the change at the first edge, or at the second when it falls too close to the first. The third stage
+shows it two edges later, the agreeing sample one edge after that, the synchronizer's now the next edge
+and slot allocation's time stage the edge after. Slot allocation therefore sees a new time 5 to 7 core
+cycles after ``ts_gray`` changes.
+
+A hit's last word is on the falling lane edge, and a lane cycle is two core cycles. The delayed falling
+capture set takes the word, the next rising lane edge (one core cycle later) pairs it with the third
+word, the receiver assembles the hit at the rising edge after (three core cycles), and the buffer stores
+it and steps its write pointer at the one after that (five core cycles). The pointer crosses in two core
+edges, the first of them within a core cycle of the lane edge or one edge later. The head register loads
+at the third edge, C1 at the fourth, C2 at the fifth and C3 at the sixth, provided the head register is
+free and the selector takes the hit at once. The hit thus enters C3, where it is sorted, 10 to 12 core
+cycles after its last word reaches the pins. The round robin can hold it for up to three more cycles
+when the other three lanes of its group offer hits in the same cycles. The early test is made in C2, one
+cycle before C3.
+
 Bank queues and the start guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -306,10 +327,45 @@ because a bank goes on writing entries queued behind the barrier. When every cou
 closures are safe, and the drain is offered the next of them one cycle later. The queues are first in,
 first out, so every write of those buckets has then reached its SRAM.
 
-Only one barrier runs at a time, and a closure during a running barrier waits for the next one, so the
-guard can hold a closure for up to about two barrier lengths (about 25 cycles by the bound above). That
-delays a frame only while the drain is idle. The Bucket store model check shows the guard exact at its
-size.
+Only one barrier runs at a time, and a closure during a running barrier waits for the next one. While
+the drain reads nothing, every bank writes an entry in every cycle in which its queue holds one. A
+barrier then counts at most eight writes for a bank: four in its queue and the broadcast register
+together (the fit check allows no more), and four in C4. Those four fit only into an empty queue and
+reach it two cycles after they leave C4, so the queue stands empty for two cycles, and the last count
+reaches zero at most 11 cycles after the cycle that starts the barrier. The next barrier starts in the
+cycle after.
+
+The interface note bounds the start of a frame while no earlier frame has hits left to read. Counting
+core cycles from the change of ``ts_gray`` that closes the bucket:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - event
+     - cycles
+     - total
+   * - slot allocation's time stage takes the step, and the closure is made in the next cycle
+     - 7
+     - 7
+   * - a barrier already running, which started a cycle earlier at the latest, ends
+     - 10
+     - 17
+   * - the next barrier starts and ends
+     - 12
+     - 29
+   * - the safe time moves, and the closure is offered and taken a cycle later
+     - 2
+     - 31
+   * - issue register, D0 to D5, the link output register shows word 0
+     - 7
+     - 38
+
+Without a running barrier the closure starts its own at once, and the frame starts within 27 cycles. So
+the guard holds a closure for at most 24 cycles from the step to the offer. That delays a frame only while
+the drain is idle, because a busy drain hides it. Reads of earlier frames take bank cycles from the
+writes and lengthen a barrier, so the bound holds only without them. The Bucket store model check shows
+the guard exact at its size.
 
 Clocks and modes
 ----------------
@@ -1180,9 +1236,10 @@ Each reset alone
        configuration and all counters. Every lane stays in reset afterwards until its enable bit is
        set. The register side drops its internal request and holds ``reg_ack`` low while its own copy of
        the core reset is asserted. The timestamp generator runs on. After the reset now is 0 and the
-       window holds that time alone. The first time the core accepts is a time restart, counted in
-       ``RESTART``, which closes the one open bucket (an empty frame for time 0) and reopens the window
-       at the accepted time once that frame is sent.
+       window holds that time alone. The first time the core accepts is one time restart, counted in
+       ``RESTART``, also when it is the end of a bunch reset. It closes the one open bucket, whose frame
+       for time 0 carries any hits of time 0 stored meanwhile, and the window reopens at the current now
+       once that frame has been read out.
    * - ``rst_bunch_n``
      - Clears the timestamp generator, which restarts at 0, so ``ts_gray`` is 0 during the reset. The
        core holds now while its copy of the reset is asserted and takes the end of the reset as a time
