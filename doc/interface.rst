@@ -190,7 +190,8 @@ The order of hits of different lanes within a frame is free.
 
 Words occupy the link positions in the order (cycle c, link 0), (c, link 1), (c, link 2), (c, link 3),
 (c+1, link 0) and so on. A frame occupies consecutive positions with no gap, and its word 0 may fall on
-any link. ``link<k>_frame`` is high in the cycle in which link k carries word 0 of a frame. A position
+any link. ``link<k>_frame`` is high in the cycle in which link k carries word 0 of a frame. Two frames
+can start in one cycle, the first of them empty, so two strobes can be high at once. A position
 that carries no frame word holds 0 with the strobe low; such idle positions come only between frames.
 The links are never stalled. A hit reaches the link pins at most seven core cycles after it is read from
 its bank.

@@ -162,7 +162,8 @@ Drain and framer
 
 The drain takes closures in closure order. For each it sends the header (time, hit count, overflow
 count) and then reads the hits in slot order, up to two consecutive slots a cycle, which always lie in
-different banks. The read path is fixed, because a drain read never waits for a bank.
+different banks. The read path is fixed, because a drain read never waits for a bank. Slot allocation
+offers the head closure and the one after it, so that the drain can start two in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +176,7 @@ different banks. The read path is fixed, because a drain read never waits for a 
    * - D1
      - the read register at the macro pins captures A_DOUT
    * - D2
-     - two 12 to 1 muxes into the drain registers; the header's CRC from the D1 header registers
+     - two 12 to 1 muxes into the drain registers; the headers' CRCs from the D1 header registers
    * - D3
      - transfer register beside the framer, with the transfer's part of the frame CRC
    * - D4
@@ -185,17 +186,37 @@ different banks. The read path is fixed, because a drain read never waits for a 
      - link output register, which drives the pins
 
 The framer fills the link positions (cycle, link 0 to 3) in order. A frame occupies consecutive
-positions, and idle words come only between frames. The drain paces its reads by the framer's position
-count, four cycles ahead. It issues the read of a hit in the cycle that brings the hit into the transfer
-register just as the framer reaches the hit's first word. Since a hit takes three positions and a cycle
-has four, at most two hits start in one cycle, which is the drain's limit of two reads.
+positions, and idle words come only between frames. The drain paces its transfers by the framer's
+position count, four cycles ahead. A header costs three words (time, counts and the CRC at the frame's
+end) and a hit three. The drain gains four words a cycle, keeps at most eight in hand and spends them in
+the order of the positions, so each header or hit that it issues takes the first positions left free by
+the ones before it. It issues the read of a hit in the cycle that brings the hit into the transfer
+register just as the framer reaches the hit's first word, and a header likewise reaches the framer's
+buffer in the cycle of its first position or the one before it. The framer therefore starts a frame at
+the first free position once its header is buffered, and the pacing brings each hit and each CRC by the
+position that it takes. While closures wait, every position is filled.
+
+Eight words hold two items, so a transfer has one of these shapes:
+
+- the header of a closure with none or one of its hits,
+- one or two hits of the closure being read,
+- the last hit of the closure being read and the header of the next closure,
+- the header of an empty closure and the header of the next closure.
+
+A header and two hits would need nine words. A header that follows the transfer's hits (header 1 of the
+transfer) starts its frame without hits, and the reads of its closure begin in the next cycle. So up to
+two frames start in one cycle, and the drain takes and releases up to two closures. Since a hit takes
+three positions and a cycle has four, at most two hits start in one cycle, which is the drain's limit of
+two reads.
 
 The CRC (0x1021 from 0xFFFF, most significant bit first) is linear, so what a transfer's hits add to it
 does not depend on the state before them. The drain therefore registers each transfer's part of the
-CRC at D3: with a header, the CRC of the header and the transfer's hits, and without one, the CRC of the
-hits from a zero state. The framer takes the part as its running CRC when a header comes, and otherwise
-advances its running CRC over one or two hits of zeros and adds the part. Each bit of the part and of
-the advance is an XOR under a mask computed at elaboration, which keeps the D3 and D4 paths shallow.
+CRC at D3: with a header ahead of the hits, the CRC of that header and the transfer's hits, and without
+one, the CRC of the hits from a zero state. Header 1 comes with its own CRC. The framer takes the part as
+its running CRC when a header comes ahead of the hits, and otherwise advances its running CRC over one
+or two hits of zeros and adds the part. It then takes header 1's CRC as the running CRC of the new frame.
+Each bit of the part and of the advance is an XOR under a mask computed at elaboration, which keeps the
+D3 and D4 paths shallow.
 
 Rates and latency
 -----------------
@@ -209,7 +230,11 @@ bucket. Every bucket sends a frame, so the links keep up with the bunch clock wh
 per bucket stays at or below (15.5 - 3)/3 = 4.17, which is 166.7 Mhit/s. At the specified 155 Mhit/s a
 bucket holds 3.875 hits on average and its frame fills 14.625 of the 15.5 positions (94.4%).
 
-With the drain backlogged, a bucket of N hits leaves at 4N/(3N + 3) hits a cycle.
+With the drain backlogged, a bucket of N hits leaves at 4N/(3N + 3) hits a cycle, for every N from 0
+to 48. The drain spends six words in every cycle in which it has six or more (two hits, a header and a
+hit, the last hit and the next header, or two headers), so it holds at most two words after a cycle and
+the allowance of eight never cuts a word off. Four empty frames therefore take three cycles, with two
+frame starts in one of them.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +305,16 @@ hits a cycle up to nine are held at once, which a schedule of back-to-back frame
 confirms. So ``FRAMER_HIT_CREDITS`` must be at least 9. An RTL assertion in the framer checks the
 seven-cycle bound for every hit.
 
+A header credit must not delay a start either, or the positions that the drain had in hand are lost.
+The framer frees a header's entry with the link register edge that takes the frame's CRC, and the drain
+can spend the credit in the next cycle. An empty frame that the drain starts in cycle t takes its
+positions in cycle t + 6 or t + 7, so its CRC leaves at the latest with the edge that ends cycle t + 7,
+and the credit is held for eight cycles. Back-to-back empty frames start at 4/3 a cycle, so up to
+8 x 4/3 = 10.7 credits are held, and their schedule holds ten while the next frame starts. So
+``FRAMER_HEADER_CREDITS`` must be at least 11, and the framer's header queue has that many entries.
+With ten that start waits a cycle, which the next cycle makes up, and with nine back-to-back empty
+frames lose positions.
+
 Bank queues and the start guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -291,10 +326,11 @@ only when its bank has a free entry for it, so a bank port never refuses a write
 How long a write waits depends on the drain's reads of its bank. Consecutive slots of a frame lie in
 consecutive banks, so inside a frame a bank is read once every 12 slots (9 cycles). At a frame boundary
 the last slot of one frame and the first slot of the next can lie in the same bank, 1.5 cycles apart. A
-search over back-to-back frames of every size under the pacing rule found at most 2 reads of one bank in
-any 3 cycles, 3 in any 6 and 4 in any 12 (an estimate, which the model check does not cover). So a write
-with three writes ahead of it in its queue reaches its SRAM within 8 cycles of entering the queue, and a
-write that also waits in C4 behind three more for the same bank within 12 cycles.
+simulation of back-to-back frames of every size and of random sizes under the pacing rule found at most
+2 reads of one bank in any 3 cycles, 3 in any 6, 4 in any 8 and 5 in any 13 (an estimate, which the model
+check does not cover). So a write with three writes ahead of it in its queue reaches its SRAM within 8
+cycles of entering the queue, and a write that also waits in C4 behind three more for the same bank
+within 13 cycles.
 
 The start guard uses counts rather than that bound, because the bound rests on the drain's read pattern,
 which the model check cannot cover at its size. When a closure happens and no count is running, slot
@@ -307,7 +343,7 @@ closures are safe, and the drain is offered the next of them one cycle later. Th
 first out, so every write of those buckets has then reached its SRAM.
 
 Only one barrier runs at a time, and a closure during a running barrier waits for the next one, so the
-guard can hold a closure for up to about two barrier lengths (about 25 cycles by the bound above). That
+guard can hold a closure for up to about two barrier lengths (about 27 cycles by the bound above). That
 delays a frame only while the drain is idle. The Bucket store model check shows the guard exact at its
 size.
 
@@ -895,8 +931,8 @@ the scan input of each such register whose previous register in the chain hangs 
    * - ``u_slot_alloc.g_bucket[b].u_gate``
      - 64
      - 16
-     - fill and overflow of bucket b: registered flag ``bucket_flag[b]`` (next head or closing bucket)
-       or a nonzero C3 increment of b
+     - fill and overflow of bucket b: registered flag ``bucket_flag[b]`` (next head, the bucket after
+       it, or closing bucket) or a nonzero C3 increment of b
      - superset
    * - ``u_slot_alloc.g_skid[h].u_gate``
      - 4
@@ -970,14 +1006,15 @@ the scan input of each such register whose previous register in the chain hangs 
      - read word of bank b: registered flag that the next slot lies in bank b or b-1, or a closure
        offered to an idle drain
      - superset
-   * - ``u_drain.u_gate_header_issue``
-     - 1
+   * - ``u_drain.g_header_issue[k].u_gate``
+     - 2
      - 32
-     - a closure offered to an idle drain
+     - header 0: a closure offered to an idle drain; header 1: a closure offered while one read is left,
+       or a second closure offered to an idle drain
      - superset
-   * - ``u_drain.g_stage[s].u_gate_bank``, ``u_gate_header``; ``g_drain_hit[h].u_gate``,
-       ``u_gate_drain_header``; ``g_xfer_hit[h].u_gate``, ``u_gate_xfer_header``
-     - 10
+   * - ``u_drain.g_stage[s].u_gate_bank``, ``g_header[k].u_gate``; ``g_drain_hit[h].u_gate``,
+       ``g_drain_header[k].u_gate``; ``g_xfer_hit[h].u_gate``, ``g_xfer_header[k].u_gate``
+     - 14
      - 8 to 48
      - D1 to D3 fields: the feeding stage's valid or header bit
      - exact
@@ -987,12 +1024,12 @@ the scan input of each such register whose previous register in the chain hangs 
      - hit store entry e: a transfer hit written to e (one-hot write pointer)
      - exact
    * - ``u_framer.g_header_entry[e].u_gate``
-     - 3
+     - 11
      - 32
-     - header time and count word of entry e: a header written to e
+     - header time and count word of entry e: a header written to e (one-hot write pointer)
      - exact
    * - ``u_framer.g_header_crc[e].u_gate``
-     - 3
+     - 11
      - 16
      - header CRC of entry e: a header written to e, or e not yet complete
      - superset

@@ -5,25 +5,26 @@ module eoc_drain
   input  logic              clock,
   input  logic              reset_n,
   input  logic              scan_enable,
-  input  logic              closure_valid,
-  input  logic [5:0]        closure_bucket,
-  input  logic [15:0]       closure_time,
-  input  logic [5:0]        closure_count,
-  input  logic [9:0]        closure_overflow,
-  output logic              closure_take,
-  output logic              bucket_release,
+  input  logic [1:0]        closure_valid,      // the head closure and the one after it
+  input  logic [1:0][5:0]   closure_bucket,
+  input  logic [1:0][15:0]  closure_time,
+  input  logic [1:0][5:0]   closure_count,
+  input  logic [1:0][9:0]   closure_overflow,
+  output logic [1:0]        closure_take,       // bit 1 only with bit 0
+  output logic [1:0]        bucket_release,     // bit 1 only with bit 0
   output logic [11:0]       read_enable,
   output logic [11:0][7:0]  read_word,
   input  logic [11:0][47:0] read_data,
-  output logic              xfer_header_valid,
-  output logic [15:0]       xfer_time,
-  output logic [5:0]        xfer_count,
-  output logic [9:0]        xfer_overflow,
+  output logic [1:0]        xfer_header_valid,  // header 0 comes before the hits, header 1 after them
+  output logic [1:0][15:0]  xfer_time,
+  output logic [1:0][5:0]   xfer_count,
+  output logic [1:0][9:0]   xfer_overflow,
   output logic [1:0]        xfer_hit_valid,
   output logic [1:0][47:0]  xfer_hit,
   output logic [15:0]       xfer_crc_part,
+  output logic [15:0]       xfer_second_crc,    // CRC of header 1
   input  logic [1:0]        framer_hit_credit,
-  input  logic              framer_header_credit
+  input  logic [1:0]        framer_header_credit
 );
 
   // The links take four words a cycle; a hit costs three and a header three (its two words and the CRC).
@@ -31,11 +32,14 @@ module eoc_drain
   localparam int WORD_ALLOWANCE = 8;
   localparam int WORDS_PER_CYCLE = 4;
   localparam int WORDS_PER_HIT = 3;
+  localparam int HEADER_CREDIT_BITS = $clog2(FRAMER_HEADER_CREDITS + 1);
+
+  typedef logic [HEADER_CREDIT_BITS-1:0] header_credit_t;
 
   // PACING STATE
-  logic [3:0] words_in_hand;
-  logic [3:0] hit_credits;
-  logic [1:0] header_credits;
+  logic [3:0]     words_in_hand;
+  logic [3:0]     hit_credits;
+  header_credit_t header_credits;
 
   // CLOSURE BEING READ
   logic [5:0] remaining;       // hits still to issue
@@ -45,24 +49,36 @@ module eoc_drain
   logic [5:0] bucket;
 
   // DECISION
-  logic [3:0] words_now;
-  logic [3:0] hit_available;
-  logic [1:0] header_available;
-  logic       start;
-  logic [3:0] words_after_header;
-  logic [5:0] to_issue;
-  logic [1:0] hits_now;
-  logic [5:0] issue_bucket;
+  // A transfer holds at most two of the three-word items (headers and hits) within the allowance:
+  // a header with up to one of its hits, one or two hits, the last hit of a closure and the next
+  // closure's header, or an empty closure's header and the next closure's header. A header that
+  // follows the transfer's hits goes in header slot 1, and its closure's reads start in the next cycle.
+  logic [3:0]     words_now;
+  logic [3:0]     hit_available;
+  header_credit_t header_available;
+  logic           start;             // the head starts and its reads may start with it
+  logic           start_behind;      // the head starts beside the last read of the closure before it
+  logic           start_second;      // the closure after an empty head starts too
+  logic [1:0]     starts;
+  logic [3:0]     words_after_header;
+  logic [5:0]     to_issue;
+  logic [1:0]     hits_now;
+  logic [5:0]     issue_bucket;
 
   always_comb begin
     words_now = (words_in_hand + 4'(WORDS_PER_CYCLE) > 4'(WORD_ALLOWANCE)) ? 4'(WORD_ALLOWANCE) : words_in_hand + 4'(WORDS_PER_CYCLE);
     hit_available = hit_credits + 4'(framer_hit_credit);
-    header_available = header_credits + 2'(framer_header_credit);
+    header_available = header_credits + header_credit_t'(framer_header_credit);
 
-    start = (remaining == 6'd0) && closure_valid && (header_available != 2'd0) && (words_now >= 4'(WORDS_PER_HIT));
+    start = (remaining == 6'd0) && closure_valid[0] && (header_available != '0) && (words_now >= 4'(WORDS_PER_HIT));
+    start_behind = (remaining == 6'd1) && closure_valid[0] && (header_available != '0) && (hit_available != 4'd0)
+                   && (words_now >= 4'(2 * WORDS_PER_HIT));
+    start_second = start && (closure_count[0] == 6'd0) && closure_valid[1] && (header_available >= header_credit_t'(2))
+                   && (words_now >= 4'(2 * WORDS_PER_HIT));
+    starts = 2'(start || start_behind) + 2'(start_second);
     words_after_header = start ? words_now - 4'(WORDS_PER_HIT) : words_now;
-    to_issue = start ? closure_count : remaining;
-    issue_bucket = start ? closure_bucket : bucket;
+    to_issue = start ? closure_count[0] : remaining;
+    issue_bucket = start ? closure_bucket[0] : bucket;
 
     hits_now = 2'd2;
     if (to_issue < 6'd2) begin
@@ -78,7 +94,7 @@ module eoc_drain
     end
   end
 
-  assign closure_take = start;
+  assign closure_take = {start_second, start || start_behind};
 
   // SLOT ADDRESSES
   logic [3:0] first_bank;
@@ -88,10 +104,12 @@ module eoc_drain
   logic [3:0] second_column;
   logic [1:0] second_row;
   logic [3:0] start_bank;
+  logic [3:0] second_start_bank;
 
   always_comb begin
     // slot 0 of bucket b is in bank b mod 12
-    start_bank = 4'(closure_bucket % 6'd12);
+    start_bank = 4'(closure_bucket[0] % 6'd12);
+    second_start_bank = 4'(closure_bucket[1] % 6'd12);
     first_bank = start ? start_bank : next_bank;
     first_column = start ? 4'd0 : next_column;
     first_row = start ? 2'd0 : next_row;
@@ -102,30 +120,49 @@ module eoc_drain
 
   // CLOSURE AND PACING UPDATE
   logic       last_issue;
+  logic [1:0] release_next;
   logic [5:0] remaining_next;
+  logic [5:0] bucket_next;
 
   assign last_issue = (start || remaining != 6'd0) && (to_issue == 6'(hits_now));
-  assign remaining_next = to_issue - 6'(hits_now);
+  assign release_next = {(start_behind && closure_count[0] == 6'd0) || (start_second && closure_count[1] == 6'd0), last_issue};
+
+  always_comb begin
+    if (start_behind) begin
+      remaining_next = closure_count[0];
+      bucket_next = closure_bucket[0];
+    end else if (start_second) begin
+      remaining_next = closure_count[1];
+      bucket_next = closure_bucket[1];
+    end else begin
+      remaining_next = to_issue - 6'(hits_now);
+      bucket_next = issue_bucket;
+    end
+  end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       words_in_hand <= 4'(WORD_ALLOWANCE);
       hit_credits <= 4'(FRAMER_HIT_CREDITS);
-      header_credits <= 2'(FRAMER_HEADER_CREDITS);
+      header_credits <= header_credit_t'(FRAMER_HEADER_CREDITS);
       remaining <= '0;
       next_bank <= '0;
       next_column <= '0;
       next_row <= '0;
       bucket <= '0;
-      bucket_release <= 1'b0;
+      bucket_release <= '0;
     end else begin
-      words_in_hand <= words_after_header - 4'(WORDS_PER_HIT) * 4'(hits_now);
+      words_in_hand <= words_now - 4'(WORDS_PER_HIT) * (4'(starts) + 4'(hits_now));
       hit_credits <= hit_available - 4'(hits_now);
-      header_credits <= header_available - 2'(start);
+      header_credits <= header_available - header_credit_t'(starts);
       remaining <= remaining_next;
-      bucket <= issue_bucket;
-      bucket_release <= last_issue;
-      if (hits_now == 2'd0) begin
+      bucket <= bucket_next;
+      bucket_release <= release_next;
+      if (start_behind || start_second) begin
+        next_bank <= start_behind ? start_bank : second_start_bank;
+        next_column <= 4'd0;
+        next_row <= 2'd0;
+      end else if (hits_now == 2'd0) begin
         next_bank <= first_bank;
         next_column <= first_column;
         next_row <= first_row;
@@ -150,10 +187,16 @@ module eoc_drain
   logic [3:0]       bank_after_next;
   logic [BANKS-1:0] read_banks;        // banks that the closure being read can use next
   logic             issuing;           // a closure is being read
+  logic             last_read;         // it has one read left
   logic             start_possible;
+  logic             behind_possible;
 
   always_comb begin
-    if (hits_now == 2'd0) begin
+    if (start_behind) begin
+      bank_after = start_bank;
+    end else if (start_second) begin
+      bank_after = second_start_bank;
+    end else if (hits_now == 2'd0) begin
       bank_after = first_bank;
     end else if (hits_now == 2'd1) begin
       bank_after = second_bank;
@@ -167,15 +210,18 @@ module eoc_drain
     if (!reset_n) begin
       read_banks <= '0;
       issuing <= 1'b0;
+      last_read <= 1'b0;
     end else begin
       for (int index = 0; index < BANKS; index++) begin
         read_banks[index] <= remaining_next != 6'd0 && (bank_after == 4'(index) || bank_after_next == 4'(index));
       end
       issuing <= remaining_next != 6'd0;
+      last_read <= remaining_next == 6'd1;
     end
   end
 
-  assign start_possible = closure_valid && !issuing;
+  assign start_possible = closure_valid[0] && !issuing;
+  assign behind_possible = (closure_valid[0] && last_read) || (closure_valid[1] && !issuing);
 
   // READ ISSUE REGISTER
   logic [1:0]       issue_valid;
@@ -220,49 +266,68 @@ module eoc_drain
     assign read_word[index] = word;
   end
 
-  // HEADER ISSUE REGISTER
-  logic        issue_header;
-  logic [15:0] issue_time;
-  logic [5:0]  issue_count;
-  logic [9:0]  issue_overflow;
-  logic        header_issue_clock;
+  // HEADER ISSUE REGISTERS
+  // Header 1 takes the head when it starts behind a closure that is still being read, and the closure
+  // after the head when that starts as a second header.
+  logic [1:0]       issue_header;
+  logic [1:0][15:0] issue_time;
+  logic [1:0][5:0]  issue_count;
+  logic [1:0][9:0]  issue_overflow;
+  logic [1:0]       issue_load;
+  logic [1:0]       issue_open;
+  logic [1:0]       issue_source;
+
+  assign issue_load = {start_behind || start_second, start};
+  assign issue_open = {behind_possible, start_possible};
+  assign issue_source = {!issuing, 1'b0};
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      issue_header <= 1'b0;
+      issue_header <= '0;
     end else begin
-      issue_header <= start;
+      issue_header <= issue_load;
     end
   end
 
-  eoc_clock_gate u_gate_header_issue (
-    .clock      (clock),
-    .enable     (start_possible),
-    .test_enable(scan_enable),
-    .gated_clock(header_issue_clock)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : g_header_issue
+    logic        header_issue_clock;
+    logic [15:0] bucket_time;
+    logic [5:0]  count;
+    logic [9:0]  overflow;
 
-  always_ff @(posedge header_issue_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      issue_time <= '0;
-      issue_count <= '0;
-      issue_overflow <= '0;
-    end else if (start) begin
-      issue_time <= closure_time;
-      issue_count <= closure_count;
-      issue_overflow <= closure_overflow;
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (issue_open[slot]),
+      .test_enable(scan_enable),
+      .gated_clock(header_issue_clock)
+    );
+
+    always_ff @(posedge header_issue_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        bucket_time <= '0;
+        count <= '0;
+        overflow <= '0;
+      end else if (issue_load[slot]) begin
+        bucket_time <= closure_time[issue_source[slot]];
+        count <= closure_count[issue_source[slot]];
+        overflow <= closure_overflow[issue_source[slot]];
+      end
     end
+
+    assign issue_time[slot] = bucket_time;
+    assign issue_count[slot] = count;
+    assign issue_overflow[slot] = overflow;
   end
 
   // READ PIPELINE (D0 AND D1 BESIDE THE BANKS)
   // The SRAM samples the address at D0 and the bank's read register takes the data at D1, so the slot
-  // order and the header wait two stages here before the read muxes.
-  logic [1:0][1:0]       stage_valid;
-  logic [1:0][1:0][3:0]  stage_bank;
-  logic [1:0]            stage_header;
-  logic [1:0][15:0]      stage_time;
-  logic [1:0][5:0]       stage_count;
-  logic [1:0][9:0]       stage_overflow;
+  // order and the headers wait two stages here before the read muxes.
+  logic [1:0][1:0]            stage_valid;
+  logic [1:0][1:0][3:0]       stage_bank;
+  logic [1:0][1:0]            stage_header;     // [stage][header slot]
+  logic [1:0][1:0][15:0]      stage_time;
+  logic [1:0][1:0][5:0]       stage_count;
+  logic [1:0][1:0][9:0]       stage_overflow;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -275,12 +340,12 @@ module eoc_drain
   end
 
   // Each stage's fields load only when the stage before it holds a read or a header.
-  logic [1:0]            feed_valid;
-  logic [1:0]            feed_header;
-  logic [1:0][1:0][3:0]  feed_bank;
-  logic [1:0][15:0]      feed_time;
-  logic [1:0][5:0]       feed_count;
-  logic [1:0][9:0]       feed_overflow;
+  logic [1:0]                 feed_valid;
+  logic [1:0][1:0]            feed_header;
+  logic [1:0][1:0][3:0]       feed_bank;
+  logic [1:0][1:0][15:0]      feed_time;
+  logic [1:0][1:0][5:0]       feed_count;
+  logic [1:0][1:0][9:0]       feed_overflow;
 
   assign feed_valid = {stage_valid[0][0], issue_valid[0]};
   assign feed_header = {stage_header[0], issue_header};
@@ -291,24 +356,13 @@ module eoc_drain
 
   for (genvar stage = 0; stage < 2; stage++) begin : g_stage
     logic            bank_clock;
-    logic            header_clock;
     logic [1:0][3:0] bank;
-    logic [15:0]     bucket_time;
-    logic [5:0]      count;
-    logic [9:0]      overflow;
 
     eoc_clock_gate u_gate_bank (
       .clock      (clock),
       .enable     (feed_valid[stage]),
       .test_enable(scan_enable),
       .gated_clock(bank_clock)
-    );
-
-    eoc_clock_gate u_gate_header (
-      .clock      (clock),
-      .enable     (feed_header[stage]),
-      .test_enable(scan_enable),
-      .gated_clock(header_clock)
     );
 
     always_ff @(posedge bank_clock or negedge reset_n) begin
@@ -319,37 +373,53 @@ module eoc_drain
       end
     end
 
-    always_ff @(posedge header_clock or negedge reset_n) begin
-      if (!reset_n) begin
-        bucket_time <= '0;
-        count <= '0;
-        overflow <= '0;
-      end else begin
-        bucket_time <= feed_time[stage];
-        count <= feed_count[stage];
-        overflow <= feed_overflow[stage];
-      end
-    end
-
     assign stage_bank[stage] = bank;
-    assign stage_time[stage] = bucket_time;
-    assign stage_count[stage] = count;
-    assign stage_overflow[stage] = overflow;
+
+    for (genvar slot = 0; slot < 2; slot++) begin : g_header
+      logic        header_clock;
+      logic [15:0] bucket_time;
+      logic [5:0]  count;
+      logic [9:0]  overflow;
+
+      eoc_clock_gate u_gate (
+        .clock      (clock),
+        .enable     (feed_header[stage][slot]),
+        .test_enable(scan_enable),
+        .gated_clock(header_clock)
+      );
+
+      always_ff @(posedge header_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          bucket_time <= '0;
+          count <= '0;
+          overflow <= '0;
+        end else begin
+          bucket_time <= feed_time[stage][slot];
+          count <= feed_count[stage][slot];
+          overflow <= feed_overflow[stage][slot];
+        end
+      end
+
+      assign stage_time[stage][slot] = bucket_time;
+      assign stage_count[stage][slot] = count;
+      assign stage_overflow[stage][slot] = overflow;
+    end
   end
 
   // D2: TWO 12 TO 1 READ MUXES
   logic [1:0]       drain_valid;
   logic [1:0][47:0] drain_hit;
-  logic             drain_header;
-  logic [15:0]      drain_time;
-  logic [5:0]       drain_count;
-  logic [9:0]       drain_overflow;
-  logic             drain_header_clock;
+  logic [1:0]       drain_header;
+  logic [1:0][15:0] drain_time;
+  logic [1:0][5:0]  drain_count;
+  logic [1:0][9:0]  drain_overflow;
+  logic [1:0][15:0] drain_header_crc;
+  logic [1:0][15:0] header_crc_next;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       drain_valid <= '0;
-      drain_header <= 1'b0;
+      drain_header <= '0;
     end else begin
       drain_valid <= stage_valid[1];
       drain_header <= stage_header[1];
@@ -378,24 +448,39 @@ module eoc_drain
     assign drain_hit[slot] = hit;
   end
 
-  // The header CRC below shares this gate.
-  eoc_clock_gate u_gate_drain_header (
-    .clock      (clock),
-    .enable     (stage_header[1]),
-    .test_enable(scan_enable),
-    .gated_clock(drain_header_clock)
-  );
+  // Each header's CRC (below) shares its gate.
+  for (genvar slot = 0; slot < 2; slot++) begin : g_drain_header
+    logic        drain_header_clock;
+    logic [15:0] bucket_time;
+    logic [5:0]  count;
+    logic [9:0]  overflow;
+    logic [15:0] crc;
 
-  always_ff @(posedge drain_header_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      drain_time <= '0;
-      drain_count <= '0;
-      drain_overflow <= '0;
-    end else begin
-      drain_time <= stage_time[1];
-      drain_count <= stage_count[1];
-      drain_overflow <= stage_overflow[1];
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (stage_header[1][slot]),
+      .test_enable(scan_enable),
+      .gated_clock(drain_header_clock)
+    );
+
+    always_ff @(posedge drain_header_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        bucket_time <= '0;
+        count <= '0;
+        overflow <= '0;
+        crc <= '0;
+      end else begin
+        bucket_time <= stage_time[1][slot];
+        count <= stage_count[1][slot];
+        overflow <= stage_overflow[1][slot];
+        crc <= header_crc_next[slot];
+      end
     end
+
+    assign drain_time[slot] = bucket_time;
+    assign drain_count[slot] = count;
+    assign drain_overflow[slot] = overflow;
+    assign drain_header_crc[slot] = crc;
   end
 
   // CRC PARTS
@@ -469,27 +554,20 @@ module eoc_drain
   localparam logic [15:0][31:0] HEADER_WORDS = header_masks();
   localparam logic [15:0] HEADER_START = crc_word(crc_word(16'hFFFF, 16'h0000), 16'h0000);
 
-  // D2: HEADER CRC
-  logic [15:0] header_crc_next;
-  logic [15:0] drain_header_crc;
-
+  // D2: HEADER CRCS
   always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      header_crc_next[j] = ^({stage_time[1], stage_count[1], stage_overflow[1]} & HEADER_WORDS[j]) ^ HEADER_START[j];
-    end
-  end
-
-  always_ff @(posedge drain_header_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      drain_header_crc <= '0;
-    end else begin
-      drain_header_crc <= header_crc_next;
+    for (int slot = 0; slot < 2; slot++) begin
+      for (int j = 0; j < 16; j++) begin
+        header_crc_next[slot][j] = ^({stage_time[1][slot], stage_count[1][slot], stage_overflow[1][slot]} & HEADER_WORDS[j])
+                                   ^ HEADER_START[j];
+      end
     end
   end
 
   // D3: PART OF THE TRANSFER
-  // With a header, the part is the whole CRC of the header and the transfer's hits; without one, the CRC
-  // of its hits from a zero state. A second hit without the first carries no part.
+  // With header 0, the part is the whole CRC of that header and the transfer's hits; without it, the CRC
+  // of its hits from a zero state. A second hit without the first carries no part. Header 1 has no hits
+  // in the transfer, so its CRC goes beside the part as it is.
   logic [15:0] hit_one;          // L of hit 0
   logic [15:0] hit_two;          // M L of hit 0 and L of hit 1
   logic [15:0] header_one;       // M of the header CRC
@@ -500,13 +578,13 @@ module eoc_drain
     for (int j = 0; j < 16; j++) begin
       hit_one[j] = ^(drain_hit[0] & HIT_L[j]);
       hit_two[j] = ^(drain_hit[0] & HIT_ML[j]) ^ ^(drain_hit[1] & HIT_L[j]);
-      header_one[j] = ^(drain_header_crc & STATE_M[j]);
-      header_two[j] = ^(drain_header_crc & STATE_MM[j]);
+      header_one[j] = ^(drain_header_crc[0] & STATE_M[j]);
+      header_two[j] = ^(drain_header_crc[0] & STATE_MM[j]);
     end
-    case ({drain_header, drain_valid})
+    case ({drain_header[0], drain_valid})
       3'b111:  crc_part = header_two ^ hit_two;
       3'b101:  crc_part = header_one ^ hit_one;
-      3'b100:  crc_part = drain_header_crc;
+      3'b100:  crc_part = drain_header_crc[0];
       3'b011:  crc_part = hit_two;
       3'b001:  crc_part = hit_one;
       default: crc_part = 16'h0000;
@@ -514,11 +592,9 @@ module eoc_drain
   end
 
   // D3: TRANSFER REGISTER BESIDE THE FRAMER
-  logic xfer_header_clock;
-
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      xfer_header_valid <= 1'b0;
+      xfer_header_valid <= '0;
       xfer_hit_valid <= '0;
       xfer_crc_part <= '0;
     end else begin
@@ -550,28 +626,57 @@ module eoc_drain
     assign xfer_hit[slot] = hit;
   end
 
-  eoc_clock_gate u_gate_xfer_header (
-    .clock      (clock),
-    .enable     (drain_header),
-    .test_enable(scan_enable),
-    .gated_clock(xfer_header_clock)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : g_xfer_header
+    logic        xfer_header_clock;
+    logic [15:0] bucket_time;
+    logic [5:0]  count;
+    logic [9:0]  overflow;
 
-  always_ff @(posedge xfer_header_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      xfer_time <= '0;
-      xfer_count <= '0;
-      xfer_overflow <= '0;
-    end else begin
-      xfer_time <= drain_time;
-      xfer_count <= drain_count;
-      xfer_overflow <= drain_overflow;
+    eoc_clock_gate u_gate (
+      .clock      (clock),
+      .enable     (drain_header[slot]),
+      .test_enable(scan_enable),
+      .gated_clock(xfer_header_clock)
+    );
+
+    always_ff @(posedge xfer_header_clock or negedge reset_n) begin
+      if (!reset_n) begin
+        bucket_time <= '0;
+        count <= '0;
+        overflow <= '0;
+      end else begin
+        bucket_time <= drain_time[slot];
+        count <= drain_count[slot];
+        overflow <= drain_overflow[slot];
+      end
+    end
+
+    assign xfer_time[slot] = bucket_time;
+    assign xfer_count[slot] = count;
+    assign xfer_overflow[slot] = overflow;
+
+    if (slot == 1) begin : g_crc
+      logic [15:0] crc;
+
+      always_ff @(posedge xfer_header_clock or negedge reset_n) begin
+        if (!reset_n) begin
+          crc <= '0;
+        end else begin
+          crc <= drain_header_crc[slot];
+        end
+      end
+
+      assign xfer_second_crc = crc;
     end
   end
 
   // CHECKS
-  a_take_offered : assert property (@(posedge clock) disable iff (!reset_n) closure_take |-> closure_valid);
+  a_take_offered : assert property (@(posedge clock) disable iff (!reset_n) closure_take[0] |-> closure_valid[0]);
+  a_second_offered : assert property (@(posedge clock) disable iff (!reset_n)
+    closure_take[1] |-> closure_take[0] && closure_valid[1]);
   a_credit_bound : assert property (@(posedge clock) disable iff (!reset_n) hit_credits <= 4'(FRAMER_HIT_CREDITS));
+  a_header_credit_bound : assert property (@(posedge clock) disable iff (!reset_n)
+    header_credits <= header_credit_t'(FRAMER_HEADER_CREDITS));
   a_two_banks : assert property (@(posedge clock) disable iff (!reset_n) hits_now == 2'd2 |-> first_bank != second_bank);
 
 endmodule

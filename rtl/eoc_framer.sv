@@ -5,25 +5,25 @@ module eoc_framer
   input  logic             clock,
   input  logic             reset_n,
   input  logic             scan_enable,
-  input  logic             xfer_header_valid,
-  input  logic [15:0]      xfer_time,
-  input  logic [5:0]       xfer_count,
-  input  logic [9:0]       xfer_overflow,
+  input  logic [1:0]       xfer_header_valid,   // header 0 comes before the hits, header 1 after them
+  input  logic [1:0][15:0] xfer_time,
+  input  logic [1:0][5:0]  xfer_count,
+  input  logic [1:0][9:0]  xfer_overflow,
   input  logic [1:0]       xfer_hit_valid,
   input  logic [1:0][47:0] xfer_hit,
   input  logic [15:0]      xfer_crc_part,
+  input  logic [15:0]      xfer_second_crc,     // CRC of header 1
   output logic [1:0]       framer_hit_credit,
-  output logic             framer_header_credit,
+  output logic [1:0]       framer_header_credit,
   output logic [3:0][15:0] link_data,
   output logic [3:0]       link_frame,
-  output logic             frame_event
+  output logic [1:0]       frame_event          // frames started
 );
 
   localparam int HIT_DEPTH = FRAMER_HIT_CREDITS;
   localparam int HEADER_DEPTH = FRAMER_HEADER_CREDITS;
   localparam int HIT_INDEX_BITS = $clog2(HIT_DEPTH);
   localparam int HIT_FILL_BITS = $clog2(HIT_DEPTH + 1);
-  localparam int HEADER_INDEX_BITS = (HEADER_DEPTH > 1) ? $clog2(HEADER_DEPTH) : 1;
   localparam int HEADER_FILL_BITS = $clog2(HEADER_DEPTH + 1);
 
   // Drain read edge (D0) to the edge that writes the hit buffer (D4), and the limit to the link registers
@@ -31,7 +31,7 @@ module eoc_framer
   localparam int READ_TO_LINK = 7;
 
   typedef logic [HIT_INDEX_BITS-1:0] hit_index_t;
-  typedef logic [HEADER_INDEX_BITS-1:0] header_index_t;
+  typedef logic [HEADER_DEPTH-1:0] header_entry_t;   // one-hot
 
   // CRC-16 0x1021, most significant bit first
   function automatic logic [15:0] crc_word(input logic [15:0] crc, input logic [15:0] word);
@@ -76,13 +76,12 @@ module eoc_framer
     return sum[HIT_INDEX_BITS-1:0];
   endfunction
 
-  function automatic header_index_t header_step(input header_index_t base, input logic [1:0] step);
-    logic [HEADER_INDEX_BITS+1:0] sum;
-    sum = {2'b00, base} + {{HEADER_INDEX_BITS{1'b0}}, step};
-    if (sum >= (HEADER_INDEX_BITS + 2)'(HEADER_DEPTH)) begin
-      sum = sum - (HEADER_INDEX_BITS + 2)'(HEADER_DEPTH);
-    end
-    return sum[HEADER_INDEX_BITS-1:0];
+  function automatic header_entry_t header_next(input header_entry_t entry);
+    return {entry[HEADER_DEPTH-2:0], entry[HEADER_DEPTH-1]};
+  endfunction
+
+  function automatic header_entry_t header_before(input header_entry_t entry);
+    return {entry[0], entry[HEADER_DEPTH-1:1]};
   endfunction
 
   // BUFFERS
@@ -94,8 +93,8 @@ module eoc_framer
   logic [HEADER_DEPTH-1:0][15:0] header_word;    // hit count and overflow count as sent
   logic [HEADER_DEPTH-1:0][15:0] header_crc;
   logic [HEADER_DEPTH-1:0]       header_complete; // every hit received, CRC known
-  header_index_t                 header_write;
-  header_index_t                 header_read;
+  header_entry_t                 header_write;
+  header_entry_t                 header_read;
   logic [HEADER_FILL_BITS-1:0]   header_fill;
 
   // RECEIVE AND CRC (D4)
@@ -108,21 +107,26 @@ module eoc_framer
   logic [15:0]         crc_advance_two;
   logic [15:0]         crc_next;
   logic                frame_received;
-  header_index_t       receive_slot;
+  logic                second_received;
+  header_entry_t       receive_slot;   // entry of the frame that the transfer's hits belong to
+  header_entry_t       second_slot;    // entry of header 1
+  logic [1:0]          headers_in;
 
   assign hits_in = {1'b0, xfer_hit_valid[0]} + {1'b0, xfer_hit_valid[1]};
-  assign receive_base = xfer_header_valid ? xfer_count : receive_left;
+  assign headers_in = {1'b0, xfer_header_valid[0]} + {1'b0, xfer_header_valid[1]};
+  assign receive_base = xfer_header_valid[0] ? xfer_count[0] : receive_left;
   assign receive_next = receive_base - {4'd0, hits_in};
 
-  // The drain gives the CRC part of each transfer one cycle ahead (D3): with a header, the whole CRC of
-  // the header and the transfer's hits; without one, the CRC of its hits from a zero state. The CRC is
-  // linear, so the running CRC only advances over the transfer's hits and takes the part in.
+  // The drain gives the CRC part of each transfer one cycle ahead (D3): with header 0, the whole CRC of
+  // that header and the transfer's hits; without it, the CRC of its hits from a zero state. The CRC is
+  // linear, so the running CRC only advances over the transfer's hits and takes the part in. Header 1
+  // comes with its own CRC and restarts the running CRC.
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       crc_advance_one[j] = ^(receive_crc & ADVANCE_ONE[j]);
       crc_advance_two[j] = ^(receive_crc & ADVANCE_TWO[j]);
     end
-    case ({xfer_header_valid, xfer_hit_valid[1], xfer_hit_valid[0]})
+    case ({xfer_header_valid[0], xfer_hit_valid[1], xfer_hit_valid[0]})
       3'b111, 3'b101, 3'b100: crc_next = xfer_crc_part;
       3'b011: crc_next = crc_advance_two ^ xfer_crc_part;
       3'b001: crc_next = crc_advance_one ^ xfer_crc_part;
@@ -130,8 +134,10 @@ module eoc_framer
     endcase
   end
 
-  assign frame_received = (xfer_header_valid || hits_in != 2'd0) && receive_next == 6'd0;
-  assign receive_slot = xfer_header_valid ? header_write : header_step(header_write, 2'(HEADER_DEPTH - 1));
+  assign frame_received = (xfer_header_valid[0] || hits_in != 2'd0) && receive_next == 6'd0;
+  assign second_received = xfer_header_valid[1] && xfer_count[1] == 6'd0;
+  assign receive_slot = xfer_header_valid[0] ? header_write : header_before(header_write);
+  assign second_slot = xfer_header_valid[0] ? header_next(header_write) : header_write;
 
   // HIT STORE
   // One gate per entry, opened by the transfer that writes it, so the entries need no hold mux. The
@@ -160,21 +166,34 @@ module eoc_framer
   end
 
   // HEADER STORE
+  // Header 0 goes to the write entry and header 1 to the entry after the one that header 0 takes. The
+  // write pointer is one-hot, and an entry's gate opens exactly for its write.
+  logic                    header_any;
+  logic                    header_both;
+  logic [HEADER_DEPTH-1:0] header_here;
+
+  assign header_any = xfer_header_valid != 2'b00;
+  assign header_both = xfer_header_valid == 2'b11;
+
   for (genvar e = 0; e < HEADER_DEPTH; e++) begin : g_header_entry
     logic        header_entry_clock;
+    logic        first_here;
     logic [15:0] bucket_time;
     logic [15:0] counts;
 
+    assign first_here = xfer_header_valid[0] && header_write[e];
+    assign header_here[e] = (header_any && header_write[e]) || (header_both && header_write[(e + HEADER_DEPTH - 1) % HEADER_DEPTH]);
+
     eoc_clock_gate u_gate (
       .clock      (clock),
-      .enable     (xfer_header_valid && header_write == header_index_t'(e)),
+      .enable     (header_here[e]),
       .test_enable(scan_enable),
       .gated_clock(header_entry_clock)
     );
 
     always_ff @(posedge header_entry_clock) begin
-      bucket_time <= xfer_time;
-      counts <= {xfer_count, xfer_overflow};
+      bucket_time <= first_here ? xfer_time[0] : xfer_time[1];
+      counts <= first_here ? {xfer_count[0], xfer_overflow[0]} : {xfer_count[1], xfer_overflow[1]};
     end
 
     assign header_time[e] = bucket_time;
@@ -182,21 +201,24 @@ module eoc_framer
   end
 
   // A frame's CRC is written when its last hit arrives, which is too deep a condition for the gate. So an
-  // entry's gate opens for its header and until the entry is complete, and the write stays exact.
+  // entry's gate opens for its header and until the entry is complete, and the write stays exact. An
+  // empty frame behind header 1 takes that header's CRC.
   for (genvar e = 0; e < HEADER_DEPTH; e++) begin : g_header_crc
     logic        header_crc_clock;
     logic [15:0] crc;
 
     eoc_clock_gate u_gate (
       .clock      (clock),
-      .enable     ((xfer_header_valid && header_write == header_index_t'(e)) || !header_complete[e]),
+      .enable     (header_here[e] || !header_complete[e]),
       .test_enable(scan_enable),
       .gated_clock(header_crc_clock)
     );
 
     always_ff @(posedge header_crc_clock) begin
-      if (frame_received && receive_slot == header_index_t'(e)) begin
+      if (frame_received && receive_slot[e]) begin
         crc <= crc_next;
+      end else if (second_received && second_slot[e]) begin
+        crc <= xfer_second_crc;
       end
     end
 
@@ -204,8 +226,10 @@ module eoc_framer
   end
 
   // LINK SEQUENCER (D5)
-  // The four positions are filled in order. A frame starts once its header and first hit are
-  // buffered (an empty frame once its CRC is known); the drain's pacing keeps it supplied from then on.
+  // The four positions are filled in order, and a frame starts at the first free position once its
+  // header is buffered. The drain's pacing places every header in the cycle in which it arrives or the
+  // next, so the header never waits for a position that the drain counted, and brings each hit and
+  // CRC by the position that it takes. Two frames can start in a cycle, the first of them empty.
   logic [1:0][47:0]  hit_view;
   logic [1:0]        frame_view_present;
   logic [1:0][15:0]  frame_view_time;
@@ -233,7 +257,7 @@ module eoc_framer
     frame_view_complete = '0;
     for (int e = 0; e < HEADER_DEPTH; e++) begin
       for (int f = 0; f < 2; f++) begin
-        if (header_step(header_read, 2'(f)) == header_index_t'(e)) begin
+        if ((f == 0) ? header_read[e] : header_read[(e + HEADER_DEPTH - 1) % HEADER_DEPTH]) begin
           frame_view_time[f] = frame_view_time[f] | header_time[e];
           frame_view_word[f] = frame_view_word[f] | header_word[e];
           frame_view_crc[f] = frame_view_crc[f] | header_crc[e];
@@ -256,7 +280,7 @@ module eoc_framer
   logic [5:0]       hits_left_next;
   logic [1:0]       hits_sent;
   logic [1:0]       frames_closed;
-  logic             frame_started;
+  logic [1:0]       frames_started;
   logic             word_missing;
   logic [3:0][15:0] link_data_next;
   logic [3:0]       link_frame_next;
@@ -271,19 +295,18 @@ module eoc_framer
     hits_left_next = hits_left;
     hits_sent = 2'd0;
     frames_closed = 2'd0;
-    frame_started = 1'b0;
+    frames_started = 2'd0;
     word_missing = 1'b0;
     link_data_next = '0;
     link_frame_next = '0;
     for (int p = 0; p < 4; p++) begin
       frame_select = frames_closed != 2'd0;
       hit_select = hits_sent != 2'd0;
-      start = !frame_open_next && !frame_started && frame_view_present[frame_select]
-              && (frame_view_complete[frame_select] || hit_fill > HIT_FILL_BITS'(hits_sent));
+      start = !frame_open_next && frame_view_present[frame_select];
       if (start) begin
         link_data_next[p] = frame_view_time[frame_select];
         link_frame_next[p] = 1'b1;
-        frame_started = 1'b1;
+        frames_started = frames_started + 2'd1;
         frame_open_next = 1'b1;
         count_sent_next = 1'b0;
         hit_phase_next = 2'd0;
@@ -318,20 +341,14 @@ module eoc_framer
     end
   end
 
-  // Two frames can close in one cycle (the second one empty), so one header credit may wait a cycle.
-  logic       header_credit_pending;
-  logic [1:0] header_credit_total;
-
-  assign header_credit_total = frames_closed + {1'b0, header_credit_pending};
-
   // CONTROL REGISTERS
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       hit_write <= HIT_DEPTH'(1);
       hit_read <= '0;
       hit_fill <= '0;
-      header_write <= '0;
-      header_read <= '0;
+      header_write <= HEADER_DEPTH'(1);
+      header_read <= HEADER_DEPTH'(1);
       header_fill <= '0;
       header_complete <= '0;
       receive_left <= '0;
@@ -339,10 +356,9 @@ module eoc_framer
       count_sent <= 1'b0;
       hit_phase <= 2'd0;
       hits_left <= '0;
-      header_credit_pending <= 1'b0;
       framer_hit_credit <= 2'd0;
-      framer_header_credit <= 1'b0;
-      frame_event <= 1'b0;
+      framer_header_credit <= 2'd0;
+      frame_event <= 2'd0;
     end else begin
       if (hits_in == 2'd1) begin
         hit_write <= {hit_write[HIT_DEPTH-2:0], hit_write[HIT_DEPTH-1]};
@@ -351,34 +367,42 @@ module eoc_framer
       end
       hit_read <= hit_step(hit_read, hits_sent);
       hit_fill <= hit_fill + HIT_FILL_BITS'(hits_in) - HIT_FILL_BITS'(hits_sent);
-      if (xfer_header_valid) begin
-        header_write <= header_step(header_write, 2'd1);
-        header_complete[header_write] <= 1'b0;
+      if (headers_in == 2'd1) begin
+        header_write <= header_next(header_write);
+      end else if (headers_in == 2'd2) begin
+        header_write <= header_next(header_next(header_write));
       end
-      if (frame_received) begin
-        header_complete[receive_slot] <= 1'b1;
+      for (int e = 0; e < HEADER_DEPTH; e++) begin
+        if ((frame_received && receive_slot[e]) || (second_received && second_slot[e])) begin
+          header_complete[e] <= 1'b1;
+        end else if (header_here[e]) begin
+          header_complete[e] <= 1'b0;
+        end
       end
-      header_read <= header_step(header_read, frames_closed);
-      header_fill <= header_fill + HEADER_FILL_BITS'(xfer_header_valid) - HEADER_FILL_BITS'(frames_closed);
-      receive_left <= receive_next;
+      if (frames_closed == 2'd1) begin
+        header_read <= header_next(header_read);
+      end else if (frames_closed == 2'd2) begin
+        header_read <= header_next(header_next(header_read));
+      end
+      header_fill <= header_fill + HEADER_FILL_BITS'(headers_in) - HEADER_FILL_BITS'(frames_closed);
+      receive_left <= xfer_header_valid[1] ? xfer_count[1] : receive_next;
       frame_open <= frame_open_next;
       count_sent <= count_sent_next;
       hit_phase <= hit_phase_next;
       hits_left <= hits_left_next;
-      header_credit_pending <= header_credit_total > 2'd1;
       framer_hit_credit <= hits_sent;
-      framer_header_credit <= header_credit_total != 2'd0;
-      frame_event <= frame_started;
+      framer_header_credit <= frames_closed;
+      frame_event <= frames_started;
     end
   end
 
   // RUNNING CRC
-  // Without a header or a first hit the next CRC is the running one, so the gate follows those two.
+  // Without a header or a first hit the next CRC is the running one, so the gate follows those.
   logic receive_crc_clock;
 
   eoc_clock_gate u_gate_receive_crc (
     .clock      (clock),
-    .enable     (xfer_header_valid || xfer_hit_valid[0]),
+    .enable     (xfer_header_valid != 2'b00 || xfer_hit_valid[0]),
     .test_enable(scan_enable),
     .gated_clock(receive_crc_clock)
   );
@@ -387,7 +411,7 @@ module eoc_framer
     if (!reset_n) begin
       receive_crc <= '0;
     end else begin
-      receive_crc <= crc_next;
+      receive_crc <= xfer_header_valid[1] ? xfer_second_crc : crc_next;
     end
   end
 
@@ -450,7 +474,7 @@ module eoc_framer
     else $error("started frame lacks a word");
 
   header_after_frame: assert property (@(posedge clock) disable iff (!checks_armed)
-    !(xfer_header_valid && receive_left != 6'd0))
+    !(xfer_header_valid[0] && receive_left != 6'd0) && !(xfer_header_valid[1] && receive_next != 6'd0))
     else $error("header before the previous frame's last hit");
 
   hits_expected: assert property (@(posedge clock) disable iff (!checks_armed)
@@ -468,11 +492,12 @@ module eoc_framer
     else $error("hit buffer overflow");
 
   header_buffer_room: assert property (@(posedge clock) disable iff (!checks_armed)
-    32'(header_fill) + 32'(xfer_header_valid) - 32'(frames_closed) <= HEADER_DEPTH)
+    32'(header_fill) + 32'(headers_in) - 32'(frames_closed) <= HEADER_DEPTH)
     else $error("header buffer overflow");
 
-  header_credit_bound: assert property (@(posedge clock) disable iff (!checks_armed) header_credit_total != 2'd3)
-    else $error("header credits pile up");
+  header_pointers_one_hot: assert property (@(posedge clock) disable iff (!checks_armed)
+    $onehot(header_write) && $onehot(header_read))
+    else $error("header pointer is not one-hot");
 `endif
 
 endmodule

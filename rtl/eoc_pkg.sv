@@ -18,7 +18,7 @@ package eoc_pkg;
 
   // DRAIN TO FRAMER
   localparam int FRAMER_HIT_CREDITS = 10;
-  localparam int FRAMER_HEADER_CREDITS = 3;
+  localparam int FRAMER_HEADER_CREDITS = 11;
 
   // HIT FIELDS
   localparam int HIT_BITS = 48;

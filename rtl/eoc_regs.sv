@@ -16,7 +16,7 @@ module eoc_regs (
   input  logic [2:0]       stored_count,
   input  logic [5:0]       overrun_count,
   input  logic             restart_count,
-  input  logic             frame_event,
+  input  logic [1:0]       frame_event,       // frames started
   input  logic [15:0]      now,
   output logic [15:0]      lane_enable
 );
@@ -231,9 +231,9 @@ module eoc_regs (
         hits <= hits + {13'd0, stored_events};
       end
       if (write && access_address == ADDRESS_FRAMES) begin
-        frames <= {15'd0, frame_event};
+        frames <= {14'd0, frame_event};
       end else begin
-        frames <= frames + {15'd0, frame_event};
+        frames <= frames + {14'd0, frame_event};
       end
     end
   end

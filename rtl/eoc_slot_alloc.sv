@@ -18,13 +18,13 @@ module eoc_slot_alloc
   output logic [3:0][7:0]        write_word,
   output logic [3:0][47:0]       write_hit,
   input  logic [11:0][2:0]       bank_free,
-  output logic                   closure_valid,
-  output logic [5:0]             closure_bucket,
-  output logic [15:0]            closure_time,
-  output logic [5:0]             closure_count,
-  output logic [9:0]             closure_overflow,
-  input  logic                   closure_take,
-  input  logic                   bucket_release,
+  output logic [1:0]             closure_valid,     // the head closure and the one after it
+  output logic [1:0][5:0]        closure_bucket,
+  output logic [1:0][15:0]       closure_time,
+  output logic [1:0][5:0]        closure_count,
+  output logic [1:0][9:0]        closure_overflow,
+  input  logic [1:0]             closure_take,      // bit 1 only with bit 0
+  input  logic [1:0]             bucket_release,    // bit 1 only with bit 0
   output logic [2:0]             late_events,
   output logic [2:0]             early_events,
   output logic [2:0]             overflow_events,
@@ -505,12 +505,14 @@ module eoc_slot_alloc
   logic [15:0]  closed_next;
   logic [15:0]  safe_next;
   logic         discard;
-  logic         release_frees;
+  logic [1:0]   release_frees;
   logic         reopen;
-  logic         take;
+  logic [1:0]   take;
+  logic [5:0]   second_bucket;
 
-  assign take = closure_take && closure_valid;
-  assign head_next = take ? head_time + 16'd1 : head_time;
+  assign take = {closure_take[1] && closure_valid[1], closure_take[0] && closure_valid[0]};
+  assign head_next = take[1] ? head_time + 16'd2 : (take[0] ? head_time + 16'd1 : head_time);
+  assign second_bucket = head_time[5:0] + 6'd1;
   assign closing_time = closed_time + 16'd1;
   assign closing_bucket = closing_time[5:0];
 
@@ -527,7 +529,8 @@ module eoc_slot_alloc
   end
 
   // a release leaves the bucket busy when a later closure of it is waiting
-  assign release_frees = bucket_release && closed_next - release_time < 16'd64;
+  assign release_frees[0] = bucket_release[0] && closed_next - release_time < 16'd64;
+  assign release_frees[1] = bucket_release[1] && closed_next - release_time - 16'd1 < 16'd64;
 
   assign reopen = hold && !time_restart && head_time == closed_time + 16'd1 && release_time == head_time;
 
@@ -642,7 +645,7 @@ module eoc_slot_alloc
 
   eoc_clock_gate u_gate_release_time (
     .clock      (clock),
-    .enable     (bucket_release || hold),
+    .enable     (bucket_release[0] || hold),
     .test_enable(scan_enable),
     .gated_clock(release_time_clock)
   );
@@ -652,8 +655,8 @@ module eoc_slot_alloc
       release_time <= '0;
     end else if (reopen) begin
       release_time <= now;
-    end else if (bucket_release) begin
-      release_time <= release_time + 16'd1;
+    end else if (bucket_release[0]) begin
+      release_time <= release_time + 16'(bucket_release[0]) + 16'(bucket_release[1]);
     end
   end
 
@@ -675,8 +678,9 @@ module eoc_slot_alloc
   end
 
   // BUCKET FLAGS
-  // A flag marks the buckets that are the head or the closing bucket in the next cycle. With C3's
-  // increments it opens a bucket's counter gate, since the update itself hangs on C4's fit check.
+  // A flag marks the buckets that are the head, the one after it or the closing bucket in the next
+  // cycle. With C3's increments it opens a bucket's counter gate, since the update itself hangs on C4's
+  // fit check.
   logic [5:0]         head_bucket_next;
   logic [5:0]         closing_bucket_next;
   logic [BUCKETS-1:0] bucket_flag;
@@ -689,7 +693,8 @@ module eoc_slot_alloc
       bucket_flag <= '1;
     end else begin
       for (int bucket = 0; bucket < BUCKETS; bucket++) begin
-        bucket_flag[bucket] <= head_bucket_next == 6'(bucket) || closing_bucket_next == 6'(bucket);
+        bucket_flag[bucket] <= head_bucket_next == 6'(bucket) || head_bucket_next + 6'd1 == 6'(bucket)
+                               || closing_bucket_next == 6'(bucket);
       end
     end
   end
@@ -732,7 +737,7 @@ module eoc_slot_alloc
         held_fill <= '0;
         held_overflow <= '0;
       end else if (!reopen) begin
-        if (take && head_time[5:0] == 6'(bucket)) begin
+        if ((take[0] && head_time[5:0] == 6'(bucket)) || (take[1] && second_bucket == 6'(bucket))) begin
           held_fill <= '0;
           held_overflow <= '0;
         end else if (discard && closing_bucket == 6'(bucket)) begin
@@ -759,7 +764,8 @@ module eoc_slot_alloc
           busy[bucket] <= 1'b1;
         end else if (step_closes && closing_bucket == 6'(bucket)) begin
           busy[bucket] <= 1'b1;
-        end else if (release_frees && release_time[5:0] == 6'(bucket)) begin
+        end else if ((release_frees[0] && release_time[5:0] == 6'(bucket))
+                     || (release_frees[1] && release_time[5:0] + 6'd1 == 6'(bucket))) begin
           busy[bucket] <= 1'b0;
         end
       end
@@ -767,21 +773,36 @@ module eoc_slot_alloc
   end
 
   // CLOSURE OFFER
-  // The offer follows safe_time one cycle late, which keeps the barrier's end off this path.
+  // The offer follows safe_time one cycle late, which keeps the barrier's end off this path. The
+  // closure after the head is offered with it, so that the drain can start both in one cycle.
+  logic [15:0]                safe_ahead;
+  logic [BUCKETS-1:0][5:0]    fill_after;
+  logic [BUCKETS-1:0][9:0]    overflow_after;
+
+  assign safe_ahead = safe_time - head_next;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      closure_valid <= 1'b0;
+      closure_valid <= '0;
     end else if (reopen) begin
-      closure_valid <= 1'b0;
+      closure_valid <= '0;
     end else begin
-      closure_valid <= !(safe_time - head_next >= 16'h8000);
+      closure_valid <= {!safe_ahead[15] && safe_ahead != 16'd0, !safe_ahead[15]};
     end
   end
 
-  assign closure_bucket = head_time[5:0];
-  assign closure_time = head_time;
-  assign closure_count = fill[head_time[5:0]];
-  assign closure_overflow = overflow[head_time[5:0]];
+  // The counters one bucket on, so that the second offer's mux has no adder ahead of it.
+  always_comb begin
+    for (int bucket = 0; bucket < BUCKETS; bucket++) begin
+      fill_after[bucket] = fill[(bucket + 1) % BUCKETS];
+      overflow_after[bucket] = overflow[(bucket + 1) % BUCKETS];
+    end
+  end
+
+  assign closure_bucket = {second_bucket, head_time[5:0]};
+  assign closure_time = {head_time + 16'd1, head_time};
+  assign closure_count = {fill_after[head_time[5:0]], fill[head_time[5:0]]};
+  assign closure_overflow = {overflow_after[head_time[5:0]], overflow[head_time[5:0]]};
 
   // NEXT VALUES FOR GROUP SELECT
   // Each group select registers these next to its lanes, a cycle behind now and busy.
@@ -795,7 +816,8 @@ module eoc_slot_alloc
         bucket_busy_next[bucket] = 1'b1;
       end else if (step_closes && closing_bucket == 6'(bucket)) begin
         bucket_busy_next[bucket] = 1'b1;
-      end else if (release_frees && release_time[5:0] == 6'(bucket)) begin
+      end else if ((release_frees[0] && release_time[5:0] == 6'(bucket))
+                   || (release_frees[1] && release_time[5:0] + 6'd1 == 6'(bucket))) begin
         bucket_busy_next[bucket] = 1'b0;
       end else begin
         bucket_busy_next[bucket] = busy[bucket];
@@ -871,8 +893,12 @@ module eoc_slot_alloc
   end
 
   a_time_events: assert property (@(posedge clock) disable iff (!checks_armed) !(time_step && time_restart));
-  a_take_offered: assert property (@(posedge clock) disable iff (!checks_armed) closure_take |-> closure_valid);
-  a_release_taken: assert property (@(posedge clock) disable iff (!checks_armed) bucket_release |-> release_time != head_time);
+  a_take_offered: assert property (@(posedge clock) disable iff (!checks_armed) closure_take[0] |-> closure_valid[0]);
+  a_take_second: assert property (@(posedge clock) disable iff (!checks_armed) closure_take[1] |-> closure_take[0] && closure_valid[1]);
+  a_offer_order: assert property (@(posedge clock) disable iff (!checks_armed) closure_valid[1] |-> closure_valid[0]);
+  a_release_taken: assert property (@(posedge clock) disable iff (!checks_armed) bucket_release[0] |-> release_time != head_time);
+  a_release_second: assert property (@(posedge clock) disable iff (!checks_armed)
+    bucket_release[1] |-> bucket_release[0] && release_time + 16'd1 != head_time);
   a_pending_range: assert property (@(posedge clock) disable iff (!checks_armed) closed_time - head_time < 16'h4000 || closed_time + 16'd1 == head_time);
   a_reopen_empty: assert property (@(posedge clock) disable iff (!checks_armed) reopen |-> fill == '0 && !barrier_active);
   a_guard_order: assert property (@(posedge clock) disable iff (!checks_armed) closed_time - safe_time < 16'h8000);
@@ -885,7 +911,8 @@ module eoc_slot_alloc
   for (genvar bucket = 0; bucket < BUCKETS; bucket++) begin : g_bucket_checks
     a_fill_range: assert property (@(posedge clock) disable iff (!checks_armed) fill[bucket] <= FULL);
     a_owner: assert property (@(posedge clock) disable iff (!checks_armed) c3_fire && bucket_keep[bucket] |-> !busy[bucket] && !hold);
-    a_one_writer: assert property (@(posedge clock) disable iff (!checks_armed) c3_fire && bucket_keep[bucket] |-> !(take && head_time[5:0] == 6'(bucket)) && !(discard && closing_bucket == 6'(bucket)));
+    a_one_writer: assert property (@(posedge clock) disable iff (!checks_armed) c3_fire && bucket_keep[bucket]
+      |-> !(take[0] && head_time[5:0] == 6'(bucket)) && !(take[1] && second_bucket == 6'(bucket)) && !(discard && closing_bucket == 6'(bucket)));
   end
 `endif
 

@@ -245,13 +245,13 @@ module solapur_eoc (
   logic [3:0][7:0]   write_word;
   logic [3:0][47:0]  write_hit;
   logic [BANKS-1:0][2:0] bank_free;
-  logic              closure_valid;
-  logic [5:0]        closure_bucket;
-  logic [15:0]       closure_time;
-  logic [5:0]        closure_count;
-  logic [9:0]        closure_overflow;
-  logic              closure_take;
-  logic              bucket_release;
+  logic [1:0]        closure_valid;
+  logic [1:0][5:0]   closure_bucket;
+  logic [1:0][15:0]  closure_time;
+  logic [1:0][5:0]   closure_count;
+  logic [1:0][9:0]   closure_overflow;
+  logic [1:0]        closure_take;
+  logic [1:0]        bucket_release;
   logic [2:0]        late_events;
   logic [2:0]        early_events;
   logic [2:0]        overflow_events;
@@ -315,15 +315,16 @@ module solapur_eoc (
   end
 
   // DRAIN (D0 TO D3)
-  logic              xfer_header_valid;
-  logic [15:0]       xfer_time;
-  logic [5:0]        xfer_count;
-  logic [9:0]        xfer_overflow;
+  logic [1:0]        xfer_header_valid;
+  logic [1:0][15:0]  xfer_time;
+  logic [1:0][5:0]   xfer_count;
+  logic [1:0][9:0]   xfer_overflow;
   logic [1:0]        xfer_hit_valid;
   logic [1:0][47:0]  xfer_hit;
   logic [15:0]       xfer_crc_part;
+  logic [15:0]       xfer_second_crc;
   logic [1:0]        framer_hit_credit;
-  logic              framer_header_credit;
+  logic [1:0]        framer_header_credit;
 
   eoc_drain u_drain (
     .clock               (clock_core),
@@ -346,6 +347,7 @@ module solapur_eoc (
     .xfer_hit_valid      (xfer_hit_valid),
     .xfer_hit            (xfer_hit),
     .xfer_crc_part       (xfer_crc_part),
+    .xfer_second_crc     (xfer_second_crc),
     .framer_hit_credit   (framer_hit_credit),
     .framer_header_credit(framer_header_credit)
   );
@@ -353,7 +355,7 @@ module solapur_eoc (
   // FRAMER (D4, D5)
   logic [LINKS-1:0][15:0] link_data;
   logic [LINKS-1:0]       link_frame;
-  logic                   frame_event;
+  logic [1:0]             frame_event;
 
   eoc_framer u_framer (
     .clock               (clock_core),
@@ -366,6 +368,7 @@ module solapur_eoc (
     .xfer_hit_valid      (xfer_hit_valid),
     .xfer_hit            (xfer_hit),
     .xfer_crc_part       (xfer_crc_part),
+    .xfer_second_crc     (xfer_second_crc),
     .framer_hit_credit   (framer_hit_credit),
     .framer_header_credit(framer_header_credit),
     .link_data           (link_data),

@@ -8,25 +8,26 @@ module drain_crc_tb;
 
   logic              clock = 1'b0;
   logic              reset_n = 1'b0;
-  logic              closure_valid = 1'b0;
-  logic [5:0]        closure_bucket = '0;
-  logic [15:0]       closure_time = '0;
-  logic [5:0]        closure_count = '0;
-  logic [9:0]        closure_overflow = '0;
-  logic              closure_take;
-  logic              bucket_release;
+  logic [1:0]        closure_valid = '0;
+  logic [1:0][5:0]   closure_bucket = '0;
+  logic [1:0][15:0]  closure_time = '0;
+  logic [1:0][5:0]   closure_count = '0;
+  logic [1:0][9:0]   closure_overflow = '0;
+  logic [1:0]        closure_take;
+  logic [1:0]        bucket_release;
   logic [11:0]       read_enable;
   logic [11:0][7:0]  read_word;
   logic [11:0][47:0] read_data = '0;
-  logic              xfer_header_valid;
-  logic [15:0]       xfer_time;
-  logic [5:0]        xfer_count;
-  logic [9:0]        xfer_overflow;
+  logic [1:0]        xfer_header_valid;
+  logic [1:0][15:0]  xfer_time;
+  logic [1:0][5:0]   xfer_count;
+  logic [1:0][9:0]   xfer_overflow;
   logic [1:0]        xfer_hit_valid;
   logic [1:0][47:0]  xfer_hit;
   logic [15:0]       xfer_crc_part;
+  logic [15:0]       xfer_second_crc;
   logic [1:0]        framer_hit_credit = '0;
-  logic              framer_header_credit = 1'b0;
+  logic [1:0]        framer_header_credit = '0;
   logic              scan_enable = 1'b0;   // +scan_enable opens every clock gate
 
   eoc_drain dut (
@@ -50,6 +51,7 @@ module drain_crc_tb;
     .xfer_hit_valid      (xfer_hit_valid),
     .xfer_hit            (xfer_hit),
     .xfer_crc_part       (xfer_crc_part),
+    .xfer_second_crc     (xfer_second_crc),
     .framer_hit_credit   (framer_hit_credit),
     .framer_header_credit(framer_header_credit)
   );
@@ -91,16 +93,16 @@ module drain_crc_tb;
     return crc;
   endfunction
 
-  // With a header, the frame's CRC from 0xFFFF over the header and the hits; without one, the hits' CRC
-  // from a zero state.
+  // With header 0, the frame's CRC from 0xFFFF over that header and the hits; without it, the hits' CRC
+  // from a zero state. Header 1's CRC covers that header alone.
   function automatic logic [15:0] expected_part();
     logic [15:0] words[$];
     logic [15:0] start;
     start = 16'h0000;
-    if (xfer_header_valid) begin
+    if (xfer_header_valid[0]) begin
       start = 16'hFFFF;
-      words.push_back(xfer_time);
-      words.push_back({xfer_count, xfer_overflow});
+      words.push_back(xfer_time[0]);
+      words.push_back({xfer_count[0], xfer_overflow[0]});
     end
     for (int h = 0; h < 2; h++) begin
       if (xfer_hit_valid[h]) begin
@@ -112,14 +114,24 @@ module drain_crc_tb;
     return reference_crc_from(start, words);
   endfunction
 
+  function automatic logic [15:0] expected_second();
+    logic [15:0] words[$];
+    words.push_back(xfer_time[1]);
+    words.push_back({xfer_count[1], xfer_overflow[1]});
+    return reference_crc_from(16'hFFFF, words);
+  endfunction
+
   // TRANSFER CHECK
   // Case index {header, hit 1, hit 0}. The part is defined only with a header or hit 0, and never for a
   // second hit without the first, which the drain does not send.
   int seen[8];
   bit defined[8] = '{3'b100: 1, 3'b101: 1, 3'b111: 1, 3'b001: 1, 3'b011: 1, default: 0};
+  int seen_second[8];   // header 1, by the rest of the transfer
+  int second_mismatches = 0;
 
   initial begin
     foreach (seen[i]) seen[i] = 0;
+    foreach (seen_second[i]) seen_second[i] = 0;
   end
 
   int feeds_forced = -1;   // layer of stage inputs forced with random contents, see FORCED FEEDS
@@ -128,7 +140,18 @@ module drain_crc_tb;
   always @(negedge clock) begin
     int kind;
     logic [15:0] expected;
-    kind = {xfer_header_valid, xfer_hit_valid};
+    kind = {xfer_header_valid[0], xfer_hit_valid};
+    if (reset_n && xfer_header_valid[1] && feeds_forced != 0) begin
+      seen_second[kind]++;
+      expected = expected_second();
+      if (xfer_second_crc !== expected) begin
+        second_mismatches++;
+        if (second_mismatches <= 10) begin
+          $display("ERROR %0t: header 1 CRC %h, expected %h (time %h, count %0d, overflow %0d)", $time,
+                   xfer_second_crc, expected, xfer_time[1], xfer_count[1], xfer_overflow[1]);
+        end
+      end
+    end
     if (reset_n && defined[kind] && feeds_forced != 0) begin
       seen[kind]++;
       expected = expected_part();
@@ -136,8 +159,8 @@ module drain_crc_tb;
         mismatches++;
         if (mismatches <= 10) begin
           $display("ERROR %0t: part %h, expected %h (header %b, hits %b, time %h, count %0d, overflow %0d)",
-                   $time, xfer_crc_part, expected, xfer_header_valid, xfer_hit_valid, xfer_time, xfer_count,
-                   xfer_overflow);
+                   $time, xfer_crc_part, expected, xfer_header_valid, xfer_hit_valid, xfer_time[0], xfer_count[0],
+                   xfer_overflow[0]);
         end
       end
     end
@@ -148,14 +171,14 @@ module drain_crc_tb;
   int credit_delay = 2;
   bit forcing = 0;                       // forced transfers spend no credit
   logic [1:0] hit_return[CREDIT_DELAY_MAX];
-  logic       header_return[CREDIT_DELAY_MAX];
+  logic [1:0] header_return[CREDIT_DELAY_MAX];
 
   always @(posedge clock) begin
     if (!reset_n) begin
       foreach (hit_return[i]) hit_return[i] = '0;
-      foreach (header_return[i]) header_return[i] = 1'b0;
+      foreach (header_return[i]) header_return[i] = '0;
       framer_hit_credit <= '0;
-      framer_header_credit <= 1'b0;
+      framer_header_credit <= '0;
     end else begin
       framer_hit_credit <= hit_return[0];
       framer_header_credit <= header_return[0];
@@ -164,10 +187,10 @@ module drain_crc_tb;
         header_return[i] = header_return[i + 1];
       end
       hit_return[CREDIT_DELAY_MAX - 1] = '0;
-      header_return[CREDIT_DELAY_MAX - 1] = 1'b0;
+      header_return[CREDIT_DELAY_MAX - 1] = '0;
       if (!forcing) begin
         hit_return[credit_delay - 1] = 2'(xfer_hit_valid[0]) + 2'(xfer_hit_valid[1]);
-        header_return[credit_delay - 1] = xfer_header_valid;
+        header_return[credit_delay - 1] = 2'(xfer_header_valid[0]) + 2'(xfer_header_valid[1]);
       end
     end
   end
@@ -199,15 +222,17 @@ module drain_crc_tb;
   function automatic field_t gate_value(input string group, input int index);
     case (group)
       "read word": return field_t'(dut.read_word[index]);
-      "issue header": return field_t'({dut.issue_time, dut.issue_count, dut.issue_overflow});
+      "issue header": return field_t'({dut.issue_time[index], dut.issue_count[index], dut.issue_overflow[index]});
       "D0 bank": return field_t'(dut.stage_bank[0]);
-      "D0 header": return field_t'({dut.stage_time[0], dut.stage_count[0], dut.stage_overflow[0]});
+      "D0 header": return field_t'({dut.stage_time[0][index], dut.stage_count[0][index], dut.stage_overflow[0][index]});
       "D1 bank": return field_t'(dut.stage_bank[1]);
-      "D1 header": return field_t'({dut.stage_time[1], dut.stage_count[1], dut.stage_overflow[1]});
+      "D1 header": return field_t'({dut.stage_time[1][index], dut.stage_count[1][index], dut.stage_overflow[1][index]});
       "D2 hit": return field_t'(dut.drain_hit[index]);
-      "D2 header": return field_t'({dut.drain_time, dut.drain_count, dut.drain_overflow, dut.drain_header_crc});
+      "D2 header": return field_t'({dut.drain_time[index], dut.drain_count[index], dut.drain_overflow[index],
+                                    dut.drain_header_crc[index]});
       "D3 hit": return field_t'(xfer_hit[index]);
-      "D3 header": return field_t'({xfer_time, xfer_count, xfer_overflow});
+      "D3 header": return field_t'({xfer_time[index], xfer_count[index], xfer_overflow[index],
+                                    index == 1 ? xfer_second_crc : 16'h0000});
       default: return '0;
     endcase
   endfunction
@@ -273,22 +298,31 @@ module drain_crc_tb;
                     first || second);
       end
 
-      // header issue, then each stage from the one before it
-      gate_expect("issue header", 0, field_t'({closure_time, closure_count, closure_overflow}), dut.start);
+      // header issue, then each stage from the one before it; header 1 takes the head behind a closure
+      // still being read and the closure after the head otherwise
+      gate_expect("issue header", 0, field_t'({closure_time[0], closure_count[0], closure_overflow[0]}), dut.start);
+      if (dut.start_behind) begin
+        gate_expect("issue header", 1, field_t'({closure_time[0], closure_count[0], closure_overflow[0]}), 1'b1);
+      end else begin
+        gate_expect("issue header", 1, field_t'({closure_time[1], closure_count[1], closure_overflow[1]}),
+                    dut.start_second);
+      end
       gate_expect("D0 bank", 0, field_t'(dut.issue_bank), dut.issue_valid[0]);
-      gate_expect("D0 header", 0, field_t'({dut.issue_time, dut.issue_count, dut.issue_overflow}), dut.issue_header);
       gate_expect("D1 bank", 0, field_t'(dut.stage_bank[0]), dut.stage_valid[0][0]);
-      gate_expect("D1 header", 0, field_t'({dut.stage_time[0], dut.stage_count[0], dut.stage_overflow[0]}),
-                  dut.stage_header[0]);
       for (int slot = 0; slot < 2; slot++) begin
+        gate_expect("D0 header", slot, field_t'({dut.issue_time[slot], dut.issue_count[slot], dut.issue_overflow[slot]}),
+                    dut.issue_header[slot]);
+        gate_expect("D1 header", slot, field_t'({dut.stage_time[0][slot], dut.stage_count[0][slot],
+                                                 dut.stage_overflow[0][slot]}), dut.stage_header[0][slot]);
         gate_expect("D2 hit", slot, field_t'(read_data[dut.stage_bank[1][slot]]), dut.stage_valid[1][slot]);
-      end
-      gate_expect("D2 header", 0, field_t'({dut.stage_time[1], dut.stage_count[1], dut.stage_overflow[1],
-                                            dut.header_crc_next}), dut.stage_header[1]);
-      for (int slot = 0; slot < 2; slot++) begin
+        gate_expect("D2 header", slot, field_t'({dut.stage_time[1][slot], dut.stage_count[1][slot],
+                                                 dut.stage_overflow[1][slot], dut.header_crc_next[slot]}),
+                    dut.stage_header[1][slot]);
         gate_expect("D3 hit", slot, field_t'(dut.drain_hit[slot]), dut.drain_valid[slot]);
+        gate_expect("D3 header", slot, field_t'({dut.drain_time[slot], dut.drain_count[slot], dut.drain_overflow[slot],
+                                                 slot == 1 ? dut.drain_header_crc[1] : 16'h0000}),
+                    dut.drain_header[slot]);
       end
-      gate_expect("D3 header", 0, field_t'({dut.drain_time, dut.drain_count, dut.drain_overflow}), dut.drain_header);
     end
   end
 
@@ -313,31 +347,42 @@ module drain_crc_tb;
   endtask
 
   // CLOSURES AND BANK DATA
-  // Every bank returns new random data each cycle, so the D2 registers hold random hits.
+  // Every bank returns new random data each cycle, so the D2 registers hold random hits. The head and
+  // the closure after it are offered, in consecutive buckets as slot allocation offers them.
   int closures_left = 0;
   int closures_taken = 0;
+  logic [5:0] next_bucket = '0;
 
   always @(posedge clock) begin
     logic [11:0][47:0] data;
+    logic [1:0] valid;
     for (int b = 0; b < BANKS; b++) begin
       data[b] = {16'($urandom()), $urandom()};
     end
     read_data <= data;
-    if (closure_take) begin
-      closures_taken++;
+    valid = closure_valid;
+    closures_taken += int'(closure_take[0]) + int'(closure_take[1]);
+    if (closure_take[1]) begin
+      valid = 2'b00;
+    end else if (closure_take[0]) begin
+      valid = {1'b0, valid[1]};
+      closure_bucket[0] <= closure_bucket[1];
+      closure_time[0] <= closure_time[1];
+      closure_count[0] <= closure_count[1];
+      closure_overflow[0] <= closure_overflow[1];
     end
-    if (closure_take || !closure_valid) begin
-      if (closures_left > 0) begin
+    for (int k = 0; k < 2; k++) begin
+      if (!valid[k] && closures_left > 0 && (k == 1 || !valid[1])) begin
         closures_left--;
-        closure_valid <= 1'b1;
-        closure_bucket <= 6'($urandom_range(63));
-        closure_time <= 16'($urandom());
-        closure_count <= ($urandom_range(3) == 0) ? 6'($urandom_range(48)) : 6'($urandom_range(4));
-        closure_overflow <= 10'($urandom());
-      end else begin
-        closure_valid <= 1'b0;
+        valid[k] = 1'b1;
+        closure_bucket[k] <= next_bucket;
+        closure_time[k] <= 16'($urandom());
+        closure_count[k] <= ($urandom_range(3) == 0) ? 6'($urandom_range(48)) : 6'($urandom_range(4));
+        closure_overflow[k] <= 10'($urandom());
+        next_bucket = next_bucket + 6'd1;
       end
     end
+    closure_valid <= valid;
   end
 
   task automatic run_closures(input int count, input int delay);
@@ -347,7 +392,7 @@ module drain_crc_tb;
     first_taken = closures_taken;
     closures_left = count;
     waited = 0;
-    while ((closures_left != 0 || closure_valid) && waited < 100 * count) begin
+    while ((closures_left != 0 || closure_valid != 2'b00) && waited < 100 * count) begin
       @(posedge clock);
       waited++;
     end
@@ -366,11 +411,11 @@ module drain_crc_tb;
     stage_forced = 1'b1;
     for (int n = 0; n < cycles; n++) begin
       @(negedge clock);
-      force dut.stage_header[1] = 1'($urandom());
+      force dut.stage_header[1] = 2'($urandom());
       force dut.stage_valid[1] = 2'($urandom());
-      force dut.stage_time[1] = 16'($urandom());
-      force dut.stage_count[1] = 6'($urandom());
-      force dut.stage_overflow[1] = 10'($urandom());
+      force dut.stage_time[1] = 32'($urandom());
+      force dut.stage_count[1] = 12'($urandom());
+      force dut.stage_overflow[1] = 20'($urandom());
     end
     @(negedge clock);
     release dut.stage_header[1];
@@ -395,24 +440,24 @@ module drain_crc_tb;
       @(negedge clock);
       if (layer == 0) begin
         force dut.issue_valid = 2'($urandom());
-        force dut.issue_header = 1'($urandom());
+        force dut.issue_header = 2'($urandom());
         force dut.issue_bank = 8'($urandom());
-        force dut.issue_time = 16'($urandom());
-        force dut.issue_count = 6'($urandom());
-        force dut.issue_overflow = 10'($urandom());
+        force dut.issue_time = 32'($urandom());
+        force dut.issue_count = 12'($urandom());
+        force dut.issue_overflow = 20'($urandom());
         force dut.drain_valid = 2'($urandom());
-        force dut.drain_header = 1'($urandom());
+        force dut.drain_header = 2'($urandom());
         force dut.drain_hit = {$urandom(), $urandom(), $urandom()};
-        force dut.drain_time = 16'($urandom());
-        force dut.drain_count = 6'($urandom());
-        force dut.drain_overflow = 10'($urandom());
+        force dut.drain_time = 32'($urandom());
+        force dut.drain_count = 12'($urandom());
+        force dut.drain_overflow = 20'($urandom());
       end else begin
         force dut.stage_valid[0] = 2'($urandom());
-        force dut.stage_header[0] = 1'($urandom());
+        force dut.stage_header[0] = 2'($urandom());
         force dut.stage_bank[0] = 8'($urandom());
-        force dut.stage_time[0] = 16'($urandom());
-        force dut.stage_count[0] = 6'($urandom());
-        force dut.stage_overflow[0] = 10'($urandom());
+        force dut.stage_time[0] = 32'($urandom());
+        force dut.stage_count[0] = 12'($urandom());
+        force dut.stage_overflow[0] = 20'($urandom());
       end
     end
     @(negedge clock);
@@ -479,6 +524,12 @@ module drain_crc_tb;
       end
     end
     check(mismatches == 0, $sformatf("part of every transfer through the ports (%0d wrong)", mismatches));
+    // header 1 behind an empty header 0, and behind the last hit of a closure
+    check(seen_second[3'b100] != 0, $sformatf("header 1 behind an empty header reached through the ports (%0d)",
+                                               seen_second[3'b100]));
+    check(seen_second[3'b001] != 0, $sformatf("header 1 behind a last hit reached through the ports (%0d)",
+                                               seen_second[3'b001]));
+    check(second_mismatches == 0, $sformatf("CRC of every header 1 through the ports (%0d wrong)", second_mismatches));
 
     // every case with forced D1 contents
     first_mismatches = mismatches;
@@ -500,6 +551,7 @@ module drain_crc_tb;
     force_feeds(1, 1000);
     check(mismatches == first_mismatches,
           $sformatf("part of every transfer with forced stage inputs (%0d wrong)", mismatches - first_mismatches));
+    check(second_mismatches == 0, $sformatf("CRC of every header 1 (%0d wrong)", second_mismatches));
     check_gates();
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -83,7 +83,7 @@
   always @(negedge clock) begin
     int latency;
     if (reset_n) begin
-      if (frame_event) frame_events++;
+      frame_events += int'(frame_event);
       for (int p = 0; p < 4; p++) begin
         if (!in_frame) begin
           if (link_frame[p]) begin

@@ -12,18 +12,19 @@ module tb_framer;
 
   logic             clock = 1'b0;
   logic             reset_n = 1'b0;
-  logic             xfer_header_valid = 1'b0;
-  logic [15:0]      xfer_time = '0;
-  logic [5:0]       xfer_count = '0;
-  logic [9:0]       xfer_overflow = '0;
+  logic [1:0]       xfer_header_valid = '0;
+  logic [1:0][15:0] xfer_time = '0;
+  logic [1:0][5:0]  xfer_count = '0;
+  logic [1:0][9:0]  xfer_overflow = '0;
   logic [1:0]       xfer_hit_valid = '0;
   logic [1:0][47:0] xfer_hit = '0;
   logic [15:0]      xfer_crc_part = '0;
+  logic [15:0]      xfer_second_crc = '0;
   logic [1:0]       framer_hit_credit;
-  logic             framer_header_credit;
+  logic [1:0]       framer_header_credit;
   logic [3:0][15:0] link_data;
   logic [3:0]       link_frame;
-  logic             frame_event;
+  logic [1:0]       frame_event;
   logic             scan_enable = 1'b0;   // +scan_enable opens every clock gate
 
   eoc_framer dut (
@@ -37,6 +38,7 @@ module tb_framer;
     .xfer_hit_valid      (xfer_hit_valid),
     .xfer_hit            (xfer_hit),
     .xfer_crc_part       (xfer_crc_part),
+    .xfer_second_crc     (xfer_second_crc),
     .framer_hit_credit   (framer_hit_credit),
     .framer_header_credit(framer_header_credit),
     .link_data           (link_data),
@@ -112,33 +114,57 @@ module tb_framer;
   endfunction
 
   // DRAIN MODEL
+  // A transfer holds at most two three-word items: a header with up to one of its hits, one or two hits,
+  // the last hit of a closure and the next header (header 1), or an empty closure's header and the next
+  // header (header 1). A second header without a waiting closure is not taken.
   int hit_credits;
   int header_credits;
   int words_in_hand;
   int hits_to_issue = 0;
   int hits_issued_total = 0;
-  logic             pend_header[8];
-  logic [15:0]      pend_time[8];
-  logic [5:0]       pend_count[8];
-  logic [9:0]       pend_overflow[8];
+  int shapes [string];
+  logic [1:0]       pend_header[8];
+  logic [1:0][15:0] pend_time[8];
+  logic [1:0][5:0]  pend_count[8];
+  logic [1:0][9:0]  pend_overflow[8];
   logic [1:0]       pend_hit_valid[8];
   logic [1:0][47:0] pend_hit[8];
   logic [15:0]      pend_crc_part[8];
+  logic [15:0]      pend_second_crc[8];
   int               parts_sent = 0;
   int               fault_part = 40;   // transfer whose part +fault=crc_part flips
 
   initial begin
     for (int i = 0; i < 8; i++) begin
-      pend_header[i] = 1'b0;
+      pend_header[i] = 2'b00;
       pend_hit_valid[i] = 2'b00;
     end
   end
+
+  function automatic bit closure_offered(input int index);
+    return closure_ready.size() > index && closure_ready[index] <= cycle
+           && (index == 0 || closure_ready[0] <= cycle);
+  endfunction
+
+  function automatic void take_header(input int slot, input int header);
+    void'(closure_ready.pop_front());
+    pend_header[slot][header] = 1'b1;
+    pend_time[slot][header] = closure_time.pop_front();
+    pend_count[slot][header] = closure_count.pop_front();
+    pend_overflow[slot][header] = closure_overflow.pop_front();
+    expect_time.push_back(pend_time[slot][header]);
+    expect_count.push_back(pend_count[slot][header]);
+    expect_overflow.push_back(pend_overflow[slot][header]);
+  endfunction
 
   always @(posedge clock) begin
     int slot;
     int available;
     int header_available;
     int hits_now;
+    bit behind;
+    bit second;
+    string shape;
     cycle <= cycle + 1;
     if (reset_n) begin
       slot = (cycle + READ_TO_XFER) % 8;
@@ -151,22 +177,21 @@ module tb_framer;
       if (fault == "slow" && words_in_hand > 6) begin
         words_in_hand = 6;
       end
-      pend_header[slot] = 1'b0;
+      pend_header[slot] = 2'b00;
       pend_hit_valid[slot] = 2'b00;
-      if (hits_to_issue == 0 && closure_ready.size() != 0 && header_available >= 1 && words_in_hand >= 3) begin
-        if (closure_ready[0] <= cycle) begin
-          void'(closure_ready.pop_front());
-          pend_header[slot] = 1'b1;
-          pend_time[slot] = closure_time.pop_front();
-          pend_count[slot] = closure_count.pop_front();
-          pend_overflow[slot] = closure_overflow.pop_front();
-          expect_time.push_back(pend_time[slot]);
-          expect_count.push_back(pend_count[slot]);
-          expect_overflow.push_back(pend_overflow[slot]);
-          hits_to_issue = int'(pend_count[slot]);
-          header_available--;
-          words_in_hand -= 3;
+      behind = 0;
+      second = 0;
+      if (hits_to_issue == 0 && closure_offered(0) && header_available >= 1 && words_in_hand >= 3) begin
+        take_header(slot, 0);
+        hits_to_issue = int'(pend_count[slot][0]);
+        header_available--;
+        words_in_hand -= 3;
+        if (hits_to_issue == 0 && closure_offered(0) && header_available >= 1 && words_in_hand >= 3) begin
+          second = 1;
         end
+      end else if (hits_to_issue == 1 && closure_offered(0) && header_available >= 1 && available >= 1
+                   && words_in_hand >= 6) begin
+        behind = 1;
       end
       hits_now = hits_to_issue;
       if (hits_now > 2) hits_now = 2;
@@ -182,17 +207,32 @@ module tb_framer;
           pend_hit[slot][h][20] = ~pend_hit[slot][h][20];
         end
       end
-      pend_crc_part[slot] = transfer_part(pend_header[slot], pend_time[slot], pend_count[slot], pend_overflow[slot],
-                                          pend_hit_valid[slot], pend_hit[slot]);
-      if (pend_header[slot] || pend_hit_valid[slot][0]) begin
+      hits_to_issue -= hits_now;
+      available -= hits_now;
+      words_in_hand -= 3 * hits_now;
+      if (behind || second) begin
+        take_header(slot, 1);
+        hits_to_issue = int'(pend_count[slot][1]);
+        header_available--;
+        words_in_hand -= 3;
+      end
+      pend_crc_part[slot] = transfer_part(pend_header[slot][0], pend_time[slot][0], pend_count[slot][0],
+                                          pend_overflow[slot][0], pend_hit_valid[slot], pend_hit[slot]);
+      pend_second_crc[slot] = pend_header[slot][1]
+                              ? transfer_part(1'b1, pend_time[slot][1], pend_count[slot][1], pend_overflow[slot][1], 2'b00, '0)
+                              : 16'($random(idle_part_seed));
+      if (pend_header[slot][0] || pend_hit_valid[slot][0]) begin
         parts_sent++;
         if (fault == "crc_part" && parts_sent == fault_part) begin
           pend_crc_part[slot][parts_sent % 16] = ~pend_crc_part[slot][parts_sent % 16];
         end
       end
-      hits_to_issue -= hits_now;
-      available -= hits_now;
-      words_in_hand -= 3 * hits_now;
+      shape = $sformatf("%0d hits", hits_now);
+      if (pend_header[slot][0]) shape = {"header, ", shape};
+      if (pend_header[slot][1]) shape = {shape, ", header"};
+      if (pend_header[slot] != 2'b00 || hits_now != 0) begin
+        shapes[shape] = shapes.exists(shape) ? shapes[shape] + 1 : 1;
+      end
       if (available > FRAMER_HIT_CREDITS) error("hit credits returned beyond the initial count");
       if (header_available > FRAMER_HEADER_CREDITS) error("header credits returned beyond the initial count");
       hit_credits = available;
@@ -205,11 +245,12 @@ module tb_framer;
       xfer_hit_valid <= pend_hit_valid[slot];
       xfer_hit <= pend_hit[slot];
       xfer_crc_part <= pend_crc_part[slot];
+      xfer_second_crc <= pend_second_crc[slot];
     end else begin
       hit_credits = FRAMER_HIT_CREDITS;
       header_credits = FRAMER_HEADER_CREDITS;
       words_in_hand = WORD_ALLOWANCE;
-      xfer_header_valid <= 1'b0;
+      xfer_header_valid <= 2'b00;
       xfer_hit_valid <= 2'b00;
     end
   end
@@ -292,20 +333,47 @@ module tb_framer;
           hit_position = (hit_position + 1) % FRAMER_HIT_CREDITS;
         end
       end
-      for (int e = 0; e < FRAMER_HEADER_CREDITS; e++) begin
-        header_held[e] = {dut.header_time[e], dut.header_word[e]};
-        header_loaded[e] = xfer_header_valid ? {xfer_time, xfer_count, xfer_overflow} : header_held[e];
-        header_loads[e] = xfer_header_valid && e == header_position;
-        crc_held[e] = dut.header_crc[e];
-        crc_loaded[e] = dut.frame_received ? dut.crc_next : crc_held[e];
-        crc_loads[e] = dut.frame_received && e == int'(dut.receive_slot);
-      end
-      if (xfer_header_valid) begin
-        header_position = (header_position + 1) % FRAMER_HEADER_CREDITS;
+      // header 0 takes the write position, header 1 the one after any header 0, and the transfer's hits
+      // belong to header 0's frame or to the newest frame before the transfer
+      begin
+        int first_entry;
+        int second_entry;
+        int receive_entry;
+        first_entry = header_position;
+        second_entry = (header_position + int'(xfer_header_valid[0])) % FRAMER_HEADER_CREDITS;
+        receive_entry = xfer_header_valid[0] ? header_position
+                                             : (header_position + FRAMER_HEADER_CREDITS - 1) % FRAMER_HEADER_CREDITS;
+        for (int e = 0; e < FRAMER_HEADER_CREDITS; e++) begin
+          header_held[e] = {dut.header_time[e], dut.header_word[e]};
+          header_loaded[e] = xfer_header_valid[0] ? {xfer_time[0], xfer_count[0], xfer_overflow[0]}
+                             : xfer_header_valid[1] ? {xfer_time[1], xfer_count[1], xfer_overflow[1]} : header_held[e];
+          header_loads[e] = 1'b0;
+          crc_held[e] = dut.header_crc[e];
+          crc_loaded[e] = dut.frame_received ? dut.crc_next : dut.second_received ? xfer_second_crc : crc_held[e];
+          crc_loads[e] = 1'b0;
+        end
+        if (xfer_header_valid[0]) begin
+          header_loaded[first_entry] = {xfer_time[0], xfer_count[0], xfer_overflow[0]};
+          header_loads[first_entry] = 1'b1;
+        end
+        if (xfer_header_valid[1]) begin
+          header_loaded[second_entry] = {xfer_time[1], xfer_count[1], xfer_overflow[1]};
+          header_loads[second_entry] = 1'b1;
+        end
+        if (dut.frame_received) begin
+          crc_loaded[receive_entry] = dut.crc_next;
+          crc_loads[receive_entry] = 1'b1;
+        end
+        if (dut.second_received) begin
+          crc_loaded[second_entry] = xfer_second_crc;
+          crc_loads[second_entry] = 1'b1;
+        end
+        header_position = (header_position + int'(xfer_header_valid[0]) + int'(xfer_header_valid[1]))
+                          % FRAMER_HEADER_CREDITS;
       end
       running_held = dut.receive_crc;
-      running_loaded = dut.crc_next;
-      running_loads = xfer_header_valid || xfer_hit_valid[0];
+      running_loaded = xfer_header_valid[1] ? xfer_second_crc : dut.crc_next;
+      running_loads = xfer_header_valid != 2'b00 || xfer_hit_valid[0];
       store_armed = 1'b1;
     end
   end
@@ -403,6 +471,9 @@ module tb_framer;
     rate = frame_rate * size;
     $display("backlog of %0d-hit frames: %.3f hits and %.3f frames a cycle", size, rate, frame_rate);
     check(rate >= hit_goal && frame_rate >= frame_goal, $sformatf("backlog of %0d-hit frames below %.3f hits or %.3f frames a cycle", size, hit_goal, frame_goal));
+    // the table's rate, four words a cycle, within the cycle that the measurement can miss
+    check(frame_rate >= 0.99 * 4.0 / real'(3 * size + 3),
+          $sformatf("backlog of %0d-hit frames below %.3f frames a cycle", size, 4.0 / real'(3 * size + 3)));
   endtask
 
   initial begin
@@ -465,6 +536,13 @@ module tb_framer;
     backlog(4, 40, 1.06, 0.258);
     backlog(48, 16, 1.30, 0.0);
     backlog(0, 40, 0.0, 0.258);
+    backlog(1, 40, 0.0, 0.258);
+    backlog(2, 40, 0.0, 0.258);
+    backlog(12, 20, 1.0, 0.0);
+    foreach (shapes[shape]) begin
+      $display("transfer with %s: %0d", shape, shapes[shape]);
+    end
+    check(shapes.exists("1 hits, header") && shapes.exists("header, 0 hits, header"), "every transfer shape sent");
 
     check_stores();
     $display("longest drain read to link register: %0d cycles", worst_latency);

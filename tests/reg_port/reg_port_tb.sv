@@ -59,7 +59,7 @@ module reg_port_tb;
   logic [2:0]       stored_events = '0;
   logic [5:0]       overrun_events = '0;
   logic             restart_event = 1'b0;
-  logic             frame_event = 1'b0;
+  logic [1:0]       frame_event = 2'd0;
   logic [15:0]      now = '0;
   logic [15:0]      lane_enable;
   logic             scan_enable = 1'b0;   // +scan_enable opens every clock gate
@@ -209,7 +209,7 @@ module reg_port_tb;
       stored_events <= '0;
       overrun_events <= '0;
       restart_event <= 1'b0;
-      frame_event <= 1'b0;
+      frame_event <= 2'd0;
     end else begin
       for (int lane = 0; lane < 16; lane++) begin
         lane_drop_count[lane] <= lane_drop_count[lane] + 4'(draw(event_rate == 3 ? 15 : 2));
@@ -221,7 +221,7 @@ module reg_port_tb;
       stored_events <= 3'(draw(4));
       overrun_events <= 6'(draw(48));
       restart_event <= 1'(draw(1));
-      frame_event <= 1'(draw(1));
+      frame_event <= 2'(draw(2));
     end
     now <= 16'($urandom());
   end

@@ -35,13 +35,13 @@ module slot_alloc_tb;
   logic [3:0][7:0]   write_word;
   logic [3:0][47:0]  write_hit;
   logic [11:0][2:0]  bank_free;
-  logic              closure_valid;
-  logic [5:0]        closure_bucket;
-  logic [15:0]       closure_time;
-  logic [5:0]        closure_count;
-  logic [9:0]        closure_overflow;
-  logic              closure_take;
-  logic              bucket_release;
+  logic [1:0]        closure_valid;
+  logic [1:0][5:0]   closure_bucket;
+  logic [1:0][15:0]  closure_time;
+  logic [1:0][5:0]   closure_count;
+  logic [1:0][9:0]   closure_overflow;
+  logic [1:0]        closure_take;
+  logic [1:0]        bucket_release;
   logic [2:0]        late_events;
   logic [2:0]        early_events;
   logic [2:0]        overflow_events;
@@ -256,7 +256,8 @@ module slot_alloc_tb;
         bit taken;
         bit discarded;
         bit kept;
-        taken = !dut.reopen && dut.take && dut.head_time[5:0] == 6'(bucket);
+        taken = !dut.reopen && ((dut.take[0] && dut.head_time[5:0] == 6'(bucket))
+                                || (dut.take[1] && dut.head_time[5:0] + 6'd1 == 6'(bucket)));
         discarded = !dut.reopen && !taken && dut.discard && dut.closing_bucket == 6'(bucket);
         kept = !dut.reopen && !taken && !discarded && dut.c3_fire && dut.bucket_keep[bucket];
         gate_expect("fill", bucket, taken || discarded ? field_t'(0) : field_t'(dut.fill_add[bucket]),
@@ -269,8 +270,8 @@ module slot_alloc_tb;
       // closure queue pointers: each moves on its own event, and all restart at a reopen
       gate_expect("closed time", 0, field_t'(dut.reopen ? dut.now - 16'd1 : dut.closed_next),
                   dut.reopen || dut.closed_next != dut.closed_time ? LOAD : HOLD, 1'b0);
-      gate_expect("release time", 0, field_t'(dut.reopen ? dut.now : dut.release_time + 16'd1),
-                  dut.reopen || bucket_release ? LOAD : HOLD, 1'b0);
+      gate_expect("release time", 0, field_t'(dut.reopen ? dut.now : dut.release_time + (bucket_release[1] ? 16'd2 : 16'd1)),
+                  dut.reopen || bucket_release[0] ? LOAD : HOLD, 1'b0);
       gate_expect("safe time", 0, field_t'(dut.reopen ? dut.now - 16'd1 : dut.safe_next),
                   dut.reopen || dut.safe_next != dut.safe_time ? LOAD : HOLD, 1'b0);
       gate_expect("barrier time", 0, field_t'(dut.closed_next), dut.barrier_start ? LOAD : HOLD, 1'b0);
@@ -358,54 +359,69 @@ module slot_alloc_tb;
 
   // DRAIN
   // Takes a closure in the cycle it is offered, reads up to two slots a cycle from the next
-  // cycle on, and releases the bucket in the cycle of its last reads.
+  // cycle on, and releases the bucket in the cycle of its last reads. An empty head is taken
+  // together with the closure after it, as the drain starts two headers, and released in the next
+  // cycle, with the second one if that is empty too.
   bit          drain_enable = 1'b1;
   bit          drain_pause = 1'b0;
   bit          reading = 1'b0;
+  bit          release_pending = 1'b0;
   logic [15:0] frame_time;
   int          frame_count;
   int          next_slot;
   logic [5:0]  frame_bucket;
   int          frame_serial = 0;
+  int          double_takes = 0;
 
   logic [15:0] frame_times [$];
   int          frame_counts [$];
   int          frame_overflows [$];
   int          frame_serials [$];
 
-  assign closure_take = drain_enable && !reading && closure_valid;
+  assign closure_take[0] = drain_enable && !reading && closure_valid[0];
+  assign closure_take[1] = closure_take[0] && closure_count[0] == 6'd0 && closure_valid[1];
 
   always @(posedge dut_clock or negedge reset_n) begin
     if (!reset_n) begin
       reading <= 1'b0;
+      release_pending = 1'b0;
       read_enable <= '0;
-      bucket_release <= 1'b0;
+      bucket_release <= '0;
     end else begin
       bit active;
       int slot;
+      int releases;
       active = reading;
+      releases = int'(release_pending);
+      release_pending = 1'b0;
       read_enable <= '0;
-      bucket_release <= 1'b0;
-      if (closure_take) begin
-        check(closure_bucket == closure_time[5:0], "closure bucket is not its time's bucket");
-        for (int bank = 0; bank < 12; bank++) begin
-          for (int entry = 0; entry < queue_count[bank]; entry++) begin
-            check(queue_word[bank][entry][7:2] != closure_bucket,
-                  $sformatf("closure of time %0d taken while bank %0d still queues word %0d of its bucket", closure_time,
-                            bank, queue_word[bank][entry]));
+      for (int k = 0; k < 2; k++) begin
+        if (closure_take[k]) begin
+          check(closure_bucket[k] == closure_time[k][5:0], "closure bucket is not its time's bucket");
+          for (int bank = 0; bank < 12; bank++) begin
+            for (int entry = 0; entry < queue_count[bank]; entry++) begin
+              check(queue_word[bank][entry][7:2] != closure_bucket[k],
+                    $sformatf("closure of time %0d taken while bank %0d still queues word %0d of its bucket",
+                              closure_time[k], bank, queue_word[bank][entry]));
+            end
           end
+          frame_serial++;
+          frame_times.push_back(closure_time[k]);
+          frame_counts.push_back(int'(closure_count[k]));
+          frame_overflows.push_back(int'(closure_overflow[k]));
+          frame_serials.push_back(frame_serial);
+          frame_time = closure_time[k];
+          frame_bucket = closure_bucket[k];
+          frame_count = int'(closure_count[k]);
+          next_slot = 0;
+          active = 1'b1;
         end
-        frame_serial++;
-        frame_times.push_back(closure_time);
-        frame_counts.push_back(int'(closure_count));
-        frame_overflows.push_back(int'(closure_overflow));
-        frame_serials.push_back(frame_serial);
-        frame_time = closure_time;
-        frame_bucket = closure_bucket;
-        frame_count = int'(closure_count);
-        next_slot = 0;
-        active = 1'b1;
-      end else if (active && !drain_pause) begin
+      end
+      if (closure_take[1]) begin
+        check(closure_time[1] == closure_time[0] + 16'd1, "second closure is not the one after the head");
+        release_pending = 1'b1;
+        double_takes++;
+      end else if (active && !drain_pause && closure_take == 2'b00) begin
         for (int read = 0; read < 2; read++) begin
           if (next_slot < frame_count) begin
             slot = (next_slot + int'(frame_bucket)) % 12;
@@ -417,10 +433,11 @@ module slot_alloc_tb;
           end
         end
       end
-      if (active && !drain_pause && next_slot == frame_count && !closure_take) begin
-        bucket_release <= 1'b1;
+      if (active && !drain_pause && next_slot == frame_count && closure_take == 2'b00) begin
+        releases++;
         active = 1'b0;
       end
+      bucket_release <= (releases == 2) ? 2'b11 : (releases == 1) ? 2'b01 : 2'b00;
       reading <= active;
     end
   end
@@ -525,7 +542,8 @@ module slot_alloc_tb;
   task automatic wait_drain();
     int guard;
     guard = 0;
-    while ((dut.head_time != dut.closed_time + 16'd1 || reading || bucket_release) && guard < 4000) begin
+    while ((dut.head_time != dut.closed_time + 16'd1 || reading || bucket_release != 2'b00 || release_pending)
+           && guard < 4000) begin
       @(posedge clock);
       guard++;
     end
@@ -719,7 +737,7 @@ module slot_alloc_tb;
     offer(4'b0001, hits);
     run_steps(3);
     drain_enable <= 1'b1;
-    while (!(closure_valid == 1'b0 && !reading && bucket_busy == '0)) begin
+    while (!(closure_valid == 2'b00 && !reading && bucket_busy == '0)) begin
       step();
       cycles(3);
     end
@@ -967,6 +985,8 @@ module slot_alloc_tb;
     frames_checked = 0;
     every_bucket_overflows();
     check_gates();
+    $display("closures taken with the one after them: %0d", double_takes);
+    check(double_takes > 0, "no empty head taken with the closure after it");
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end
