@@ -121,7 +121,8 @@ Bucket store
 ------------
 
 The core keeps the current time ``now``, taken from the timestamp generator. The age of a hit is
-``now`` minus its coarse time, modulo 2\ :sup:`16`, at the moment it is sorted.
+``now`` minus its coarse time, modulo 2\ :sup:`16`, at the moment it is sorted, which is when the core
+takes it from its lane buffer.
 
 .. list-table::
    :header-rows: 1
@@ -140,22 +141,22 @@ bucket's own overflow count, which goes out in its frame header (10 bits, satura
 
 When ``now`` steps from T to T+1, the bucket of time T-63 closes and its frame is queued. The bucket is
 busy until its hits have been read out. A hit whose age is in the window but whose bucket is busy waits
-in its lane buffer, and so does every hit behind it on that lane. A hit that reaches the store after its
-bucket has closed is dropped and counted as late.
+in its lane buffer, and so does every hit behind it on that lane. A hit in the window whose time leaves
+the window after it has been sorted and before it is stored is dropped and counted as late.
 
 If a bucket must close again before its previous closure has started to be sent, that earlier closure's
 hits are discarded and counted in ``OVERRUN``, and its frame is sent with a hit count of 0 (the overflow
 count is kept). A frame that has started is always completed.
 
 Any change of ``now`` other than a step of one, and the end of a bunch reset, is a time restart, counted
-in ``RESTART``. At a restart, hits that are being sorted are dropped and counted as late, and every time
-of the window closes in ring order (oldest time first). A bucket that still waits to send an earlier
-closure keeps it and also sends an empty frame for its current time, so frame times between two
-restarts are consecutive. No hit is stored until every closed bucket has been sent, and hits that arrive
-in the window meanwhile are counted as late. The window then opens at the current ``now`` with every
-bucket empty and grows by one time a step: until it has grown to 64 times, hits older than the reopen
-time are late. Times that pass during the wait get no frame, and the first frame after it is for the
-reopen time. After ``rst_core_n`` the core's time is 0 until it takes the first time from the
+in ``RESTART``. At a restart, hits that have been sorted but not yet stored are dropped and counted as
+late, and every time of the window closes in ring order (oldest time first). A bucket that still waits to
+send an earlier closure keeps it and also sends an empty frame for its current time, so frame times
+between two restarts are consecutive. No hit is stored until every closed bucket has been sent, and hits
+that arrive in the window meanwhile are counted as late. The window then opens at the current ``now``
+with every bucket empty and grows by one time a step: until it has grown to 64 times, hits older than the
+reopen time are late. Times that pass during the wait get no frame, and the first frame after it is for
+the reopen time. After ``rst_core_n`` the core's time is 0 until it takes the first time from the
 timestamp generator. That is a restart: it sends one empty frame for time 0 and opens the window at the
 time taken.
 
@@ -316,7 +317,7 @@ Where requests meet
      - outcome
    * - several hits for one bucket in one core cycle (up to four)
      - all are stored, in consecutive slots, until the bucket is full; their order in the frame is free
-   * - a hit for a bucket that closes in the same cycle
+   * - a hit whose time leaves the window (its bucket closes) in the cycle in which it would be stored
      - dropped and counted as late
    * - a bank write and a bank read in one cycle
      - not visible outside: the read goes first and the write lands later, before the drain can read it

@@ -92,6 +92,13 @@ The selector skips a head that is in the window (age 0 to 63) while its bucket i
 heads stay eligible, so that they are dropped and never block the in-window hits behind them. Among the
 eligible heads the choice is round robin.
 
+This choice is where a hit is sorted. The selector judges each head against registered copies of slot
+allocation's now and busy flags, and the two copies describe the same time: now of the cycle before,
+with the bucket that its step closed already busy. The window test of the chosen hit travels with it to
+slot allocation. A hit that was ahead of the window when it was chosen is counted as early even if its
+time enters the window before it reaches C3, because its bucket then still holds the closure of 64
+times before and the pipeline cannot hold it back.
+
 Core pipeline
 ~~~~~~~~~~~~~
 
@@ -104,10 +111,11 @@ Core pipeline
    * - C0
      - FIFO head register in each lane slice
    * - C1
-     - group select, skipping in-window heads whose bucket is busy
+     - group select, skipping in-window heads whose bucket is busy, and the window test of the chosen
+       hit
    * - C2
-     - age, window check, bucket one-hot, rank of each hit among the same-bucket hits of the cycle,
-       increment per bucket
+     - age, window check (early if the hit was ahead of the window at C1), bucket one-hot, rank of each
+       hit among the same-bucket hits of the cycle, increment per bucket
    * - C3
      - window and busy check again against the current time, fill counters read and written in one
        cycle, slot = fill + rank, full check, overflow count
@@ -121,15 +129,24 @@ and a saturation per counter.
 
 Slot allocation registers the time synchronizer's ``now``, step and restart in a time stage of its own
 before C2 and C3 use them, because the synchronizer sits across the die. Every check in slot allocation
-and the group selects' copies therefore see the time one core cycle after the synchronizer takes it.
-That cycle adds to the delay with which the core takes a time (three synchronizer stages and one
-agreeing sample), and it changes no outcome that the interface states, because every age is judged
-against slot allocation's own copy of now. The outcome of each hit in C3 (late, early, stored, overflow) is registered as one flag a hit
-and counted in the next cycle, and the register block registers the counts once more before it adds
-them, so the event adders and the long wire to the register block stay off the C3 paths. A counter
-shows a hit four core cycles after C3 decides its outcome (``Register map`` in the interface note). The second window check in C3 is needed because now can step
-while a hit waits in C2 (held by a stall) or moves from C2 to C3, and a hit whose bucket closed in the
-meantime is dropped and counted as late. No hit is allocated to a bucket in the cycle in which it closes.
+therefore sees the time one core cycle after the synchronizer takes it, and the group selects' copies
+see it one cycle later still. A hit is sorted against the group select's copy, so a time reaches
+sorting six to seven core cycles after it appears on ``ts_gray`` (three synchronizer stages, one
+agreeing sample, the time stage and the copy).
+
+C2 and C3 check the window again because now can step while a hit waits in the skid or C2 (held by a
+stall) or moves on, and a hit whose time has left the window in the meantime is dropped and counted as
+late. No hit is allocated to a bucket in the cycle in which it closes. The busy test in C3 drops no hit
+outside a restart. A hit that is in the window there was in the window with its bucket free when it was
+chosen, and that bucket closes again only as the hit's own time leaves the window, which the age test
+sees. The test stays because it keeps slot allocation out of a bucket that the drain owns whatever the
+group selects send, which the Bucket store model check assumes, and an assertion in simulation checks
+that it never drops a hit.
+
+The outcome of each hit in C3 (late, early, stored, overflow) is registered as one flag a hit and
+counted in the next cycle, and the register block registers the counts once more before it adds them,
+so the event adders and the long wire to the register block stay off the C3 paths. A counter shows a
+hit four core cycles after C3 decides its outcome (``Register map`` in the interface note).
 
 The stages hand on with valid and ready. C4 presents only writes that fit the free entries of their
 bank queues (each bank reports its free entries at the start of the cycle, less the writes that C4

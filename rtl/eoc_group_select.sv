@@ -10,12 +10,15 @@ module eoc_group_select (
   input  logic [63:0]      bucket_busy_next,
   output logic             group_valid,
   output logic [47:0]      group_hit,
+  output logic             group_in_window,  // the hit was in the window when it was chosen
   input  logic             group_ready
 );
 
   // WINDOW AND BUSY COPIES
   // Allocation's window and busy flags, registered here so that the choice below starts from local
-  // flops. Reset values match allocation's own.
+  // flops. Both describe the same time: window_now is allocation's now of the cycle before, and
+  // bucket_busy already marks the bucket that the step to that now closed. Reset values match
+  // allocation's own.
   logic [15:0] window_now;
   logic [63:0] bucket_busy;
 
@@ -100,12 +103,17 @@ module eoc_group_select (
   end
 
   // C1 REGISTER
+  // The window test is carried with the hit, so that slot allocation counts a hit that was ahead of the
+  // window here as early, even where its time enters the window before it reaches C3.
   logic [47:0] chosen_hit;
+  logic        chosen_in_window;
 
   always_comb begin
     chosen_hit = '0;
+    chosen_in_window = 1'b0;
     for (int lane = 0; lane < 4; lane++) begin
       chosen_hit = chosen_hit | (head_hit[lane] & {48{grant[lane]}});
+      chosen_in_window = chosen_in_window | (in_window[lane] & grant[lane]);
     end
   end
 
@@ -131,8 +139,10 @@ module eoc_group_select (
   always_ff @(posedge group_hit_clock or negedge reset_n) begin
     if (!reset_n) begin
       group_hit <= '0;
+      group_in_window <= 1'b0;
     end else if (load) begin
       group_hit <= chosen_hit;
+      group_in_window <= chosen_in_window;
     end
   end
 

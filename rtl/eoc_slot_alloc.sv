@@ -7,6 +7,7 @@ module eoc_slot_alloc
   input  logic                   scan_enable,
   input  logic [3:0]             group_valid,
   input  logic [3:0][47:0]       group_hit,
+  input  logic [3:0]             group_in_window,  // in the window when its group select chose it
   output logic                   group_ready,
   input  logic [15:0]            sync_now,
   input  logic                   sync_step,
@@ -69,8 +70,10 @@ module eoc_slot_alloc
   logic              skid_stale;
   logic [3:0]        skid_valid;
   logic [3:0][47:0]  skid_hit;
+  logic [3:0]        skid_chosen_in_window;
   logic [3:0]        c2_valid;
   logic [3:0][47:0]  c2_hit;
+  logic [3:0]        c2_chosen_in_window;
   logic              c2_stale;
   logic              c2_accept;
   logic [3:0]        c3_valid;
@@ -126,6 +129,7 @@ module eoc_slot_alloc
   for (genvar hit = 0; hit < 4; hit++) begin : g_skid
     logic        skid_clock;
     logic [47:0] held_hit;
+    logic        held_in_window;
 
     eoc_clock_gate u_gate (
       .clock      (clock),
@@ -137,17 +141,21 @@ module eoc_slot_alloc
     always_ff @(posedge skid_clock or negedge reset_n) begin
       if (!reset_n) begin
         held_hit <= '0;
+        held_in_window <= 1'b0;
       end else if (!skid_full && !c2_accept && beat_valid != 4'b0000) begin
         held_hit <= group_hit[hit];
+        held_in_window <= group_in_window[hit];
       end
     end
 
     assign skid_hit[hit] = held_hit;
+    assign skid_chosen_in_window[hit] = held_in_window;
   end
 
   for (genvar hit = 0; hit < 4; hit++) begin : g_c2
     logic        c2_clock;
     logic [47:0] held_hit;
+    logic        held_in_window;
 
     eoc_clock_gate u_gate (
       .clock      (clock),
@@ -159,16 +167,23 @@ module eoc_slot_alloc
     always_ff @(posedge c2_clock or negedge reset_n) begin
       if (!reset_n) begin
         held_hit <= '0;
+        held_in_window <= 1'b0;
       end else if (c2_accept) begin
         held_hit <= skid_full ? skid_hit[hit] : group_hit[hit];
+        held_in_window <= skid_full ? skid_chosen_in_window[hit] : group_in_window[hit];
       end
     end
 
     assign c2_hit[hit] = held_hit;
+    assign c2_chosen_in_window[hit] = held_in_window;
   end
 
   // C2 PRECOMPUTE
+  // A hit that its group select found ahead of the window stays early when its time has entered the
+  // window since. Its bucket then still holds the closure of 64 times before, so it could be neither
+  // stored nor held here.
   logic [3:0][15:0]          c2_age;
+  logic [3:0]                c2_age_in_window;
   logic [3:0]                c2_in_window;
   logic [3:0]                c2_early;
   logic [3:0][5:0]           c2_bucket;
@@ -180,8 +195,9 @@ module eoc_slot_alloc
   always_comb begin
     for (int hit = 0; hit < 4; hit++) begin
       c2_age[hit] = now - c2_hit[hit][31:16];
-      c2_in_window[hit] = c2_valid[hit] && c2_age[hit][15:6] == 10'd0 && c2_age[hit][5:0] <= depth_now;
-      c2_early[hit] = c2_valid[hit] && c2_age[hit][15];
+      c2_age_in_window[hit] = c2_age[hit][15:6] == 10'd0 && c2_age[hit][5:0] <= depth_now;
+      c2_in_window[hit] = c2_valid[hit] && c2_chosen_in_window[hit] && c2_age_in_window[hit];
+      c2_early[hit] = c2_valid[hit] && (c2_age[hit][15] || (!c2_chosen_in_window[hit] && c2_age_in_window[hit]));
       c2_bucket[hit] = c2_hit[hit][21:16];
       c2_bucket_mod12[hit] = 4'(c2_bucket[hit] % 6'd12);
       c2_onehot[hit] = c2_in_window[hit] ? (BUCKETS'(1) << c2_bucket[hit]) : '0;
@@ -880,6 +896,14 @@ module eoc_slot_alloc
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_checks
     a_one_write: assert property (@(posedge clock) disable iff (!checks_armed) popped[bank] <= 3'd1);
     a_fits: assert property (@(posedge clock) disable iff (!checks_armed) broadcast_count[bank] <= bank_free[bank]);
+  end
+
+  // A hit in the window at its group select found its bucket free, and the bucket closes again only as
+  // the hit's time leaves the window, so the busy test above never drops a hit outside a restart.
+  for (genvar hit = 0; hit < 4; hit++) begin : g_hit_checks
+    a_busy_unseen: assert property (@(posedge clock) disable iff (!checks_armed)
+      c3_valid[hit] && c3_in_window[hit] && !c3_drop && c3_age[hit][15:6] == 10'd0 && c3_age[hit][5:0] <= depth_now
+      |-> !busy[c3_bucket[hit]]);
   end
 
   for (genvar bucket = 0; bucket < BUCKETS; bucket++) begin : g_bucket_checks

@@ -199,6 +199,7 @@ module solapur_eoc (
   logic [BUCKETS-1:0]     bucket_busy_next;
   logic [GROUPS-1:0]      group_valid;
   logic [GROUPS-1:0][47:0] group_hit;
+  logic [GROUPS-1:0]      group_in_window;
   logic                   group_ready;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -213,6 +214,7 @@ module solapur_eoc (
       .bucket_busy_next(bucket_busy_next),
       .group_valid     (group_valid[group]),
       .group_hit       (group_hit[group]),
+      .group_in_window (group_in_window[group]),
       .group_ready     (group_ready)
     );
   end
@@ -265,6 +267,7 @@ module solapur_eoc (
     .scan_enable     (scan_en),
     .group_valid     (group_valid),
     .group_hit       (group_hit),
+    .group_in_window (group_in_window),
     .group_ready     (group_ready),
     .sync_now        (now),
     .sync_step       (time_step),

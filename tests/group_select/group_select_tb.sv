@@ -17,6 +17,7 @@ module group_select_tb;
   logic [63:0]      bucket_busy_next = '1;
   logic             group_valid;
   logic [47:0]      group_hit;
+  logic             group_in_window;
   logic             group_ready = 1'b1;
   logic             scan_enable = 1'b0;   // +scan_enable opens the clock gate
 
@@ -60,6 +61,7 @@ module group_select_tb;
   logic [63:0]      model_busy;
   logic             model_valid;
   logic [47:0]      model_hit;
+  logic             model_in_window;  // the window test of the chosen head, carried with it
   logic [3:0]       model_take;
   logic [1:0]       model_first;
   int               fills_in_stall;
@@ -114,6 +116,7 @@ module group_select_tb;
     if (load) begin
       model_valid = chosen >= 0;
       model_hit = chosen >= 0 ? head_hit[chosen] : model_hit;
+      model_in_window = chosen >= 0 ? in_window(head_hit[chosen], model_window) : model_in_window;
       if (chosen >= 0) model_first = 2'(chosen + 1);
     end
     model_window = window_next;
@@ -125,15 +128,20 @@ module group_select_tb;
     seen_hit = group_hit;
     check(group_valid == model_valid, $sformatf("group_valid %0b, expected %0b", group_valid, model_valid));
     if (model_valid) check(group_hit == model_hit, $sformatf("group_hit %h, expected %h", group_hit, model_hit));
+    if (model_valid) begin
+      check(group_in_window == model_in_window, $sformatf("group_in_window %0b, expected %0b", group_in_window,
+                                                          model_in_window));
+    end
     check(head_take == model_take, $sformatf("head_take %b, expected %b", head_take, model_take));
   endtask
 
   // GATED HIT REGISTER
-  // At every edge group_hit must show what the edge before left in it: the chosen head where C1 loaded
-  // one, its old value where C1 was stalled or no lane had a head. Where heads wait on busy buckets and
-  // none is chosen, C1 empties and may keep or clear its hit.
-  logic [47:0] hit_held;
-  logic [47:0] hit_loaded;
+  // At every edge group_hit and group_in_window must show what the edge before left in them: the chosen
+  // head where C1 loaded one, their old value where C1 was stalled or no lane had a head. Where heads
+  // wait on busy buckets and none is chosen, C1 empties and may keep or clear its hit.
+  logic [48:0] hit_value;
+  logic [48:0] hit_held;
+  logic [48:0] hit_loaded;
   int          hit_kind;          // 0 hold, 1 load, 2 either
   bit          hit_empty;
   bit          hit_armed = 1'b0;
@@ -151,10 +159,11 @@ module group_select_tb;
     end else begin
       bit load;
       bit heads;
+      hit_value = {group_in_window, group_hit};
       if (hit_armed) begin
         bit ok;
-        ok = hit_kind == 0 ? group_hit === hit_held : hit_kind == 1 ? group_hit === hit_loaded
-             : group_hit === hit_held || group_hit === hit_loaded;
+        ok = hit_kind == 0 ? hit_value === hit_held : hit_kind == 1 ? hit_value === hit_loaded
+             : hit_value === hit_held || hit_value === hit_loaded;
         if (!ok && hit_kind == 0 && !check_holds) begin
           gate_open_loads++;
         end else if (!ok) begin
@@ -162,10 +171,10 @@ module group_select_tb;
           if (gate_errors <= 5) begin
             $display("FAIL %0t: group_hit %s (%h, held %h, input %h)", $time,
                      hit_kind == 1 ? "did not load" : hit_empty ? "reloaded while empty" : "reloaded while stalled",
-                     group_hit, hit_held, hit_loaded);
+                     hit_value, hit_held, hit_loaded);
           end
         end else if (hit_held !== hit_loaded) begin
-          if (hit_kind == 2 && group_hit === hit_loaded) gate_waiting_clears++;
+          if (hit_kind == 2 && hit_value === hit_loaded) gate_waiting_clears++;
           if (hit_kind == 1) gate_loads++;
           if (hit_kind == 0 && check_holds) gate_holds++;
           if (hit_kind == 0 && check_holds && hit_empty) gate_empty_holds++;
@@ -173,8 +182,8 @@ module group_select_tb;
       end
       load = !group_valid || group_ready;
       heads = (head_valid & ~head_take) != 4'b0000;
-      hit_held = group_hit;
-      hit_loaded = dut.chosen_hit;
+      hit_held = hit_value;
+      hit_loaded = {dut.chosen_in_window, dut.chosen_hit};
       hit_kind = !load ? 0 : dut.grant != 4'b0000 ? 1 : heads ? 2 : 0;
       hit_empty = load && !heads;
       hit_armed = 1'b1;
@@ -269,6 +278,7 @@ module group_select_tb;
     model_busy = '1;
     model_valid = 1'b0;
     model_hit = '0;
+    model_in_window = 1'b0;
     model_take = '0;
     model_first = '0;
     fills_in_stall = 0;

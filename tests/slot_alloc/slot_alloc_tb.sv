@@ -24,11 +24,23 @@ module slot_alloc_tb;
   logic [15:0]       window_next;
   logic [63:0]       bucket_busy_next;
   logic [63:0]       bucket_busy;
+  logic [15:0]       window_now;
+  logic [3:0]        group_in_window;
 
-  // A group select's registered copy of the busy flags.
+  // A group select's registered copies of the window and the busy flags, and its window test of each hit
+  // offered.
   always @(posedge dut_clock or negedge reset_n) begin
-    if (!reset_n) bucket_busy <= '1;
-    else bucket_busy <= bucket_busy_next;
+    if (!reset_n) begin
+      bucket_busy <= '1;
+      window_now <= '0;
+    end else begin
+      bucket_busy <= bucket_busy_next;
+      window_now <= window_next;
+    end
+  end
+
+  always_comb begin
+    for (int hit = 0; hit < 4; hit++) group_in_window[hit] = 16'(window_now - group_hit[hit][31:16]) < 16'd64;
   end
   logic [3:0]        write_valid;
   logic [3:0][3:0]   write_bank;
@@ -125,8 +137,8 @@ module slot_alloc_tb;
 
   function automatic field_t gate_value(input string group, input int index);
     case (group)
-      "skid": return field_t'(dut.skid_hit[index]);
-      "C2": return field_t'(dut.c2_hit[index]);
+      "skid": return field_t'({dut.skid_chosen_in_window[index], dut.skid_hit[index]});
+      "C2": return field_t'({dut.c2_chosen_in_window[index], dut.c2_hit[index]});
       "C3": return field_t'({dut.c3_hit[index], dut.c3_bucket[index], dut.c3_bucket_mod12[index], dut.c3_rank[index]});
       "C3 flags": return field_t'({dut.c3_in_window[index], dut.c3_early[index], dut.c3_onehot[index]});
       "C3 increment": return field_t'(dut.c3_increment[index]);
@@ -201,6 +213,7 @@ module slot_alloc_tb;
       bit          c2_loads;
       logic [3:0]  c2_source_valid;
       logic [3:0][47:0] c2_source;
+      logic [3:0]  c2_source_in_window;
       bit          c3_loads;
       bit          c4_loads;
       foreach (expectations[i]) gate_compare(expectations[i]);
@@ -209,15 +222,17 @@ module slot_alloc_tb;
       // skid: a beat that C2 cannot take
       skid_loads = !dut.skid_full && !dut.c2_accept && dut.beat_valid != 4'b0000;
       for (int hit = 0; hit < 4; hit++) begin
-        gate_expect("skid", hit, field_t'(group_hit[hit]), slot_kind(skid_loads, dut.beat_valid[hit], 1'b1), 1'b0);
+        gate_expect("skid", hit, field_t'({group_in_window[hit], group_hit[hit]}),
+                    slot_kind(skid_loads, dut.beat_valid[hit], 1'b1), 1'b0);
       end
 
       // C2: the skid's beat first, else the beat on the inputs
       c2_loads = dut.c2_accept;
       c2_source_valid = dut.skid_full ? dut.skid_valid : dut.beat_valid;
       c2_source = dut.skid_full ? dut.skid_hit : group_hit;
+      c2_source_in_window = dut.skid_full ? dut.skid_chosen_in_window : group_in_window;
       for (int hit = 0; hit < 4; hit++) begin
-        gate_expect("C2", hit, field_t'(c2_source[hit]),
+        gate_expect("C2", hit, field_t'({c2_source_in_window[hit], c2_source[hit]}),
                     slot_kind(c2_loads, c2_source_valid[hit], c2_source_valid != 4'b0000),
                     c2_loads && c2_source_valid == 4'b0000);
       end
