@@ -97,8 +97,8 @@ set slew_margin 20                       ;# percent of the limits kept in hand b
 set cap_margin 20
 
 # CRC STAGE
-set crc_header_registers {u_drain.drain_header_crc*}
-set crc_part_registers {u_drain.xfer_crc_part*}
+set crc_header_registers {u_drain.g_drain_header*.crc*}
+set crc_part_registers {u_drain.xfer_crc_part* u_drain.g_xfer_header*.g_crc.crc*}
 set crc_stage_density 0.6
 
 # RESET INPUTS
