@@ -10,6 +10,7 @@ module eoc_drain
   input  logic [1:0][15:0]  closure_time,
   input  logic [1:0][5:0]   closure_count,
   input  logic [1:0][9:0]   closure_overflow,
+  input  logic [1:0]        closure_empty,      // set only for a closure of no hit
   output logic [1:0]        closure_take,       // bit 1 only with bit 0
   output logic [1:0]        bucket_release,     // bit 1 only with bit 0
   output logic [11:0]       read_enable,
@@ -73,7 +74,7 @@ module eoc_drain
     start = (remaining == 6'd0) && closure_valid[0] && (header_available != '0) && (words_now >= 4'(WORDS_PER_HIT));
     start_behind = (remaining == 6'd1) && closure_valid[0] && (header_available != '0) && (hit_available != 4'd0)
                    && (words_now >= 4'(2 * WORDS_PER_HIT));
-    start_second = start && (closure_count[0] == 6'd0) && closure_valid[1] && (header_available >= header_credit_t'(2))
+    start_second = start && closure_empty[0] && closure_valid[1] && (header_available >= header_credit_t'(2))
                    && (words_now >= 4'(2 * WORDS_PER_HIT));
     starts = 2'(start || start_behind) + 2'(start_second);
     words_after_header = start ? words_now - 4'(WORDS_PER_HIT) : words_now;

@@ -24,6 +24,7 @@ module eoc_slot_alloc
   output logic [1:0][15:0]       closure_time,
   output logic [1:0][5:0]        closure_count,
   output logic [1:0][9:0]        closure_overflow,
+  output logic [1:0]             closure_empty,     // registered, exact whenever it is set
   input  logic [1:0]             closure_take,      // bit 1 only with bit 0
   input  logic [1:0]             bucket_release,    // bit 1 only with bit 0
   output logic [2:0]             late_events,
@@ -815,6 +816,29 @@ module eoc_slot_alloc
     end
   end
 
+  // EMPTY FLAGS OF THE OFFER
+  // The drain starts the second closure only behind an empty head, and that take clears the counters,
+  // so the zero test behind the count mux would close a loop through both units. The flags are
+  // registered a cycle ahead for the four buckets from the head, and the cycle's take picks the two
+  // that the next offer shows. An offered closure's count never grows, so a set flag is exact; an
+  // overrun can empty a counter after its flag was registered, which only costs the second start.
+  logic [3:0] ahead_empty;
+  logic [1:0] taken;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      ahead_empty <= '0;
+      taken <= '0;
+    end else begin
+      for (int ahead = 0; ahead < 4; ahead++) begin
+        ahead_empty[ahead] <= fill[head_time[5:0] + 6'(ahead)] == 6'd0;
+      end
+      taken <= 2'(take[0]) + 2'(take[1]);
+    end
+  end
+
+  assign closure_empty = {ahead_empty[taken + 2'd1], ahead_empty[taken]};
+
   assign closure_bucket = {second_bucket, head_time[5:0]};
   assign closure_time = {head_time + 16'd1, head_time};
   assign closure_count = {fill_after[head_time[5:0]], fill[head_time[5:0]]};
@@ -911,6 +935,8 @@ module eoc_slot_alloc
   a_time_events: assert property (@(posedge clock) disable iff (!checks_armed) !(time_step && time_restart));
   a_take_offered: assert property (@(posedge clock) disable iff (!checks_armed) closure_take[0] |-> closure_valid[0]);
   a_take_second: assert property (@(posedge clock) disable iff (!checks_armed) closure_take[1] |-> closure_take[0] && closure_valid[1]);
+  a_empty_exact: assert property (@(posedge clock) disable iff (!checks_armed)
+    !reopen && closure_valid[0] && closure_empty[0] |-> closure_count[0] == 6'd0);
   a_offer_order: assert property (@(posedge clock) disable iff (!checks_armed) closure_valid[1] |-> closure_valid[0]);
   a_release_taken: assert property (@(posedge clock) disable iff (!checks_armed) bucket_release[0] |-> release_time != head_time);
   a_release_second: assert property (@(posedge clock) disable iff (!checks_armed)

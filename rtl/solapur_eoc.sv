@@ -252,6 +252,7 @@ module solapur_eoc (
   logic [1:0][15:0]  closure_time;
   logic [1:0][5:0]   closure_count;
   logic [1:0][9:0]   closure_overflow;
+  logic [1:0]        closure_empty;
   logic [1:0]        closure_take;
   logic [1:0]        bucket_release;
   logic [2:0]        late_events;
@@ -284,6 +285,7 @@ module solapur_eoc (
     .closure_time    (closure_time),
     .closure_count   (closure_count),
     .closure_overflow(closure_overflow),
+    .closure_empty   (closure_empty),
     .closure_take    (closure_take),
     .bucket_release  (bucket_release),
     .late_events     (late_events),
@@ -338,6 +340,7 @@ module solapur_eoc (
     .closure_time        (closure_time),
     .closure_count       (closure_count),
     .closure_overflow    (closure_overflow),
+    .closure_empty       (closure_empty),
     .closure_take        (closure_take),
     .bucket_release      (bucket_release),
     .read_enable         (read_enable),

@@ -16,6 +16,9 @@ module drain_rate_tb;
   logic [1:0][5:0]   closure_count = '0;
   logic [1:0][9:0]   closure_overflow = '0;
   logic [1:0]        closure_take;
+  logic [1:0]        closure_empty;
+
+  assign closure_empty = {closure_count[1] == 6'd0, closure_count[0] == 6'd0};
   logic [1:0]        bucket_release;
   logic [11:0]       read_enable;
   logic [11:0][7:0]  read_word;
@@ -43,6 +46,7 @@ module drain_rate_tb;
     .closure_time        (closure_time),
     .closure_count       (closure_count),
     .closure_overflow    (closure_overflow),
+    .closure_empty       (closure_empty),
     .closure_take        (closure_take),
     .bucket_release      (bucket_release),
     .read_enable         (read_enable),

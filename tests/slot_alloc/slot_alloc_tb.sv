@@ -52,6 +52,7 @@ module slot_alloc_tb;
   logic [1:0][15:0]  closure_time;
   logic [1:0][5:0]   closure_count;
   logic [1:0][9:0]   closure_overflow;
+  logic [1:0]        closure_empty;
   logic [1:0]        closure_take;
   logic [1:0]        bucket_release;
   logic [2:0]        late_events;
@@ -394,7 +395,25 @@ module slot_alloc_tb;
   int          frame_serials [$];
 
   assign closure_take[0] = drain_enable && !reading && closure_valid[0];
-  assign closure_take[1] = closure_take[0] && closure_count[0] == 6'd0 && closure_valid[1];
+  assign closure_take[1] = closure_take[0] && closure_empty[0] && closure_valid[1];
+
+  // An empty flag on an offer must be exact, and an empty offer must show it at least sometimes.
+  int empty_offers = 0;
+  int empty_flags = 0;
+
+  always @(posedge dut_clock) begin
+    if (reset_n) begin
+      for (int k = 0; k < 2; k++) begin
+        if (closure_valid[k] && closure_empty[k]) begin
+          empty_flags++;
+          check(closure_count[k] == 6'd0, $sformatf("offer %0d flagged empty with %0d hits", k, closure_count[k]));
+        end
+        if (closure_valid[k] && closure_count[k] == 6'd0) begin
+          empty_offers++;
+        end
+      end
+    end
+  end
 
   always @(posedge dut_clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -1002,6 +1021,8 @@ module slot_alloc_tb;
     check_gates();
     $display("closures taken with the one after them: %0d", double_takes);
     check(double_takes > 0, "no empty head taken with the closure after it");
+    $display("empty offers: %0d, flagged empty: %0d", empty_offers, empty_flags);
+    check(empty_flags > 0, "no offer flagged empty");
     $display("%0d passed, %0d failed", checks - errors, errors);
     $finish;
   end

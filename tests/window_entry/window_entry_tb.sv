@@ -38,13 +38,14 @@ module window_entry_tb;
   logic [3:0][7:0]   write_word;
   logic [3:0][47:0]  write_hit;
   logic [11:0][2:0]  bank_free;
-  logic              closure_valid;
-  logic [5:0]        closure_bucket;
-  logic [15:0]       closure_time;
-  logic [5:0]        closure_count;
-  logic [9:0]        closure_overflow;
-  logic              closure_take;
-  logic              bucket_release;
+  logic [1:0]        closure_valid;
+  logic [1:0][5:0]   closure_bucket;
+  logic [1:0][15:0]  closure_time;
+  logic [1:0][5:0]   closure_count;
+  logic [1:0][9:0]   closure_overflow;
+  logic [1:0]        closure_empty;
+  logic [1:0]        closure_take;
+  logic [1:0]        bucket_release;
   logic [2:0]        late_events;
   logic [2:0]        early_events;
   logic [2:0]        overflow_events;
@@ -95,6 +96,7 @@ module window_entry_tb;
     .closure_time    (closure_time),
     .closure_count   (closure_count),
     .closure_overflow(closure_overflow),
+    .closure_empty   (closure_empty),
     .closure_take    (closure_take),
     .bucket_release  (bucket_release),
     .late_events     (late_events),
@@ -235,25 +237,26 @@ module window_entry_tb;
   int          slow_delay = 0;
   int          frames = 0;
 
-  assign closure_take = !reading && closure_valid;
+  // one closure at a time
+  assign closure_take = {1'b0, !reading && closure_valid[0]};
 
   always @(posedge dut_clock or negedge reset_n) begin
     if (!reset_n) begin
       reading <= 1'b0;
       read_enable <= '0;
-      bucket_release <= 1'b0;
+      bucket_release <= '0;
     end else begin
       bit active;
       active = reading;
       read_enable <= '0;
-      bucket_release <= 1'b0;
-      if (closure_take) begin
+      bucket_release <= '0;
+      if (closure_take[0]) begin
         frames++;
-        frame_time = closure_time;
-        frame_bucket = closure_bucket;
-        frame_count = int'(closure_count);
+        frame_time = closure_time[0];
+        frame_bucket = closure_bucket[0];
+        frame_count = int'(closure_count[0]);
         next_slot = 0;
-        wait_left = closure_time == slow_time ? slow_delay : 0;
+        wait_left = closure_time[0] == slow_time ? slow_delay : 0;
         active = 1'b1;
       end else if (active && wait_left > 0) begin
         wait_left--;
@@ -269,8 +272,8 @@ module window_entry_tb;
           end
         end
       end
-      if (active && !closure_take && wait_left == 0 && next_slot == frame_count) begin
-        bucket_release <= 1'b1;
+      if (active && !closure_take[0] && wait_left == 0 && next_slot == frame_count) begin
+        bucket_release <= 2'b01;
         active = 1'b0;
       end
       reading <= active;
