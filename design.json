@@ -165,9 +165,7 @@
    "+test=reset_sweep +seed=7",
    "+test=lanes +seed=8",
    "+test=registers +seed=9",
-   "+test=findings +seed=10",
-   "+test=drain_rate +seed=11",
-   "+test=window_edge +seed=12"
+   "+test=findings +seed=10"
   ],
   "defines": [
    "FUNCTIONAL"

@@ -159,7 +159,7 @@ made since are listed under Releases.
 |---|---|
 | rtl/ | SystemVerilog RTL, `solapur_eoc.sv` at the top |
 | tb/, model/ | testbench and reference model; `model/protocol` holds the Murphi models |
-| tests/ | unit simulations, each with a `run.sh`; the lane capture and scan shift benches of the netlist |
+| tests/ | unit simulations and the port-level bench `tests/ports`, each with a `run.sh`; the lane capture and scan shift benches of the netlist |
 | constraints/ | SDC for the `func` and `shift` modes |
 | flow/ | floorplan, scan, power grid, placement, clock tree, routing, extraction, ECO, report and view stages in OpenROAD Tcl; the GDS merge and pictures in KLayout |
 | eco/ | the spare cell stage and the metal-only ECO on release 1.2's routed layout, their scratch routing and splice, and the lists they read |
