@@ -342,6 +342,53 @@ foreach inst $macros {
 }
 if {$read_registers != $banks * 48} { error "placed $read_registers read registers, expected [expr {$banks * 48}]" }
 
+# BANK QUEUE REGISTERS
+# Left to the placer, a bank's write queue can land on the far side of its SRAM row, and every queue
+# bit then crosses the row to the data pins. Each queue entry therefore stands in two rows behind the
+# read registers, one bit under each data input pin, and the address words of the queue stand in the
+# gap at the address pins. Slot allocation's broadcast reaches the queues inside the router band.
+set queue_registers 0
+foreach inst $macros {
+    if {![regexp {^(g_bank\[[0-9]+\]\.u_port)\.} [plain [$inst getName]] -> port]} { error "no bank port for [plain [$inst getName]]" }
+    set box [$inst getBBox]
+    set macro_left [microns [$box xMin]]
+    set below [expr {[$inst getOrient] eq "R0"}]
+    set heights {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] < [$box xMin] || [$row_box xMin] > [$box xMax]} continue
+        if {$below && [microns [$row_box yMax]] <= [microns [$box yMin]] - $sram_halo + 0.01} { lappend heights [microns [$row_box yMin]] }
+        if {!$below && [microns [$row_box yMin]] >= [microns [$box yMax]] + $sram_halo - 0.01} { lappend heights [microns [$row_box yMin]] }
+    }
+    set heights [lsort -unique -real $heights]
+    if {$below} { set heights [lreverse $heights] }
+    set address_x {}
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set pin_box [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry]
+        set pin_x [expr {$macro_left + [microns [[lindex $pin_box 0] xMin]]}]
+        if {[regexp {^A_ADDR\[[0-9]+\]$} $pin]} { lappend address_x $pin_x }
+        if {![regexp {^A_DIN\[([0-9]+)\]$} $pin -> bit]} continue
+        for {set entry 0} {$entry < $bank_queue_depth} {incr entry} {
+            set register [find_inst "$port.queue_hit\[[expr {$entry * 48 + $bit}]\]\$_DFFE_PP_"]
+            set row [row_at [expr {$pin_x - 6.0}] [lindex $heights [expr {2 + 2 * $entry + $bit % 2}]]]
+            put $register [expr {$pin_x - 6.0}] $row
+            incr queue_registers
+        }
+    }
+    set centre [expr {([tcl::mathfunc::min {*}$address_x] + [tcl::mathfunc::max {*}$address_x]) / 2.0}]
+    for {set index 0} {$index < $bank_queue_depth * 8} {incr index} {
+        set register [find_inst "$port.queue_word\[$index\]\$_DFFE_PP_"]
+        set width [twin_width $register]
+        set x [expr {$centre - $width - 0.5 + ($width + 1.0) * ($index % 2)}]
+        put $register $x [row_at $x [lindex $heights [expr {2 + $index / 2}]]]
+        incr queue_registers
+    }
+}
+if {$queue_registers != $banks * $bank_queue_depth * 56} {
+    error "placed $queue_registers queue registers, expected [expr {$banks * $bank_queue_depth * 56}]"
+}
+
 # REPORT
 set report [open $out/floorplan.txt w]
 puts $report [format "cell_area_um2 %.0f" $cell_area]

@@ -42,6 +42,7 @@ set bank_gap 75.0
 set sram_halo 10.0
 set lanes 16
 set banks 12
+set bank_queue_depth 4                   ;# entries, as BANK_QUEUE_DEPTH in the RTL
 set row_banks 6
 
 # PINS
