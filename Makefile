@@ -6,24 +6,21 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
-include eco/eco.mk
 include flow/views.mk
 include tools/sim.mk
 include tools/equiv.mk
 
-.PHONY: test unit function slack routed model early signoff signoff-base lane-margins clock-figures clock-gates held-gates views clean
+.PHONY: test unit function slack routed model early signoff lane-margins clock-figures clock-gates held-gates views clean
 
 # CI ENTRY
 # The simulations, the early sign-off run and the equivalence proof's own synthesis run at a lower
 # priority and, on twelve processors or more, on the last five (seven from fifteen on), so that the
 # flow, which sets CI's run time, keeps its eight cores. CI gives make a job for each of them beside the flow's stage, since a flow
-# stage that waits for a job slot waits for the longest simulation. The ECO stages of releases 1.3 and
-# 1.3.1 follow the flow, with their routed slack and floorplan checks. The scan shift runs with the
-# whole sign-off.
+# stage that waits for a job slot waits for the longest simulation. The scan shift runs with the whole
+# sign-off.
 SIM_CPUS := $(shell n=$$(nproc); s=$$([ $$n -ge 15 ] && echo 7 || echo 5); [ $$n -ge 12 ] && echo $$((n - s))-$$((n - 1)))
 BESIDE_FLOW := nice -n 10 $(if $(SIM_CPUS),taskset -c $(SIM_CPUS))
-test: unit function reset-x flow-check slack routed early equiv eco-routed-spares eco-routed-metal \
-	floorplan-check-spares floorplan-check-metal
+test: unit function reset-x flow-check slack routed early equiv
 
 # UNIT SIMULATIONS
 UNIT_TESTS := $(sort $(wildcard tests/*/run.sh))
@@ -74,11 +71,8 @@ early: $(PLACED_DEF)
 	$(BESIDE_FLOW) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF (outside CI)
-# Release 1.3 (spares) and release 1.3.1 (the metal-only ECO) are signed off in turn, each with the
-# project's own checks on its layout. signoff-base signs off release 1.2's own layout, as its commit did.
-signoff: signoff-spares signoff-metal
-
-signoff-base: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
+# The flow's layout, then the project's own checks on it and on the sign-off run's parasitics.
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
 	$(MAKE) lane-margins clock-figures lane-capture routed scan-shift equiv || status=1; \
 	exit $$status

@@ -2,6 +2,8 @@
 # The base is the release 1.2 layout, built by the flow from rtl/, constraints/ and flow/ as they were
 # released; its DEF and netlist must carry the sums in eco/base.sha256. Release 1.3 adds spare cells in
 # its filler space, release 1.3.1 mends the missed aims with those spares and new wires only.
+# These stages are not part of the build: the flow here no longer gives the release 1.2 layout. They run
+# at commit 0faf8d5, where the Makefile includes this file (make spares, make metal, make signoff).
 
 ECO_BUILD := build/eco
 ECO_BASE := $(ECO_BUILD)/base/checked
@@ -22,8 +24,8 @@ METAL_DB := $(METAL_FINAL)/route.odb
 METAL_NETLIST := $(METAL_FINAL)/$(TOP).v
 METAL_GDS := $(METAL_FINAL)/$(TOP).gds
 
-SPARES_CONFIG := signoff/$(TOP)_spares.toml
-METAL_CONFIG := signoff/$(TOP)_metal.toml
+SPARES_CONFIG := eco/$(TOP)_spares.toml
+METAL_CONFIG := eco/$(TOP)_metal.toml
 ECO_SCRIPTS := eco/route_held.tcl eco/splice.py eco/finish.tcl $(FLOW_SETTINGS)
 
 .PHONY: eco-base spares metal eco-singles signoff-spares signoff-metal eco-reports-spares eco-reports-metal

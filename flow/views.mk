@@ -1,12 +1,11 @@
 VIEWS := build/views
 
 # RELEASED LAYOUT
-# The views are those of the released layout: release 1.3, the spare cell stage's, and the parasitics of
-# its whole sign-off run.
-RELEASE_DEF ?= $(SPARES_DEF)
-RELEASE_GDS ?= $(SPARES_GDS)
-RELEASE_CONFIG ?= $(SPARES_CONFIG)
-RELEASE_RUN ?= spares
+# The views are those of the flow's layout and the parasitics of its whole sign-off run.
+RELEASE_DEF ?= $(FINAL_DEF)
+RELEASE_GDS ?= $(FINAL_GDS)
+RELEASE_CONFIG ?= $(SIGNOFF_CONFIG)
+RELEASE_RUN ?= full
 VIEWS_RUN := build/views_run
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES := func shift
