@@ -121,13 +121,15 @@ Bucket store
 ------------
 
 The core keeps the current time ``now``, taken from the timestamp generator. The age of a hit is
-``now`` minus its coarse time, modulo 2\ :sup:`16`, at the moment it is sorted, which is when the core
-takes it from its lane buffer.
+``now`` minus its coarse time, modulo 2\ :sup:`16`, in the core cycle in which it is sorted, which is
+the cycle in which the core takes it from its lane buffer.
 
-The core's ``now`` follows ``ts_gray`` 5 to 7 core cycles after it changes. A hit that nothing holds is
-sorted 10 to 12 core cycles after its last word reaches the pins, and up to three cycles later when other
-lanes of its group offer hits in the same cycles. Whether a hit is early is judged one core cycle before
-it is sorted, so a hit that enters the window in that cycle is counted in ``EARLY``.
+The ``now`` that sorts hits takes a new time at a core edge 6 to 8 core cycles after ``ts_gray``
+changes, and ``NOW`` shows each time two core cycles before it. A hit that nothing holds is sorted in the
+core cycle that begins at an edge 7 to 9 core cycles after its last word reaches the pins, and up to
+three cycles later when other lanes of its group offer hits in the same cycles. A hit that is ahead of
+the window when it is sorted is counted in ``EARLY``, also when ``now`` reaches its time before it would
+be stored.
 
 .. list-table::
    :header-rows: 1
@@ -155,9 +157,10 @@ count is kept). A frame that has started is always completed.
 
 Any change of ``now`` other than a step of one, and the end of a bunch reset, is a time restart, counted
 in ``RESTART``. Two bunch resets less than four core cycles (26 ns) apart may count as one restart. At a
-restart, hits that have been sorted but not yet stored are dropped and counted as late, and every time of the window closes
-in ring order (oldest time first). A bucket that still waits to send an earlier closure keeps it and also
-sends an empty frame for its current time, so frame times between two restarts are consecutive.
+restart, hits that have been sorted but not yet stored are dropped and counted as late, and every time of
+the window closes in ring order (oldest time first). A bucket that still waits to send an earlier closure
+keeps it and also sends an empty frame for its current time, so frame times between two restarts are
+consecutive.
 
 No hit is stored until every closed bucket has been read out. Meanwhile heads in the window wait in their
 lane buffers, and every other hit that is sorted is dropped and counted as late, early ones too. A restart
@@ -225,13 +228,15 @@ The register port is a four-phase handshake on ``clk_reg``. Inputs are sampled o
    low.
 
 ``reg_ack`` rises at the fourth ``clk_reg`` edge after the edge that first samples ``reg_req`` high (at
-the seventh at most for a request raised in the first cycles after a reset ends), and falls at the edge
-after the one that samples ``reg_req`` low. While ``rst_core_n`` or its synchronized copy is asserted, no
-access is performed and ``reg_ack`` is low. A request that is pending at that time, or raised during it,
-is performed once after the reset ends, and ``reg_ack`` rises at the sixth ``clk_reg`` edge after
-``rst_core_n`` rises. If ``reg_ack`` had risen before ``rst_core_n`` was asserted, the access was
-performed before the reset (which then undoes a write), and ``reg_ack`` rises again after the reset while
-``reg_req`` is still high, without a second access.
+the seventh at most for a request first sampled in the first edges after a reset ends), and falls at the
+edge after the one that first samples ``reg_req`` low. While ``rst_core_n`` or its synchronized copy is
+asserted, no access is performed and ``reg_ack`` is low. A request that is pending at that time, or
+raised during it, is performed once after the reset ends, and ``reg_ack`` rises at the sixth ``clk_reg``
+edge after ``rst_core_n`` rises. If ``reg_ack`` had risen before ``rst_core_n`` was asserted, the access
+was performed before the reset (which then undoes a write), and ``reg_ack`` rises again at the third edge
+after the reset while ``reg_req`` is still high, without a second access. Edges after a reset count from
+the first ``clk_reg`` edge after its pin rises, and a pin that rises too close to that edge can move them
+one edge later.
 
 After ``rst_reg_n`` the port waits until the core has finished any access that was in progress before it
 takes the next request. An access interrupted by ``rst_reg_n`` may or may not have been performed. A
@@ -325,8 +330,9 @@ reach the counter in the core cycle in which the write takes effect are counted 
 event is lost or counted twice. A read returns the value of one core cycle. Lane counters reach the core
 about four core cycles after their events. ``LATE``, ``EARLY``, ``OVERFLOW`` and ``HITS`` count a hit
 four core cycles after the cycle in which slot allocation decides its outcome, ``OVERRUN`` counts a
-discarded bucket three cycles after its discard, and ``RESTART`` counts a restart four cycles after the
-time synchronizer detects it. A read can therefore miss the events of the last four core cycles (26 ns).
+discarded bucket three cycles after its discard, ``RESTART`` counts a restart four cycles after the
+time synchronizer detects it, and ``FRAMES`` counts a frame one cycle after its strobe rises at the
+pins. A read can therefore miss the events of the last four core cycles (26 ns).
 
 Where requests meet
 -------------------
@@ -341,6 +347,10 @@ Where requests meet
      - all are stored, in consecutive slots, until the bucket is full; their order in the frame is free
    * - a hit whose time leaves the window (its bucket closes) in the cycle in which it would be stored
      - dropped and counted as late
+   * - a hit whose time enters the window after it has been sorted
+     - dropped and counted as early
+   * - two frames that start in one core cycle
+     - two strobes are high, and ``FRAMES`` counts both
    * - a bank write and a bank read in one cycle
      - not visible outside: the read goes first and the write lands later, before the drain can read it
    * - a register write to a counter that events reach in the same cycle

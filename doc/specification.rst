@@ -130,18 +130,17 @@ and a saturation per counter.
 Slot allocation registers the time synchronizer's ``now``, step and restart in a time stage of its own
 before C2 and C3 use them, because the synchronizer sits across the die. Every check in slot allocation
 therefore sees the time one core cycle after the synchronizer takes it, and the group selects' copies
-see it one cycle later still. A hit is sorted against the group select's copy, so a time reaches
-sorting six to seven core cycles after it appears on ``ts_gray`` (three synchronizer stages, one
-agreeing sample, the time stage and the copy).
+see it one cycle later still. A hit is sorted against the group select's copy (Time and hit latency
+below).
 
-C2 and C3 check the window again because now can step while a hit waits in the skid or C2 (held by a
-stall) or moves on, and a hit whose time has left the window in the meantime is dropped and counted as
-late. No hit is allocated to a bucket in the cycle in which it closes. The busy test in C3 drops no hit
-outside a restart. A hit that is in the window there was in the window with its bucket free when it was
-chosen, and that bucket closes again only as the hit's own time leaves the window, which the age test
-sees. The test stays because it keeps slot allocation out of a bucket that the drain owns whatever the
-group selects send, which the Bucket store model check assumes, and an assertion in simulation checks
-that it never drops a hit.
+C2 and C3 check the window again because now can step while a hit waits in the C1 register, the skid or
+C2 (held by a stall) or moves on, and a hit whose time has left the window in the meantime is dropped and
+counted as late. No hit is allocated to a bucket in the cycle in which it closes. The busy test in C3
+drops no hit outside a restart. A hit that is in the window there was in the window with its bucket free
+when it was chosen, and that bucket closes again only as the hit's own time leaves the window, which the
+age test sees. The test stays because it keeps slot allocation out of a bucket that the drain owns
+whatever the group selects send, which the Bucket store model check assumes, and an assertion in
+simulation checks that it never drops a hit.
 
 The outcome of each hit in C3 (late, early, stored, overflow) is registered as one flag a hit and
 counted in the next cycle, and the register block registers the counts once more before it adds them,
@@ -182,6 +181,14 @@ count) and then reads the hits in slot order, up to two consecutive slots a cycl
 different banks. The read path is fixed, because a drain read never waits for a bank. Slot allocation
 offers the head closure and the one after it, so that the drain can start two in one cycle.
 
+The drain starts the second closure only behind an empty head, and each take clears its bucket's
+counters, so a zero test of the head's count behind the 64 to 1 count mux would close a loop from the
+head pointer through the drain's decision into every counter. Slot allocation therefore registers, a
+cycle ahead, whether each of the four buckets from the head is empty, and the cycle's take picks the two
+flags that the next offer carries. An offered closure's count never grows, so a set flag is exact. An
+overrun can empty an offered closure after its flag was registered, and the drain then starts that
+closure alone.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 90
@@ -211,7 +218,8 @@ the ones before it. It issues the read of a hit in the cycle that brings the hit
 register just as the framer reaches the hit's first word, and a header likewise reaches the framer's
 buffer in the cycle of its first position or the one before it. The framer therefore starts a frame at
 the first free position once its header is buffered, and the pacing brings each hit and each CRC by the
-position that it takes. While closures wait, every position is filled.
+position that it takes. While closures wait, every position is filled, except after an overrun has
+emptied an offered closure whose flag was clear.
 
 Eight words hold two items, so a transfer has one of these shapes:
 
@@ -337,21 +345,23 @@ Time and hit latency
 
 Whether a hit near a window edge is stored depends on two latencies, which the interface note gives. We
 count core edges from a change of ``ts_gray`` at the pins. The first stage of the Gray synchronizer takes
-the change at the first edge, or at the second when it falls too close to the first. The third stage
-shows it two edges later, the agreeing sample one edge after that, the synchronizer's now the next edge
-and slot allocation's time stage the edge after. Slot allocation therefore sees a new time 5 to 7 core
-cycles after ``ts_gray`` changes.
+the change at the first edge, which comes within a core cycle, or at the second when the change falls
+too close to the first. The third stage shows it two edges later, the agreeing sample one edge after
+that, the synchronizer's now (which ``NOW`` reads) the next edge, slot allocation's time stage the edge
+after and the group selects' copies one edge later still. Slot allocation therefore takes a new time 5
+to 7 core cycles after ``ts_gray`` changes, and the copies that sort hits 6 to 8.
 
 A hit's last word is on the falling lane edge, and a lane cycle is two core cycles. The delayed falling
 capture set takes the word, the next rising lane edge (one core cycle later) pairs it with the third
 word, the receiver assembles the hit at the rising edge after (three core cycles), and the buffer stores
 it and steps its write pointer at the one after that (five core cycles). The pointer crosses in two core
 edges, the first of them within a core cycle of the lane edge or one edge later. The head register loads
-at the third edge, C1 at the fourth, C2 at the fifth and C3 at the sixth, provided the head register is
-free and the selector takes the hit at once. The hit thus enters C3, where it is sorted, 10 to 12 core
-cycles after its last word reaches the pins. The round robin can hold it for up to three more cycles
-when the other three lanes of its group offer hits in the same cycles. The early test is made in C2, one
-cycle before C3.
+at the third edge, 7 to 9 core cycles after the last word reaches the pins. The group select sorts the
+hit in the cycle that this edge begins, against its copy of now in that cycle, provided that the head
+register was free and the round robin chooses the hit at once. The round robin can hold it for up to
+three more cycles when the other three lanes of its group offer hits in the same cycles. The hit then
+enters C1 at the next edge, C2 one edge later and C3 the edge after, which only check that its time has
+not left the window since.
 
 Bank queues and the start guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1294,11 +1304,12 @@ Each reset alone
      - Clears the core, every lane (both sides of each buffer, its counts and its receiver), the
        configuration and all counters. Every lane stays in reset afterwards until its enable bit is
        set. ``reg_ack`` falls at once, and the rest of the register side drops its internal request
-       two or three ``clk_reg`` edges later (see Register port across one-sided resets). The timestamp
-       generator runs on. After the reset now is 0 and the window holds that time alone. The first time
-       the core accepts is one time restart, counted in ``RESTART``, also when it is the end of a bunch
-       reset. It closes the one open bucket, whose frame for time 0 carries any hits of time 0 stored
-       meanwhile, and the window reopens at the current now once that frame has been read out.
+       at the third or fourth ``clk_reg`` edge after the pin falls (see Register port across
+       one-sided resets). The timestamp generator runs on. After the reset now is 0 and the window
+       holds that time alone. The first time the core accepts is one time restart, counted in
+       ``RESTART``, also when it is the end of a bunch reset. It closes the one open bucket, whose frame
+       for time 0 carries any hits of time 0 stored meanwhile, and the window reopens at the current now
+       once that frame has been read out.
    * - ``rst_bunch_n``
      - Clears the timestamp generator, which restarts at 0, so ``ts_gray`` is 0 during the reset. The
        core holds now while its copy of the reset is asserted and takes the end of the reset as a time
@@ -1362,9 +1373,12 @@ Register port across one-sided resets
 The port is a four-phase handshake of two levels, the request (register side) and the acknowledge (core
 side), each synchronized into the other domain. The rules:
 
-- A side starts a new request or acknowledge only after it has seen the other side's level low. Each
-  synchronizer is cleared to the value that means "not yet low", so a side that has been reset waits for
-  a real low of the other's level.
+- The register side starts a new request only after it has seen the acknowledge low. Its view of the
+  acknowledge counts as not yet low until the synchronizer has refilled after ``rst_reg_n``, so a
+  register side that has been reset waits for a real low of the acknowledge. The core side acknowledges
+  a request level that it sees high and lowers the acknowledge when it sees the level low. Its request
+  synchronizer clears to low, and the core reset is long enough (Minimum lengths) that the register
+  side has dropped its request before the core side samples it again.
 - ``reg_ack`` is cleared at once by a copy of the core reset (``eoc_reset_sync`` on ``clk_reg``) and
   stays low until that copy releases. It is the only register-side flop that this copy clears, because
   it feeds nothing but its pin.
@@ -1422,7 +1436,8 @@ Time restart and the restart hold
 A change of now other than a step of one, and the end of a bunch reset, is a time restart. The first
 time taken after a core reset is one too. At a restart:
 
-- hits in the slot allocation (skid registers, C2 and C3) are dropped and counted as late
+- hits in the group selects' C1 registers and in slot allocation (skid registers, C2 and C3) are
+  dropped and counted as late
 - every time of the window closes, in time order from the oldest. A bucket still waiting to send an
   earlier closure keeps it and also sends an empty frame for its current time, so the frame times
   between two restarts are consecutive. A restart never discards a closure.
