@@ -79,7 +79,8 @@ and a release of a bucket that is not closed are errors.
 Cycle model
 -----------
 
-``bucket_cycle.m`` is slot allocation as the RTL builds it, one rule firing per core cycle: C2 with its
+``bucket_cycle.m`` is slot allocation as the RTL built it with one take a cycle, one rule firing per
+core cycle: C2 with its
 classification, C3 with the second check, the fill counters, ranks and the overrun rule, C4 with its
 fit check, the broadcast register, two bank ports, the drain, the pointers and the barrier with counts
 inferred one cycle late. ``closure_valid`` follows the guard one cycle late, and a barrier starts only in
@@ -209,6 +210,22 @@ port, and only the write latency depends on it.
 
 What the models leave out
 -------------------------
+
+The models describe the pipeline with one take and one release a cycle and the window judged at the
+allocator. They were not run again after the drain came to take two closures a cycle and the group
+select's window test came to travel with each hit, so the results above hold for that pipeline only. The
+RTL's current pipeline differs from them in:
+
+- two takes and two releases in one cycle, the offer of the head closure together with the one after
+  it, and the registered flags that mark an offered closure empty. The unit tests ``tests/slot_alloc``
+  and ``tests/drain_rate`` cover them at full size.
+- the window test that the group select makes against its copy of now and that travels with the hit
+  through the skid and C2, so that a hit ahead of the window at its choice stays early. Both models judge
+  a hit at the allocator against the allocator's own now. The carried test can only turn a hit that the
+  models might store into an early one, so it adds no write that they did not check.
+  ``tests/window_entry`` covers it.
+
+They also leave out:
 
 - Full sizes: 64 buckets, 48 slots, 12 banks, four hits a cycle and 16-bit times. Ranks among three or
   four hits of one bucket, the slot to bank and word mapping, saturation at 48 and the 10-bit overflow
