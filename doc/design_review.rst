@@ -16,7 +16,9 @@ functional ECO (rows J1 to J5; J6 came from the records); the ECO stages that th
 from main with release 1.2 and stand at ``c48be49``. A seventh reviewed the release 1.2 plan to
 gate the core registers' clocks on a new layout and take the CRC stage into the RTL (rows K1 to K5),
 and an eighth the plan to add spare cells to the release 1.2 layout and mend its missed aims with a
-metal-only ECO on them (rows L1 to L4).
+metal-only ECO on them (rows L1 to L4). Three defects of the release 1.3 design were found after its
+reviews (rows M1 to M3). Their fixes change the drain, slot allocation's offer and the sorting point,
+and the faults that these changes could bring were worked through in the same way (rows M4 to M9).
 
 Bench runs are named by their plusargs, unit tests by their folder under ``tests/``, and flow runs by
 stage.
@@ -337,8 +339,11 @@ stage.
      - The reference model assumed that the core's time trails the port's by less than one bunch
        period; with the time stage it trails by up to seven core cycles (45 ns).
      - minor
-     - The bound still holds at sorting, because a hit needs about 58 ns from its first word to slot
-       allocation; the model's comment now says so and keeps one period of allowance.
+     - The bound still holds at sorting. A hit is judged against the group select's copy of now, one
+       cycle behind slot allocation's, which trails the port's time by up to eight core cycles (52 ns),
+       and a hit needs at least ten core cycles (64 ns) from its first word to the cycle in which it is
+       chosen. The model keeps one period of allowance. Its comment, in a file that stays as delivered,
+       still gives the earlier figures for slot allocation's time (45 and 58 ns).
      - sign-off bench
    * - S2
      - Comments in the scan stitch and ECO scripts, and the chain lengths in the specification, still
@@ -541,4 +546,111 @@ stage.
        (``eco/route_held.tcl``) and spliced back (``eco/splice.py``). An ECO attempt that rerouted six
        long nets failed the check on Metal5 and Via4, since their old routes used Metal5.
      - frozen check of both configurations
-
+   * - M1
+     - At 155 Mhit/s with hits spread over the times, hits were lost as late because the drain left link
+       positions idle while closures waited. Three header credits, each held for eight cycles after an
+       empty frame's start, let about three frames start in seven cycles, and a closure could start only
+       in the cycle after the last read of the one before, with its header waiting for its first hit, so
+       an empty frame took a whole cycle of four positions. Backlogged empty frames left at one every
+       2.29 link cycles against 0.75, and twelve empty closures behind a full frame left 76 idle
+       positions.
+     - serious
+     - The drain issues up to two three-word items a cycle within eight words (the last hit of a
+       closure with the next header, and an empty closure's header with the next header, are the new
+       shapes), with a second header slot and its own CRC. Slot allocation offers two closures and takes
+       and releases two a cycle, the framer starts up to two frames a cycle at the first free position,
+       and ``FRAMER_HEADER_CREDITS`` is 11 (specification, Drain to pin). ``FRAMES`` counts both starts
+       of a cycle.
+     - ``tests/drain_rate`` (no idle position between frames in any scenario, backlogged frames of 0 to
+       48 hits at the table rate), ``tests/framer``, ``tests/drain_crc``, ``tests/slot_alloc``, port
+       bench ``+test=drain_rate`` (no frame of 0 to 3 or 48 hits started after idle positions)
+   * - M2
+     - With now stepping from T-1 to T, a head of time T chosen in the cycle of the step or the two
+       before it was ahead of the window at the group select, in the window at C2, and met its bucket
+       busy at C3 with the closure of T-64 that the step had just made. It was counted in ``LATE``
+       although its age never left 0 to 63, and so was a hit held in the skid or C2 by a stall while the
+       time stepped to its own. 465 of 984 such hits in ``tests/window_entry`` and 90 of 480 in the port
+       bench were late.
+     - moderate
+     - The group select registers its window test beside the chosen hit, and slot allocation carries it
+       through the skid and C2. A hit ahead of the window at its choice is counted in ``EARLY`` even if
+       its time has entered the window since, and a hit is sorted where the group select takes it. C3's
+       busy test stays, and the assertion ``a_busy_unseen`` checks that it drops no hit outside a
+       restart.
+     - ``tests/window_entry`` (no late hit over four seeds), ``tests/group_select``,
+       ``tests/slot_alloc``, port bench ``+test=window_edge`` (480 hits: 287 stored, 193 early, none
+       late)
+   * - M3
+     - A core reset that fell shortly before the ``clk_reg`` edge at which an access completed changed
+       the completion term at ``done`` and the sixteen ``reg_rdata`` flops at different times across the
+       edge, because the request was cleared by the reset without a clock. ``done`` could be set while
+       read data bits kept the previous word or went metastable, and ``reg_ack`` rose after the reset
+       with no second access, for a write that the reset had undone. On the earlier RTL
+       ``tests/reg_port`` failed 24 checks, all with the reset in the time step of the completing edge.
+     - serious
+     - ``reg_ack`` is the only register-side flop that the core reset clears without a clock. The rest
+       of the register side takes ``rst_core_n`` through a two-stage synchronizer at ``clk_reg`` edges,
+       and keeps ``done`` only if it was set two edges before the pin was sampled low, which is when
+       ``reg_ack`` reached the pin before the reset. The crossing has its own entry in the sign-off
+       configuration.
+     - ``tests/reg_port`` (resets 0.3 periods and 1 ps either side of the completing edge, for reads
+       and writes: 15,034 checks pass in three runs), sign-off crossings
+   * - M4
+     - The second take closes a loop. The drain starts the closure after the head only behind an empty
+       head, and the take clears the taken buckets' counters, so with the zero test behind the 64 to 1
+       count mux a path ran from the head pointer through the mux, the drain's decision and the take into
+       every counter. Placement of the changed RTL read -2.05 ns on 80 counter endpoints.
+     - serious
+     - Slot allocation registers a cycle ahead whether each of the four buckets from the head is empty,
+       and the cycle's take picks the two flags of the next offer. A set flag is exact (assertion
+       ``a_empty_exact``), because an offered closure's count never grows.
+     - ``tests/slot_alloc`` (every one of 2,482 empty offers flagged, and a flagged offer that holds a
+       hit fails its check); slack of the counter paths in the release 1.4 layout run
+   * - M5
+     - The other new paths of the offer and the releases: the second offer's count and overflow muxes,
+       and a second release decode ahead of every busy bit and of the busy flags sent to the group
+       selects.
+     - moderate
+     - The second offer's muxes take the counters rotated by one bucket, so no adder stands ahead of
+       them. The busy decode adds one term to each bit. No slack of these paths is recorded yet.
+     - ``tests/slot_alloc``, ``tests/drain_rate``; slack of these paths in the release 1.4 layout run
+   * - M6
+     - With two frame starts a cycle and a header beside a closure's last hit, reads of one bank come
+       closer at frame boundaries: simulation of back-to-back and random frame sizes found 4 reads of a
+       bank in any 8 cycles and 5 in any 13, where 3 and 4 in any 12 had been found before. A write then
+       waits up to 13 cycles behind seven writes, and a barrier of the start guard runs longer while the
+       drain reads.
+     - minor
+     - No change. The start guard counts writes and does not rest on the bound, so no read can pass its
+       write. The specification gives the new bound (Bank queues and the start guard), and the 38-cycle
+       frame start holds only while no earlier frame is read.
+     - ``tests/bank_writes`` (a drain read of a word whose write still waits fails),
+       ``tests/read_to_link`` (barriers waited up to 7 cycles in ``+test=findings``, against 6); the
+       read counts are an estimate from a simulation that no test repeats
+   * - M7
+     - The register side now drops its request at the third or fourth ``clk_reg`` edge after
+       ``rst_core_n`` falls, where it dropped it at once. The core reset then needs 4 x 100 - 2 x 6.451
+       = 387 ns so that the core side never samples the old request after its own release, 13 ns under
+       the specified 400 ns.
+     - minor
+     - No change. The minimum is specified as four ``clk_reg`` periods, and the margin is two core
+       periods at any ``clk_reg`` period.
+     - ``tests/reg_port`` (core resets at the minimum length in traffic, and with ``clk_reg`` faster than
+       the core), ``+test=resets`` and ``+test=reset_sweep`` (resets at their minimum lengths)
+   * - M8
+     - An overrun can empty an offered closure after its empty flag was registered. The drain then
+       starts it alone, spends three words where it had six, and the allowance of eight can cut a word,
+       so a link position stays idle.
+     - minor
+     - No change. An overrun means that the drain is a whole window behind and hits are already being
+       discarded, and the frames and their order stay right.
+     - ``tests/slot_alloc`` (overruns under ``a_empty_exact``); no test provokes the idle position
+   * - M9
+     - Placed without guidance, the bank ports' write queues of the changed RTL landed on the far side of
+       the upper SRAM row, and every queue bit crossed the row to its data pin: global routing stopped
+       with 3,161 nets across the row's edge on 3,045 tracks (11,243 overflowed tracks).
+     - serious
+     - The floorplan places each queue entry in two rows behind the read registers, one bit under each
+       data pin, and the queue's address words at the address pins. Global routing then ends with 3,777
+       overflowed tracks (release 1.2's layout: 8,392).
+     - release 1.4 layout run
