@@ -520,6 +520,78 @@ module solapur_eoc_port_tb;
                                    edge_hits));
   endtask
 
+  // BANK STALL
+  // Buckets are filled so that the next hit of each lands in one bank, and twelve lanes of groups 0, 2
+  // and 3 then send a burst to them, so that the bank queues keep C4 waiting. Meanwhile single hits on
+  // the lanes of group 1 lead the window. Such a hit is sorted 7 to 9 core cycles after its last word,
+  // and now takes a time 6 to 8 core cycles after ts_gray shows it, so a hit whose last word leaves more
+  // than three core cycles before ts_gray shows its time must be counted early.
+  localparam logic [15:0] STALL_LANES = 16'hFF0F;
+  localparam int STALL_BURSTS = 4;
+  localparam int STALL_DEPTH = 6;         // burst hits a lane
+  localparam int STALL_PROBES = 5;        // group 1 hits a burst
+  localparam int STALL_LEAD = 3;
+  localparam real PIN_SKEW = 1.2;
+
+  task automatic test_bank_stall();
+    int first_hit;
+    int probes = 0;
+    int early_probes = 0;
+    counters_t counters;
+    startup(16'hFFFF);
+    wait_time(startup_time + WINDOW + 4);
+    first_hit = hits.size();
+    lane_clock_hold = 16'hFFFF;
+
+    for (int burst = 0; burst < STALL_BURSTS; burst++) begin
+      int base = ts_now() - 12;
+      int bank = stimulus::random_range(0, 0, 11);
+      int filler = 0;
+      int lanes[$];
+      for (int lane = 0; lane < 16; lane++) if (STALL_LANES[lane]) lanes.push_back(lane);
+      lanes.shuffle();
+
+      // Fill levels that put the next hit of every bucket in one bank, spread over the lanes
+      foreach (lanes[j]) begin
+        repeat ((bank - (base + j) % 12 + 24) % 12) begin
+          stimulus::push_hit_at(lanes[filler], (base + j) & 16'hFFFF);
+          filler = (filler + 1) % lanes.size();
+        end
+      end
+      wait_lanes_idle();
+      wait_ns(150.0);
+
+      // Burst, and single hits on group 1 just ahead of the window
+      foreach (lanes[j]) repeat (STALL_DEPTH) stimulus::push_hit_at(lanes[j], (base + j) & 16'hFFFF);
+      wait_ns(40.0);
+      for (int n = 0; n < STALL_PROBES; n++) begin
+        wait_bunch_periods(3);
+        wait_ns(stimulus::random_real(0, 0.0, 5.0));
+        stimulus::push_hit_at(4 + (burst + n) % 4, (ts_now() + STALL_LEAD) & 16'hFFFF);
+      end
+      wait_lanes_idle();
+      wait_ns(stimulus::random_real(0, 100.0, 400.0));
+    end
+    lane_clock_hold = 16'h0000;
+    check_quiet("bank stall", counters);
+
+    for (int i = first_hit; i < hits.size(); i++) begin
+      realtime last_word = hits[i].time_end - lane_half_period + PIN_SKEW;
+      if (hits[i].lane < 4 || hits[i].lane > 7) continue;
+      probes++;
+      if (!time_shown.exists(hits[i].coarse)) continue;
+      if (last_word + 3.0 * core_period >= time_shown[hits[i].coarse]) continue;
+      early_probes++;
+      if (hits[i].seen > 0)
+        model::model_error($sformatf("bank stall: hit %h left lane %0d %0.1f ns before time %0d showed, but was stored",
+                                     hits[i].hit, hits[i].lane, time_shown[hits[i].coarse] - last_word, hits[i].coarse));
+    end
+    $display("BANK STALL %0d hits on group 1, %0d of them surely ahead of the window, EARLY %0d", probes, early_probes,
+             counters.early);
+    if (early_probes < STALL_BURSTS)
+      model::model_error($sformatf("bank stall: only %0d of %0d hits on group 1 surely ahead", early_probes, probes));
+  endtask
+
   // CLOCKS
   initial begin
     stimulus::clear();
@@ -583,6 +655,7 @@ module solapur_eoc_port_tb;
     case (test_name)
       "drain_rate": test_drain_rate();
       "window_edge": test_window_edge();
+      "bank_stall": test_bank_stall();
       default: model::model_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
