@@ -71,10 +71,11 @@ early: $(PLACED_DEF)
 	$(BESIDE_FLOW) signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)/early
 
 # WHOLE SIGN-OFF (outside CI)
-# The flow's layout, then the project's own checks on it and on the sign-off run's parasitics.
+# The flow's layout, then the project's own checks on it and on the sign-off run's parasitics. Every own
+# check runs, also after one has failed, and any failure fails the target.
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(ROUTED_REPORTS)
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/full; status=$$?; \
-	$(MAKE) lane-margins clock-figures lane-capture routed scan-shift equiv || status=1; \
+	$(MAKE) -k lane-margins clock-figures lane-capture routed scan-shift equiv || status=1; \
 	exit $$status
 
 clean:
