@@ -605,7 +605,8 @@ stage.
        and the cycle's take picks the two flags of the next offer. A set flag is exact (assertion
        ``a_empty_exact``), because an offered closure's count never grows.
      - ``tests/slot_alloc`` (every one of 2,482 empty offers flagged, and a flagged offer that holds a
-       hit fails its check); slack of the counter paths in the release 1.4 layout run
+       hit fails its check); release 1.4's layout (runs/release_1_4.rst, run 3): none of these paths is
+       among the worst at sign-off, whose worst setup path is a C3 bucket into a fill counter (+0.0348 ns)
    * - M5
      - The other new paths of the offer and the releases: the second offer's count and overflow muxes,
        and a second release decode ahead of every busy bit and of the busy flags sent to the group
@@ -613,7 +614,9 @@ stage.
      - moderate
      - The second offer's muxes take the counters rotated by one bucket, so no adder stands ahead of
        them. The busy decode adds one term to each bit. No slack of these paths is recorded yet.
-     - ``tests/slot_alloc``, ``tests/drain_rate``; slack of these paths in the release 1.4 layout run
+     - ``tests/slot_alloc``, ``tests/drain_rate``; release 1.4's layout (runs/release_1_4.rst, run 3):
+       placement -1.48 ns from ``head_time`` through the count mux into a drain read word, closed after
+       routing (+0.0348 ns worst at sign-off)
    * - M6
      - With two frame starts a cycle and a header beside a closure's last hit, reads of one bank come
        closer at frame boundaries: simulation of back-to-back and random frame sizes found 4 reads of a
@@ -653,4 +656,14 @@ stage.
      - The floorplan places each queue entry in two rows behind the read registers, one bit under each
        data pin, and the queue's address words at the address pins. Global routing then ends with 3,777
        overflowed tracks (release 1.2's layout: 8,392).
-     - release 1.4 layout run
+     - runs/release_1_4.rst, run 3 (0 router violations, routed slack met in both modes)
+   * - M10
+     - Release 1.4's layout: slot allocation's per-group registers (skid, C2, C3, C4 and bank write, 49 to
+       60 flops a gate) spread over about 1.3 mm between the fill counters at the west end of the lower
+       band and the group selects, so their gated branches take 1.2 to 1.5 ns, and the core tree,
+       balanced against them, reaches 3.333 ns of insertion at the slow corner against 3.0 ns.
+     - serious
+     - Open. Wider clusters for the gated trees and the tool's gate copies did not help
+       (runs/release_1_4.rst, trials B and C). Placing the fill counters, and with them slot allocation, in the
+       middle of the router band, as the specification's bands ask, is the next step.
+     - ``make clock-figures`` on the sign-off's parasitics; routed clock tree check (signoff/pending)

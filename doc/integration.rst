@@ -181,3 +181,7 @@ is positive, the smallest being the falling-edge hold at the slow corner (+0.095
 rising-edge setup at the fast corner (+0.192 ns), in runs/lane_margins.rst. Its core clock arrives
 2.515 to 2.883 ns after the pin at the slow corner (1.037 to 1.228 ns fast), within the 3.0 ns that the
 link budget counts on.
+
+Release 1.4, the head of the repository, is not signed off. Its core clock arrives 2.783 to 3.323 ns
+after the pin at the slow corner (1.220 to 1.457 ns fast), so it misses the 3.0 ns limit; at its
+sign-off the link outputs still keep +1.97 ns of setup and +0.24 ns of hold against their budget.

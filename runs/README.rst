@@ -541,3 +541,48 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 0
      - n/a
      - spares_eco.rst
+   * - release 1.4, run 1: the three RTL mends
+     - placed; global route stopped on congestion
+     - -2.05 (placed)
+     - n/a
+     - n/a
+     - 14,339
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, run 2: registered empty flags of the offer
+     - placed; global route stopped on congestion
+     - -1.21 (placed)
+     - -27.1
+     - n/a
+     - 11,243
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, run 3: bank queues under their SRAMs' data pins
+     - routed, closed, whole sign-off (SIGNOFF FAIL on mutants alone)
+     - -1.48 placed, +0.004 flow, +0.0348 (sign-off)
+     - 0
+     - +0.050 fast (func), +0.0130 fast (shift)
+     - 3,777
+     - 0
+     - 66% routed
+     - release_1_4.rst
+   * - release 1.4, trial A: queues as blocks at the address pins
+     - tree stage, stopped at detailed route
+     - placed met
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, trial B: wider clusters behind the gates
+     - routed, closed
+     - -0.237 (flow)
+     - n/a
+     - +0.100
+     - 2,994
+     - n/a
+     - n/a
+     - release_1_4.rst

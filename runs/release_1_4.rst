@@ -43,7 +43,8 @@ Runs
      - placement met, but the tree stage gave 3.320 to 3.623 ns; stopped at detailed routing
    * - trial B
      - run 3 with 150 um clusters for the trees behind the gates
-     - tree stage 2.936 to 3.213 ns (run 3: 3.240 ns); see below
+     - tree stage 2.936 to 3.213 ns (run 3: 3.240 ns), routed 2.710 to 3.271 ns, but setup -0.237 ns
+       after the skew stage (run 3: +0.004 ns); not kept
    * - trial C
      - run 3 with the tool's copies of clock gates allowed in the gated trees
      - no gate was copied, and the tree came out as run 3's; stopped
@@ -70,3 +71,25 @@ to the read word register beside bank 5, through an ``a22oi_1`` that drives 0.14
 repair stops once further steps gain less than they cost, and it goes by the worst end, a lane capture
 flop whose delay line is not timed before the tree. The tree stage's repair and the ECO
 stages close the path. The miss stands in signoff/pending.
+
+Mutants
+-------
+
+The mutant check draws from the RTL's own text, so the changed lines brought new mutants. On release
+1.4's RTL the sign-off's draw catches 24 of 30 with the locked top-level bench and the port bench's
+first two runs, and 25 of 30 once the port bench's ``bank_stall`` run catches mutant 8 (an empty group
+register that no longer loads while slot allocation stalls). The bar is 26. The survivors:
+
+- 15, a lane's ``lane_run`` never reset: its next value comes from the enable history, which the reset
+  has already cleared, so the lane reset is late by less than a core cycle while the core clock runs.
+- 16, the scan clock of lane 10's capture mux stuck at 0: no RTL run shifts a chain.
+- 18, the bucket flag's head+1 term stuck at 1: a gate enable opened more often, with no change at any
+  output; the check's proof did not finish in its time.
+- 20, the second release missing from the busy flags sent to the group selects: a hit waiting for that
+  bucket is sorted a cycle later.
+- 27, a bit of bank 5's broadcast count stuck at 0: the start guard counts a write that did not happen
+  and ends a barrier a cycle early; the drain reads a newly offered closure several cycles after that.
+
+None of these changes a behaviour that the interface note states exactly, so no port test can fail on
+them yet; the miss stands in signoff/pending. The top-level bench is locked, and at a release it counts
+alone (24 of 30).

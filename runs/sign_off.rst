@@ -626,3 +626,71 @@ against the figures above (17 of 17 within 2%), and rebuilt, levels and faults h
    PASS  goals        3 of 3 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS solapur_eoc-spares: 31 passed; not applicable: rebuilt, levels, faults
+
+Sign-off of release 1.4
+-----------------------
+
+``make signoff`` ran ``signoff run signoff/solapur_eoc.toml --record`` on the flow's layout of release
+1.4's RTL (run 3 of runs/release_1_4.rst), then the project's own checks on it. Two flow trials and the
+unit simulations ran beside it for most of its 66 minutes. Verdict: SIGNOFF FAIL on the mutants alone, 27
+checks pass and 6 have nothing to judge (lock in the working copy, frozen, rebuilt, levels, faults,
+record); the run wrote ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 1531 s
+   PASS  power        21 of 21 items passed, 2021 s
+   FAIL  mutants      1 of 2 items passed, 2037 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  lvs          10 of 10 items passed, 2875 s
+   PASS  drc          3 of 3 items passed, 3693 s
+   PASS  clocks       16 of 16 items passed, 3944 s
+   SIGNOFF FAIL solapur_eoc (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (spares)
+     - release 1.4
+   * - func setup, slow / typical / fast (ns)
+     - +0.0217 / +0.976 / +0.181
+     - +0.0348 / +0.999 / +0.195
+   * - func hold, slow / typical / fast (ns)
+     - +0.104 / +0.117 / +0.0347
+     - +0.0957 / +0.112 / +0.0502
+   * - shift setup, slow / typical / fast (ns)
+     - +14.217 / +16.098 / +17.073
+     - +13.836 / +15.748 / +16.843
+   * - shift hold, slow / typical / fast (ns)
+     - +0.256 / +0.111 / +0.0199
+     - +0.210 / +0.108 / +0.0130
+   * - IR drop
+     - 0.109% (1.30 mV)
+     - 0.147% (1.77 mV)
+   * - power on the workload (mW, typical)
+     - 54.401 (leakage 0.0614)
+     - 61.037 (leakage 0.0622)
+   * - utilization
+     - 65.1%
+     - 65.9%
+   * - synthesized cells; placed cells, cell area
+     - 109,118; 162,177, 3,748,070 um2
+     - 115,352; 163,833, 3,805,321 um2
+   * - wire, vias
+     - 12,144,699 um, 1,351,502
+     - 12,550,413 um, 1,373,440
+   * - coverage, lines / branches; mutants
+     - 99.0% / 96.6%; 26 of 30, 19 of 20
+     - 99.1% / 96.8%; 24 of 30, 19 of 20
+   * - throughput on the workload
+     - 190.7 Mhit/s
+     - 191.1 Mhit/s
+
+The worst setup path runs from a C3 bucket register into a fill counter
+(``u_slot_alloc.g_c3[2].held_bucket[4]`` to ``g_bucket[54].held_fill[4]``), and the worst hold is a
+shift path from a bank write register into a C2 register's scan input. Power rose by 6.6 mW, of which
+4.7 mW is the clock network (29.70 mW): 1.9 mW more in slot allocation's tree, whose gated groups lie
+spread (runs/release_1_4.rst), and 0.9 mW more in the framer's, with its eleven header entries
+(``scripts/power_by_unit.py``, ``power_1v4_units.tsv``). The mutant survivors are in runs/release_1_4.rst.
