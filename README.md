@@ -25,9 +25,8 @@ The whole sign-off of release 1.4's layout (`make signoff`, `runs/sign_off.rst`,
 27 checks pass, among them slack in both modes at every corner (setup +0.0348 ns, hold +0.0130 ns at
 their worst), DRC, LVS, IR drop and power (61.04 mW against at most 80 mW). Two of the project's own
 targets are missed: the core clock insertion (3.323 ns at the slow corner on the sign-off's parasitics,
-3.333 ns in the flow, limit 3.0 ns) and
-the placed slack (-1.48 ns, closed after routing). Each miss stands in signoff/pending with its cause;
-with them listed the sign-off reads SIGNOFF OPEN.
+3.333 ns in the flow, limit 3.0 ns) and the placed slack (-1.48 ns, closed after routing). Each miss
+stands in signoff/pending with its figure and cause.
 
 Release 1.3 is release 1.2's layout with 2,322 spare cells in its filler space, built by the spare
 cell stage (`eco/`, DEF sha256 `e730e33e...`). Its whole sign-off (`make signoff-spares` at `0faf8d5`,
