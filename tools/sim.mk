@@ -83,9 +83,10 @@ $(LANE_OUT)/lane_probes.svh: $(LANE_NETLIST)
 	mkdir -p $(LANE_OUT)
 	python3 tests/lane_capture/probes.py $(LANE_NETLIST) $@
 
-# The netlist settles from x after time 0, and the checks take that for edges, so violations before the
-# earliest lane edge (one lane period, in ps) are not counted.
-LANE_SETTLE := 12903
+# The netlist settles from x after time 0, and the checks take that for edges, so violations before
+# every lane's first edge are not counted. The bench draws each lane's phase from one to two lane
+# periods, so the last first edge comes before two periods (in ps).
+LANE_SETTLE := 25806
 
 # lane_capture_run: corner, window start and end in ps, run name. The run passes only with its pass
 # line, every SDF cell and wire found and no timing check violated.
