@@ -663,7 +663,6 @@ stage.
        band and the group selects, so their gated branches take 1.2 to 1.5 ns, and the core tree,
        balanced against them, reaches 3.333 ns of insertion at the slow corner against 3.0 ns.
      - serious
-     - Open. Wider clusters for the gated trees and the tool's gate copies did not help
-       (runs/release_1_4.rst, trials B and C). Placing the fill counters, and with them slot allocation, in the
-       middle of the router band, as the specification's bands ask, is the next step.
+     - Open. Wider clusters for the gated trees, the tool's gate copies and the fill counters placed
+       as a block in the router band did not help (runs/release_1_4.rst, trials B, C and D).
      - ``make clock-figures`` on the sign-off's parasitics; routed clock tree check (signoff/pending)

@@ -48,6 +48,9 @@ Runs
    * - trial C
      - run 3 with the tool's copies of clock gates allowed in the gated trees
      - no gate was copied, and the tree came out as run 3's; stopped
+   * - trial D
+     - run 3 with the 1,024 fill counter registers placed as one block in the middle of the router band
+     - placement -0.74 ns, tree stage 3.997 to 4.305 ns, the gates reached at about 3.0 ns; stopped
 
 Clock insertion
 ---------------
@@ -60,8 +63,10 @@ counters in the lower band at the west end and the group selects, so their branc
 below gates that the tree reaches at 1.7 to 2.0 ns (``make clock-gates``). Wider clusters (trial B)
 cut their buffers but not their wire. The fill counters sit in the lower band because they feed the
 closure offer's muxes, which the drain reads from there, and the second offer doubled that pull.
-Placing the fill counters, and with them slot allocation, in the middle of the router band, as the
-specification's bands ask, is the next step; it was not run.
+Placing the fill counters in the middle of the router band (trial D) made it worse: slot allocation's
+pipeline registers then spread between the block and the group selects above the upper row, and the
+gates were reached at about 3.0 ns. What keeps a gated group together is still open; the tree stage
+builds each group's branch from wherever the placer left its flops.
 
 Placement slack
 ---------------

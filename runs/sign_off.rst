@@ -694,3 +694,16 @@ shift path from a bank write register into a C2 register's scan input. Power ros
 4.7 mW is the clock network (29.70 mW): 1.9 mW more in slot allocation's tree, whose gated groups lie
 spread (runs/release_1_4.rst), and 0.9 mW more in the framer's, with its eleven header entries
 (``scripts/power_by_unit.py``, ``power_1v4_units.tsv``). The mutant survivors are in runs/release_1_4.rst.
+
+The project's own checks on the same layout and the run's parasitics: the lane margin table is
+positive in every lane (slow hold +0.096 ns falling and +0.312 ns rising at least, fast setup +0.195 ns
+at least); the clock figures give clk_core 2.783 to 3.323 ns, skew 0.540 ns at the slow corner (behind
+the gates 2.904 to 3.323 ns on 8,300 pins, free 2.783 to 3.226 ns) and 1.220 to 1.457 ns at the fast
+corner, which misses the 3.0 ns insertion limit (``MISS clk_core insertion 3.323 ns at slow``), and a
+lane capture spread of 0.225 ns at most (capture13, slow) and 0.031 ns (fast); routed slack and router
+violations pass against signoff/pending; the scan shift passes through 16 chains; the equivalence
+proof passes. The timed lane capture simulation took every word right at both corners (25,216 checks
+each) but failed at the slow corner on ten timing checks at lane 10's first clock edge, before the
+netlist had settled; with the check's window widened to every lane's first edge (``af21f60``) both
+corners pass. ``make signoff`` stopped its own checks after the clock figures' miss; they were run
+with ``make -k``, and the target now runs every check (``cfa7c43``).

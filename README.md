@@ -57,7 +57,7 @@ corner.
 | slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over, both modes, every corner | sign-off electrical |
 | core clock insertion and skew | at most 3.0 ns and 0.8 ns | **missed**: 2.783 to 3.323 ns, skew 0.540 ns slow (behind the gates 2.904 to 3.323 ns on 8,300 pins; free 2.783 to 3.226 ns); 1.220 to 1.457 ns, skew 0.237 ns fast | `make clock-figures` on the sign-off's parasitics; flow 2.792 to 3.333 ns |
 | lane capture clock spread | at most 0.4 ns | 0.225 ns at most (capture13, slow), 0.031 ns (fast) | `make clock-figures` |
-| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.096 ns (falling), +0.312 ns (rising) at least; fast setup +0.195 ns at least; LANECAPFIG | `make lane-margins`, `make lane-capture` |
+| lane capture margins | positive on both edges, both corners | all positive: slow hold +0.096 ns (falling), +0.312 ns (rising) at least; fast setup +0.195 ns at least; timed simulation passes at both corners (25,216 checks each) | `make lane-margins`, `make lane-capture` |
 | static IR drop | at most 3% per rail (1% given to the block) | 0.147% (1.77 mV), fed over the TopMetal1 straps | sign-off ir |
 | routing | Metal1 to Metal5, TopMetal2 free | Metal2 to Metal5, 0 router violations, 12.6 m of wire; global route ends with 3,777 overflowed tracks | sign-off routing, flow |
 | DRC and LVS | no marker; clean | 0 markers (extra rules left out); LVS clean | sign-off drc, lvs |
