@@ -1233,9 +1233,11 @@ The project's scan shift simulation flushes patterns with zeros in those flops t
 Spare cells
 -----------
 
-From release 1.3 the layout holds spare cells, so that a later logic or timing fix can be made in the
-metal and via layers alone. They were put into the filler space of the release 1.2 layout without moving
-a cell or a clock wire, so the design's paths, trees and chains are those of release 1.2.
+Release 1.3's layout holds spare cells, so that a later logic or timing fix can be made in the metal
+and via layers alone. They were put into the filler space of the release 1.2 layout without moving a
+cell or a clock wire, so the design's paths, trees and chains are those of release 1.2. Release 1.4 is
+laid out anew by the flow and holds none yet: the spare cell stage below starts from release 1.2's
+routed layout.
 
 .. list-table::
    :header-rows: 1
