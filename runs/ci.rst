@@ -54,6 +54,14 @@ checks. Each run below is a clean clone with ``CI=true`` and no HOME, timed from
      - 23 min 59 s
      - nothing. The disk use again peaked 13.4 GB above its start; the flow and both ECO stages rebuilt
        their DEFs byte for byte (``16ebdcd6...``, ``e730e33e...``, ``8557f906...``)
+   * - ``68cdd38``
+     - 10
+     - 20 min 12 s
+     - release 1.4: the flow alone, without the ECO stages, and a four-thread netlist simulation beside
+       it for the first minutes. Closing stage done at 16 min, skew stage at 19 min; the function checks
+       (mutants 862 s with the port bench) read the mutants open on their pending row, 25 of 30. The flow
+       rebuilt the signed-off layout's DEF byte for byte (``b5348d2f...``, netlist ``37181e9b...``); the
+       disk use peaked 11.6 GB above its start
 
 Two changes made the difference: CI gives every check beside the flow a make job of its own
 (``make -j10 test``), so no flow stage waits for a slot, and the simulations run on the last seven
