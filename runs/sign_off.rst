@@ -707,3 +707,18 @@ each) but failed at the slow corner on ten timing checks at lane 10's first cloc
 netlist had settled; with the check's window widened to every lane's first edge (``af21f60``) both
 corners pass. ``make signoff`` stopped its own checks after the clock figures' miss; they were run
 with ``make -k``, and the target now runs every check (``cfa7c43``).
+
+The release run on the same layout (``signoff run signoff/solapur_eoc.toml --release``, 64 minutes,
+beside the views) gives SIGNOFF FAIL on the mutants alone: at a release the port bench does not count,
+and the locked top-level bench catches 24 of 30. The other 29 checks pass, among them lock (the
+project's copies equal the locked files) and the record check against the figures above (17 of 17).
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1029 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 3461 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL solapur_eoc (not signed off): 29 passed; failed: mutants; not applicable: frozen,
+   rebuilt, levels, faults
+

@@ -122,3 +122,42 @@ outputs at each corner:
    * - shift, fast
      - +17.073 / +17.073
      - +0.020 / +0.020
+
+Release 1.4
+-----------
+
+``make views`` and then ``make views-check`` ran on release 1.4's flow layout (DEF ``b5348d2f...``, run
+at ``974cdb7``) from the parasitics of its whole sign-off (``build/signoff/full``), in 64 minutes
+together, beside its release run. They built the same set of views (GDS 207 MB), each Liberty model in
+a session of its own corner, and read each back: 47 checks, all pass. The abstract has 394 pins, as the
+DEF, VDD and VSS on TopMetal1 only, every signal pin on the die edge and nothing inside the notch. The
+timer, from the netlist, SPEF and written SDC alone, with 0 unannotated drivers and 0 open outputs at
+each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, views / sign-off (ns)
+     - hold, views / sign-off (ns)
+   * - func, slow
+     - +0.035 / +0.035
+     - +0.096 / +0.096
+   * - func, typical
+     - +0.999 / +0.999
+     - +0.112 / +0.112
+   * - func, fast
+     - +0.195 / +0.195
+     - +0.050 / +0.050
+   * - shift, slow
+     - +13.836 / +13.836
+     - +0.210 / +0.210
+   * - shift, typical
+     - +15.748 / +15.748
+     - +0.108 / +0.108
+   * - shift, fast
+     - +16.843 / +16.843
+     - +0.013 / +0.013
+
+The views are of a layout that is not signed off (its clock insertion and mutants are open).
+

@@ -88,11 +88,16 @@ Closed:
   register port's reset crossing; the bucket store's Murphi models (`make model`, not rerun on release
   1.4's pipeline, doc/model_check.rst), the testbench and reference model, the port-level bench
   `tests/ports` (frame starts, window edge, bank stalls), unit simulations (each gated group checked at
-  every edge) and coverage (99.1% of lines, 96.8% of branches).
+  every edge; every one of the 204 core clock gates held closed once, and the bucket and bank queue
+  gates also from after reset, each run seen to fail, `make held-gates`) and coverage (99.1% of lines,
+  96.8% of branches).
 - Constraints for both modes; synthesis, floorplan with the bank queues under their SRAMs' data pins,
   scan swap and stitching (16 chains), power grid, placement with the CRC stage held in its own region,
   clock trees with the gated trees built first, routing, three ECO stages on extracted wires, the
   closing stage, the skew stage and the GDS.
+- The hand-off views of release 1.4's layout (`make views`, read back by `make views-check`: 47 checks
+  pass, view timing equal to sign-off in every mode and corner, `runs/views.rst`), built although the
+  layout is not signed off.
 - The project's own checks: floorplan and scan plan, placed and routed slack against signoff/pending,
   router violations, closing-stage slew and capacitance and clock limits, the gate check of the tree
   (`make clock-gates`), the scan shift through every chain, the four-state reset check, the equivalence
@@ -110,8 +115,8 @@ Open (release 1.4):
 - Placed slack -1.48 ns, closed by the later stages (signoff/pending).
 - The setup and hold aims beyond the limits: +0.0348 ns setup (aim +0.1 ns) and +0.0130 ns shift hold
   at the fast corner (aim +0.02 ns).
-- The held-closed runs of `make held-gates` were not repeated on release 1.4's 204 core gates; the
-  hand-off views (`make views`) and the release run (`--release`) were not built or run on its layout.
+- The release run (`--release`) of release 1.4's layout fails on the mutants alone, since the port
+  bench does not count at a release (24 of 30); its other 29 checks pass (`runs/sign_off.rst`).
 - Release 1.4's layout has no spare cells; the spare cell stage works on release 1.2's layout only.
 - Global routing ends with overflow (3,777 tracks on this layout; design review G2); the scan clock
   padding of design review G5 is unchanged (optional).
