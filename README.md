@@ -106,12 +106,13 @@ Closed:
 
 Open (release 1.4):
 - Core clock insertion 3.323 ns at the slow corner on the sign-off's parasitics (3.333 ns in the flow)
-  against 3.0 ns: slot allocation's
-  per-group registers spread over about 1.3 mm and their gated branches set the tree's depth
-  (`runs/release_1_4.rst`, design review M10).
-- Mutants: 24 of 30 caught at sign-off against 26. Survivors 15, 16, 18, 20 and 27 change nothing that
-  the interface note states exactly; 8 is caught by the port bench's `bank_stall` run since the
-  sign-off. The top-level bench is locked, and at a release it counts alone.
+  against 3.0 ns: slot allocation's per-group registers spread over about 1.3 mm and their gated
+  branches set the tree's depth; four trials did not help (`runs/release_1_4.rst`, design review M10).
+- The timed lane capture check leaves out timing checks before every lane's first clock edge; its first
+  run on this layout failed on ten checks at lane 10's first edge, before the netlist had settled.
+- Mutants: 24 of 30 caught at sign-off against 26, 25 of 30 with the port bench's `bank_stall` run,
+  which catches 8 (in CI). Survivors 15, 16, 18, 20 and 27 change nothing that the interface note
+  states exactly. The top-level bench is locked, and at a release it counts alone.
 - Placed slack -1.48 ns, closed by the later stages (signoff/pending).
 - The setup and hold aims beyond the limits: +0.0348 ns setup (aim +0.1 ns) and +0.0130 ns shift hold
   at the fast corner (aim +0.02 ns).
