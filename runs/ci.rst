@@ -62,6 +62,11 @@ checks. Each run below is a clean clone with ``CI=true`` and no HOME, timed from
        (mutants 862 s with the port bench) read the mutants open on their pending row, 25 of 30. The flow
        rebuilt the signed-off layout's DEF byte for byte (``b5348d2f...``, netlist ``37181e9b...``); the
        disk use peaked 11.6 GB above its start
+   * - ``1cec3c0``
+     - 10
+     - 22 min 28 s
+     - nothing. The code is that of ``68cdd38`` but for the lane capture check's window, which CI does
+       not run; the flow rebuilt the same DEF byte for byte (``b5348d2f...``)
 
 Two changes made the difference: CI gives every check beside the flow a make job of its own
 (``make -j10 test``), so no flow stage waits for a slot, and the simulations run on the last seven

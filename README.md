@@ -192,8 +192,9 @@ the whole flow to the routed DEF, netlist and GDS with the floorplan check, the 
 router violations, the closing stage's slew and capacitance misses and clock tree limits against
 signoff/pending, `signoff run --early` on the placed DEF, and the equivalence proof of the routed
 netlist. Each check beside the flow gets a job of its own, at a lower priority and on the last seven
-processors, so that no flow stage waits for a job slot. On a clean clone of `68cdd38` CI passed in
-20 min 12 s and rebuilt release 1.4's signed-off DEF byte for byte (`runs/ci.rst`). A run writes
+processors, so that no flow stage waits for a job slot. On a clean clone of `1cec3c0` CI passed in
+22 min 28 s (`68cdd38`: 20 min 12 s) and rebuilt the DEF of release 1.4's sign-off byte for byte
+(`runs/ci.rst`). A run writes
 about 14 GB under `build/`; `.ci/run` stops at once with a message when less than 25 GB is free there
 (`CI_MIN_FREE_GB` sets the bound).
 
