@@ -60,7 +60,7 @@ checks. Each run below is a clean clone with ``CI=true`` and no HOME, timed from
      - release 1.4: the flow alone, without the ECO stages, and a four-thread netlist simulation beside
        it for the first minutes. Closing stage done at 16 min, skew stage at 19 min; the function checks
        (mutants 862 s with the port bench) read the mutants open on their pending row, 25 of 30. The flow
-       rebuilt the signed-off layout's DEF byte for byte (``b5348d2f...``, netlist ``37181e9b...``); the
+       rebuilt the DEF that the sign-off judged byte for byte (``b5348d2f...``, netlist ``37181e9b...``); the
        disk use peaked 11.6 GB above its start
    * - ``1cec3c0``
      - 10
