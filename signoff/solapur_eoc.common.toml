@@ -14,14 +14,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [sim]
 models = ["tb/models/sg13g2_dlygate4sd3_1.v"]
 
-# Port-level runs of the drain's frame starts, of hits whose time enters the window as they are sorted, and
-# of hits sorted ahead of the window while the bank queues stall the core
+# Port-level runs of the drain's frame starts, of hits whose time enters the window as they are sorted, of
+# hits sorted ahead of the window while the bank queues stall the core, and of lane capture on clk_scan in
+# test mode
 [[extra_bench]]
 top = "solapur_eoc_port_tb"
 files = ["model/eoc_model_pkg.sv", "tb/eoc_tb_pkg.sv", "tb/eoc_tb_lane.sv", "tb/eoc_tb_links.sv", "tests/ports/solapur_eoc_port_tb.sv"]
 defines = ["FUNCTIONAL"]
 timescale = "1ns/1ps"
-plusargs = ["+test=drain_rate +seed=11", "+test=window_edge +seed=12", "+test=bank_stall +seed=18"]
+plusargs = ["+test=drain_rate +seed=11", "+test=window_edge +seed=12", "+test=bank_stall +seed=18", "+test=scan_capture +seed=13"]
 
 [[inserted]]
 hold = { scan_en = 0 }

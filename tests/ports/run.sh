@@ -32,7 +32,7 @@ fi
 # The runs of the sign-off's extra bench, with the same seeds
 passed=0
 failed=0
-for run in "drain_rate 11" "window_edge 12" "bank_stall 18"; do
+for run in "drain_rate 11" "window_edge 12" "bank_stall 18" "scan_capture 13"; do
   set -- $run
   log=$out/run.$1.$2.log
   "$out/obj/bench" +test=$1 +seed=$2 +period_ns=6.451 > "$log" 2>&1
@@ -46,7 +46,7 @@ for run in "drain_rate 11" "window_edge 12" "bank_stall 18"; do
     echo "FAIL  $1 seed $2 (exit $status)"
     grep -E '^ERROR|%Error' "$log" | head -10
   fi
-  grep -E '^(FRAME STARTS|WINDOW EDGE|BANK STALL|RUN) ' "$log"
+  grep -E '^(FRAME STARTS|WINDOW EDGE|BANK STALL|SCAN CAPTURE|RUN) ' "$log"
 done
 
 echo "$passed passed, $failed failed"

@@ -129,6 +129,12 @@ module solapur_eoc_port_tb;
     ts_samples++;
   end
 
+  // SCAN CLOCK
+  // clk_scan is low while scan_lane is negative, and otherwise follows that lane's forwarded clock.
+  int scan_lane = -1;
+
+  assign clk_scan = scan_lane >= 0 ? lane_clock[scan_lane] : 1'b0;
+
   // LANE DRIVERS AND LINK RECEIVER
   for (genvar lane = 0; lane < 16; lane++) begin : g_lane
     eoc_tb_lane #(.LANE(lane)) u_lane (
@@ -237,7 +243,7 @@ module solapur_eoc_port_tb;
   endtask
 
   // POWER-UP AND STARTUP
-  task automatic power_up();
+  task automatic power_up(bit bunch_held = 1'b0);
     rst_core_n = 1'b0;
     rst_bunch_n = 1'b0;
     rst_reg_n = 1'b0;
@@ -248,7 +254,7 @@ module solapur_eoc_port_tb;
     #(100.0);
     monitor_on = 1;
     #(50.0);
-    rst_bunch_n = 1'b1;
+    rst_bunch_n = bunch_held ? 1'b0 : 1'b1;
     #(350.0);
     rst_reg_n = 1'b1;
     #(20.0);
@@ -592,6 +598,68 @@ module solapur_eoc_port_tb;
       model::model_error($sformatf("bank stall: only %0d of %0d hits on group 1 surely ahead", early_probes, probes));
   endtask
 
+  // SCAN CAPTURE
+  // With test_mode high and scan_en low, every domain runs from clk_scan and every internal reset follows
+  // its pin. The bunch reset stays asserted, so the core keeps the time 0 that rst_core_n left and the
+  // window holds time 0 alone. Each lane in turn sends while clk_scan follows its own forwarded clock,
+  // which puts its words in the eye of its capture flops as in functional mode.
+  localparam int CAPTURE_STORED = 2;      // hits of time 0 a lane
+  localparam int CAPTURE_EARLY = 1;       // hits of time 1 a lane
+
+  // The switch holds clk_scan low from a falling edge of the old lane clock to one of the new, so that
+  // no domain sees a short pulse.
+  task automatic scan_clock_from(int lane);
+    wait (clk_scan == 1'b0);
+    scan_lane = -1;
+    wait (lane_clock[lane] == 1'b1);
+    wait (lane_clock[lane] == 1'b0);
+    scan_lane = lane;
+  endtask
+
+  task automatic test_scan_capture();
+    logic [15:0] value;
+    int stored = 0;
+    int early = 0;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    fork
+      scan_clock_from(0);
+    join_none
+    power_up(1'b1);
+    lane_clock_stop = 0;
+    startup(16'hFFFF);
+
+    // Hits from each lane on its own clock
+    for (int lane = 0; lane < lane_count; lane++) begin
+      scan_clock_from(lane);
+      repeat (CAPTURE_STORED) stimulus::push_hit_at(lane, 0);
+      repeat (CAPTURE_EARLY) stimulus::push_hit_at(lane, 1);
+      stored += CAPTURE_STORED;
+      early += CAPTURE_EARLY;
+      wait_lanes_idle();
+    end
+    wait_ns(300.0);
+
+    // Counters through the register port, which runs from clk_scan too
+    reg_read(ADDR_ID, value);
+    if (value !== ID_VALUE) model::model_error($sformatf("scan capture: ID reads %h", value));
+    reg_read(ADDR_NOW, value);
+    if (value !== 16'h0000) model::model_error($sformatf("scan capture: NOW reads %0d in the bunch reset", value));
+    reg_read(ADDR_HITS, value);
+    if (value !== 16'(stored)) model::model_error($sformatf("scan capture: HITS %0d of %0d hits of time 0", value, stored));
+    reg_read(ADDR_EARLY, value);
+    if (value !== 16'(early)) model::model_error($sformatf("scan capture: EARLY %0d of %0d hits of time 1", value, early));
+    reg_read(ADDR_LATE, value);
+    if (value !== 16'h0000) model::model_error($sformatf("scan capture: LATE %0d", value));
+    for (int lane = 0; lane < lane_count; lane++) begin
+      reg_read(ADDR_LANE_ALIGN + 8'(lane), value);
+      if (value !== 16'h0000) model::model_error($sformatf("scan capture: LANE_ALIGN[%0d] %0d", lane, value));
+    end
+    if (frames.size() != 0) model::model_error($sformatf("scan capture: %0d frames while time 0 is held", frames.size()));
+    $display("SCAN CAPTURE %0d hits of time 0 and %0d of time 1 from %0d lanes", stored, early, lane_count);
+    quiet_checked = 1;
+  endtask
+
   // CLOCKS
   initial begin
     stimulus::clear();
@@ -607,7 +675,6 @@ module solapur_eoc_port_tb;
     clk_core = 1'b0;
     clk_bunch = 1'b0;
     clk_reg = 1'b0;
-    clk_scan = 1'b0;
     ts_sample = 16'h0000;
     ts_samples = 0;
     test_mode = 1'b0;
@@ -651,11 +718,12 @@ module solapur_eoc_port_tb;
 
   initial begin
     #0;
-    power_up();
+    if (test_name != "scan_capture") power_up();
     case (test_name)
       "drain_rate": test_drain_rate();
       "window_edge": test_window_edge();
       "bank_stall": test_bank_stall();
+      "scan_capture": test_scan_capture();
       default: model::model_error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
