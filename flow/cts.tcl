@@ -15,6 +15,8 @@ source [file dirname [info script]]/wire_rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+source [file dirname [info script]]/gate_copies.tcl
+
 # TREE NETS
 # Trees are built from the output of every clock mux and every clock gate. The nets inside each lane's
 # delay line and behind it are left as they are, because their delay sets the capture window.

@@ -96,7 +96,7 @@ $(PLACED_DB): $(FLOW_BUILD)/place/inputs.sha256
 $(PLACED_DEF): $(PLACED_DB)
 
 # CLOCK TREES
-$(FLOW_BUILD)/cts/inputs.sha256: $(PLACED_DB) $(FUNC_SDC) flow/cts.tcl flow/report_timing.tcl flow/report_clocks.tcl \
+$(FLOW_BUILD)/cts/inputs.sha256: $(PLACED_DB) $(FUNC_SDC) flow/cts.tcl flow/gate_copies.tcl flow/report_timing.tcl flow/report_clocks.tcl \
 		scripts/clock_tree.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
@@ -154,8 +154,8 @@ $(CLOSE_DB): $(FLOW_BUILD)/close/inputs.sha256
 	$(call stage_env,$(@D),$(ECO_SHIFT_DB)) $(call pnr_run,flow/close.tcl,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	cat $(@D)/route_drc.txt $(@D)/close.txt
 
-# USEFUL SKEW: LEAVES OF REGISTERS THAT STILL MISS SETUP, DELAYED WHERE THEIR OWN PATHS CAN GIVE THE TIME
-$(FLOW_BUILD)/skew/inputs.sha256: $(CLOSE_DB) $(FUNC_SDC) flow/skew.tcl flow/extract.tcl $(FLOW_SETTINGS) FORCE
+# USEFUL SKEW: LEAVES OF REGISTERS UNDER THE SETUP AIM, DELAYED WHERE THEIR OWN PATHS AND THE INSERTION LIMIT GIVE THE TIME
+$(FLOW_BUILD)/skew/inputs.sha256: $(CLOSE_DB) $(FUNC_SDC) flow/skew.tcl flow/extract.tcl scripts/clock_tree.tcl $(FLOW_SETTINGS) FORCE
 	$(input_sums)
 
 $(ROUTED_DB): $(FLOW_BUILD)/skew/inputs.sha256

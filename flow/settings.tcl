@@ -142,7 +142,7 @@ set clock_root_cell sg13g2_buf_16
 set clock_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8                 ;# the kit's fanout limit
 set clock_cluster_diameter 60
-set clock_max_skew 0.3                   ;# of the 0.8 ns allowed; the first routed tree spread 0.69 ns
+set clock_max_skew 0.15                  ;# of the 0.8 ns allowed; 0.3 gave 2.46 to 2.89 ns routed, 0.1 padded all to 3.4 ns
 set hold_margin 0.1                      ;# the SRAM inputs' long hold times
 set eco_hold_margin 0.05                 ;# on extracted wires
 set clock_insertion_limit 3.0

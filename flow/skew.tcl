@@ -1,9 +1,10 @@
 source [file dirname [info script]]/settings.tcl
 
 # Useful skew on the routed layout at the slow corner. The tree stage balances the gated subtrees
-# against the free ones on estimated wires, and routed they came out up to 0.3 ns apart, so some free
-# registers capture early from gated ones. A leaf net whose registers miss setup gets a buffer ahead of
-# its clock pins when the paths that those registers launch, and their hold, can give the time.
+# against the free ones on estimated wires, and routed they came out up to 0.4 ns apart, so some
+# registers capture early from others. A leaf net whose registers miss setup, or meet it by less than
+# skew_select, gets a buffer ahead of its clock pins when the paths that those registers launch, their
+# hold and the core insertion limit can give the time.
 set corner slow
 
 read_lef $tech_lef
@@ -14,6 +15,7 @@ foreach lib $slow_libs { read_liberty -corner $corner $lib }
 read_db $previous
 tool_settings
 source [file dirname [info script]]/extract.tcl
+source [file dirname [info script]]/../scripts/clock_tree.tcl
 set block [ord::get_db_block]
 
 proc judge {name} {
@@ -32,14 +34,15 @@ set figures [judge before]
 puts [format "skew before: slew %d capacitance %d setup %.3f hold %.3f" {*}$figures]
 
 # LATE LEAVES
-# Leaf nets that clock registers which miss setup.
+# Leaf nets that clock registers whose setup slack is under skew_select.
 proc late_leaves {file} {
-    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+    global skew_select
+    report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $skew_select \
         -format end > $file
     set leaves {}
     set channel [open $file]
     while {[gets $channel line] >= 0} {
-        if {![regexp {^(\S+)/D\s.*\(VIOLATED\)} $line -> name]} continue
+        if {![regexp {^(\S+)/D\s.*\((VIOLATED|MET)\)} $line -> name]} continue
         set cell [get_cells -quiet $name]
         if {$cell eq ""} { error "skew: no cell $name" }
         set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
@@ -50,11 +53,13 @@ proc late_leaves {file} {
     return [dict keys $leaves]
 }
 
-set skew_aim 0.05                         ;# setup slack sought at the registers that miss
+set skew_select 0.1                       ;# setup slack under which a register's leaf may be delayed
+set skew_aim 0.12                         ;# setup slack sought at those registers
 set launch_reserve 0.05                   ;# setup slack left on the paths they launch
 set hold_reserve 0.15                     ;# slow-corner hold kept, for the fast corner's thinner margin
 set skew_cell sg13g2_buf_2
 set skew_step 0.12                        ;# its delay at the slow corner into a leaf of eight pins
+set insertion_reserve 0.05                ;# below the core insertion limit, for the sign-off's extraction
 
 set places {}
 foreach inst [$block getInsts] { dict set places [$inst getName] [$inst getLocation] }
@@ -62,18 +67,22 @@ global_route -start_incremental
 set micron [$block getDbUnitsPerMicron]
 
 # A leaf gets at most two buffers, and fewer where the paths that its registers launch, or their hold,
-# cannot give the time of two. Three passes take in the registers that the first one left failing.
+# cannot give the time of two, or where its clock would arrive later than the core insertion limit
+# allows. Three passes take in the registers that the first one left failing.
 proc delay_leaves {leaves} {
-    global block micron skew_aim launch_reserve hold_reserve skew_cell skew_step
+    global block micron skew_aim launch_reserve hold_reserve skew_cell skew_step corner
+    global clock_insertion_limit insertion_reserve
     set moved 0
     foreach leaf $leaves {
         set loads [get_pins -of_objects [get_nets $leaf] -filter "direction == input"]
         set capture 1e9
         set launch 1e9
         set hold 1e9
+        set latest 0
         set sum_x 0
         set sum_y 0
         foreach load $loads {
+            set latest [expr {max($latest, [lindex [pin_latency $load $corner] 1])}]
             set cell [get_cells -of_objects $load]
             foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
                 if {[get_property $pin is_clock]} continue
@@ -90,9 +99,11 @@ proc delay_leaves {leaves} {
         }
         set steps [expr {int(ceil(($skew_aim - $capture) / $skew_step))}]
         set steps [expr {min($steps, 2, int(floor(($launch - $launch_reserve) / $skew_step)), \
-            int(floor(($hold - $hold_reserve) / $skew_step)))}]
+            int(floor(($hold - $hold_reserve) / $skew_step)), \
+            int(floor(($clock_insertion_limit - $insertion_reserve - $latest) / $skew_step)))}]
         if {$steps < 1} {
-            puts [format "skew: %s left, capture %.3f launch %.3f hold %.3f" $leaf $capture $launch $hold]
+            puts [format "skew: %s left, capture %.3f launch %.3f hold %.3f latency %.3f" \
+                $leaf $capture $launch $hold $latest]
             continue
         }
         set count [llength $loads]
