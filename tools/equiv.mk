@@ -39,7 +39,7 @@ define equiv_run
 	    $(EQUIV_BUILD)/$(2)/report.json
 endef
 
-.PHONY: equiv equiv-bad
+.PHONY: equiv equiv-bad equiv-copies-bad
 
 # SYNTHESIS WITH STAGES
 # The flow's script is run as it is, at four threads, with the inner stages written beside the netlist.
@@ -82,3 +82,18 @@ equiv-bad: $(EQUIV_NETLIST) $(EQUIV_STAGES_NETLIST) $(EQUIV_REFERENCE)
 	@code=$$(cat $(EQUIV_BUILD)/bad/exit_code); \
 	if [ "$$code" = 1 ] || [ "$$code" = 2 ]; then echo "equiv-bad: PASS, the changed netlist ends with exit $$code"; \
 	else echo "equiv-bad: FAIL, the changed netlist ends with exit $$code"; exit 1; fi
+
+# BAD GATE COPY
+# The first copy of a clock gate in the netlist takes its gate's test enable as its enable. The merge
+# ahead of the proof passes only if it refuses that copy.
+equiv-copies-bad: $(EQUIV_NETLIST)
+	mkdir -p $(EQUIV_BUILD)/bad_copy
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    found = re.search(r"sg13g2_slgcp_1 +\S+_copy\d+ +\(\.GATE\(([^)]*)\),\s*\.SCE\(([^)]*)\)", text); \
+	    found or sys.exit("no gate copy in " + sys.argv[1]); \
+	    open(sys.argv[2], "w").write(text[:found.start(1)] + found.group(2) + text[found.end(1):])' \
+	    $(EQUIV_NETLIST) $(EQUIV_BUILD)/bad_copy/input.v
+	@if python3 tools/equiv_ports.py $(EQUIV_BUILD)/bad_copy/input.v $(EQUIV_BUILD)/bad_copy/$(TOP).v $(TOP) \
+	    $(EQUIV_SCAN_OUTPUTS) > $(EQUIV_BUILD)/bad_copy/merge.txt 2>&1; then \
+	  echo "equiv-copies-bad: FAIL, the copy with a changed enable was merged"; exit 1; \
+	else echo "equiv-copies-bad: PASS, $$(tail -1 $(EQUIV_BUILD)/bad_copy/merge.txt)"; fi
