@@ -663,6 +663,12 @@ stage.
        band and the group selects, so their gated branches take 1.2 to 1.5 ns, and the core tree,
        balanced against them, reaches 3.333 ns of insertion at the slow corner against 3.0 ns.
      - serious
-     - Open. Wider clusters for the gated trees, the tool's gate copies and the fill counters placed
-       as a block in the router band did not help (runs/release_1_4.rst, trials B, C and D).
-     - ``make clock-figures`` on the sign-off's parasitics; routed clock tree check (signoff/pending)
+     - Fixed. Wider clusters for the gated trees, the tool's gate copies and the fill counters placed
+       as a block in the router band did not help (runs/release_1_4.rst, trials B, C and D). The tree
+       stage now copies each core gate for every group of its registers that spans 250 um or less, amid
+       the group (423 copies of 204 gates), the tree's skew bound is 0.15 ns, and the skew stage keeps
+       every leaf 0.05 ns under the insertion limit. The flow's routed tree reads 2.295 to 2.677 ns at
+       the slow corner (run 4). The equivalence proof merges the copies back into their gates after
+       checking their inputs, since eqcheck found no partner for them.
+     - ``make clock-figures`` on the sign-off's parasitics; routed clock tree check; ``make
+       clock-gates`` (no gate on a leaf buffer); ``make equiv``, ``make equiv-copies-bad``

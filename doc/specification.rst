@@ -980,7 +980,8 @@ Clock gates
 Core registers that hold in most cycles take their clock through a gate, ``eoc_clock_gate``
 (sg13g2_slgcp_1, a latch on the enable and an AND, with ``scan_en`` as test enable forcing the clock
 on). The gates stop about 7,400 of the core's 11,000 flops in most cycles, which is what brings the
-workload power from 109 mW to the figure in the README. Each gate has 8 flops or more behind it. Its
+workload power from 109 mW to the figure in the README. Each gate has 8 flops or more behind it in the
+RTL. Its
 enable is either the exact load condition, in which case the flops behind it load on every gated edge
 and have no hold mux, or a superset that is a flop output or a shallow function of flop outputs, in
 which case the exact condition stays in the D mux. The gate's clock pin sits ahead of its flops by the
@@ -999,11 +1000,24 @@ ungated ones do. In ``shift`` every gate is open and the gated flops shift in th
 Each core gate stands at the root of its own subtree, driven from the upper levels of the core tree in
 place of a region or cluster buffer, with its cluster and leaf buffers below it. It is never driven by a
 leaf buffer. The gated subtrees are balanced against the free ones, and the insertion and skew limits
-count the sinks behind the gates. The tree stage balances them on estimated wires, and routed they can
-come out up to 0.3 ns apart. The flow therefore delays, on the routed layout, the leaf of a register
-that still misses setup by one or two buffers (about 0.12 ns each at the slow corner) where the paths
-that the leaf's registers launch keep 0.05 ns and their hold 0.15 ns, and puts a delay cell ahead of
-the scan input of each such register whose previous register in the chain hangs on another leaf.
+count the sinks behind the gates.
+
+A gate whose registers lie far apart would need a long tree of its own, and the balanced tree would
+wait for it. Slot allocation's per-hit registers spread up to 2.8 mm behind one gate each, and their
+trees of 1.2 to 1.7 ns took the core insertion to 3.3 ns. The tree stage therefore copies such a gate
+before it builds the trees. The registers behind a core gate are halved across the longer side of
+their spread until each group spans 250 um or less (width plus height) or would drop below four
+registers, and each further group gets a copy of the gate amid it, with the same clock, enable and test
+enable. The copies exist only in the layout. The RTL, the synthesized netlist and the held-closed tests
+keep one gate for each enable, and the equivalence proof and the sign-off judge the routed netlist with
+its copies. Each copy drives at least four registers.
+
+The tree stage bounds the skew at 0.15 ns on estimated wires. Routed, the branches can come out up to
+0.4 ns apart. The flow therefore delays, on the routed layout, the leaf of a register that misses setup
+or meets it by less than 0.1 ns, by one or two buffers (about 0.12 ns each at the slow corner) towards
+0.12 ns of slack, where the paths that the leaf's registers launch keep 0.05 ns, their hold 0.15 ns
+and the leaf's clock 0.05 ns under the insertion limit. It puts a delay cell ahead of the scan input of
+each such register whose previous register in the chain hangs on another leaf.
 
 .. list-table::
    :header-rows: 1
