@@ -560,7 +560,8 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - n/a
      - release_1_4.rst
    * - release 1.4, run 3: bank queues under their SRAMs' data pins
-     - routed, closed, whole sign-off (SIGNOFF FAIL on mutants alone)
+     - routed, closed, whole sign-off (SIGNOFF FAIL on mutants alone; SIGNOFF PASS again with the port
+       bench's scan_capture run); core insertion 3.323 ns
      - -1.48 placed, +0.004 flow, +0.0348 (sign-off)
      - 0
      - +0.050 fast (func), +0.0130 fast (shift)
@@ -585,4 +586,76 @@ flops, whose delay line is not timed then, and hold slack is shown for completen
      - 2,994
      - n/a
      - n/a
+     - release_1_4.rst
+   * - release 1.4, trial C: the tool's gate copies allowed in the gated trees
+     - tree stage, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, trial D: fill counters as a block in the router band
+     - tree stage (3.997 to 4.305 ns), stopped
+     - -0.74 (placed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, trial E: core gates copied for groups of 250 um
+     - routed, closed (insertion 3.170 ns after the skew stage)
+     - -0.148 (flow)
+     - n/a
+     - +0.100
+     - 3,518
+     - 0
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, trial F: trial E with far gates moved to their registers
+     - closing round 0, stopped
+     - -1.024 (flow)
+     - n/a
+     - +0.096
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, trial G: groups of 300 um
+     - tree stage (3.044 to 3.341 ns), stopped at an ECO stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, trial H: trial E, skew stage under the limit, new logic in the closing rounds
+     - routed, closed (insertion 2.459 to 2.892 ns)
+     - -0.399 (flow)
+     - n/a
+     - +0.100
+     - 3,518
+     - 0
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, trial I: tree skew bound 0.1 ns
+     - tree stage (3.392 to 3.543 ns), stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release_1_4.rst
+   * - release 1.4, run 4: tree skew bound 0.15 ns, skew stage under the limit towards 0.12 ns
+     - routed, closed, whole sign-off (SIGNOFF PASS); core insertion 2.289 to 2.653 ns
+     - -1.48 placed, +0.100 flow, +0.112 (sign-off)
+     - 0
+     - +0.083 fast (func), +0.0012 fast (shift)
+     - 3,689
+     - 0
+     - 66% routed
      - release_1_4.rst

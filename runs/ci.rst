@@ -67,6 +67,14 @@ checks. Each run below is a clean clone with ``CI=true`` and no HOME, timed from
      - 22 min 28 s
      - nothing. The code is that of ``68cdd38`` but for the lane capture check's window, which CI does
        not run; the flow rebuilt the same DEF byte for byte (``b5348d2f...``)
+   * - ``34dcb73``
+     - 10
+     - 23 min 44 s
+     - release 1.4, run 4: gate copies, the tree's skew bound and the capped skew stage. Ran beside the
+       project's own checks of the whole sign-off and the views' timing models, so slower than alone. The
+       function checks read the mutants 26 of 30 (927 s); the flow rebuilt the DEF that the sign-off
+       judged byte for byte (``1ccd4f18...``), and the equivalence proof passed on it with the gate copies
+       merged
 
 Two changes made the difference: CI gives every check beside the flow a make job of its own
 (``make -j10 test``), so no flow stage waits for a slot, and the simulations run on the last seven

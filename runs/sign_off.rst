@@ -722,3 +722,95 @@ project's copies equal the locked files) and the record check against the figure
    SIGNOFF FAIL solapur_eoc (not signed off): 29 passed; failed: mutants; not applicable: frozen,
    rebuilt, levels, faults
 
+
+With the port bench's ``scan_capture`` run (``4e6903c``), the same layout was signed off again at
+``bcbb8bb`` (``signoff run signoff/solapur_eoc.toml --record``, 66 minutes, beside flow trials): SIGNOFF
+PASS, 29 checks pass. The mutant check catches 26 of 30 (86.7%) and 19 of 20 in control logic;
+coverage reads 99.1% of lines and 97.2% of branches with the port bench. Every other figure equals the
+table above. The project's own clock figures still miss the insertion limit on this layout (3.323 ns),
+so it was not released; run 4 replaces it.
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1069 s
+   PASS  slack        36 of 36 items passed, 1374 s
+   PASS  drc          3 of 3 items passed, 3576 s
+   SIGNOFF PASS solapur_eoc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off of release 1.4, run 4
+------------------------------
+
+``make signoff`` at ``fa32403`` ran ``signoff run signoff/solapur_eoc.toml --record`` on run 4's layout
+(runs/release_1_4.rst: gate copies, the tree's skew bound of 0.15 ns, the skew stage under the insertion
+limit; DEF sha256 ``1ccd4f18...``), then the project's own checks on it. The run took 61 minutes, with
+equivalence trials beside it. Verdict: SIGNOFF PASS, 29 checks pass and 5 have nothing to judge
+(frozen, rebuilt, levels, faults, record); the run wrote ``signoff.csv``.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 424 s
+   PASS  equiv        6 of 6 items passed, 435 s
+   PASS  mutants      2 of 2 items passed, 979 s
+           note: all: 80.0% by the design's own bench alone, which is what binds at a release
+   PASS  slack        36 of 36 items passed, 1120 s
+   PASS  power        21 of 21 items passed, 2261 s
+   PASS  lvs          10 of 10 items passed, 2957 s
+   PASS  drc          3 of 3 items passed, 3364 s
+   PASS  clocks       16 of 16 items passed, 3654 s
+   SIGNOFF PASS solapur_eoc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4, run 3
+     - release 1.4, run 4
+   * - func setup, slow / typical / fast (ns)
+     - +0.0348 / +0.999 / +0.195
+     - +0.112 / +0.974 / +0.180
+   * - func hold, slow / typical / fast (ns)
+     - +0.0957 / +0.112 / +0.0502
+     - +0.0973 / +0.167 / +0.0832
+   * - shift setup, slow / typical / fast (ns)
+     - +13.836 / +15.748 / +16.843
+     - +13.707 / +15.721 / +16.863
+   * - shift hold, slow / typical / fast (ns)
+     - +0.210 / +0.108 / +0.0130
+     - +0.240 / +0.0966 / +0.0012
+   * - IR drop
+     - 0.147% (1.77 mV)
+     - 0.115% (1.38 mV)
+   * - power on the workload (mW, typical)
+     - 61.037 (clock network 29.70)
+     - 62.538 (clock network 31.17)
+   * - utilization
+     - 65.9%
+     - 66.0%
+   * - placed cells, cell area
+     - 163,833, 3,805,321 um2
+     - 163,239, 3,816,578 um2
+   * - wire, vias
+     - 12,550,413 um, 1,373,440
+     - 12,564,300 um, 1,370,268
+   * - coverage, lines / branches; mutants
+     - 99.1% / 96.8%; 24 of 30, 19 of 20
+     - 99.1% / 97.2%; 26 of 30, 19 of 20
+
+The worst shift hold at the fast corner runs between two neighbours of a scan chain that now hang on
+different copies of one gate (``u_slot_alloc.g_c4[3].held_hit[39]`` into ``held_hit[2]``'s scan input),
+with the capture clock 0.62 ns later in shift. The chains are stitched at placement, before the tree
+stage copies the gates. Power rose by 1.5 mW in the clock network, for the 423 gate copies and the
+skew stage's buffers.
+
+The project's own checks on the same layout and the run's parasitics (the rest of ``make signoff``) all
+pass. The lane margin table is positive in every lane (slow hold +0.097 ns falling and +0.307 ns rising
+at least, fast setup +0.180 ns at least). The clock figures give clk_core 2.289 to 2.653 ns, skew
+0.365 ns at the slow corner (behind the gates 2.306 to 2.609 ns on 8,300 pins, free 2.289 to 2.653 ns)
+and 1.010 to 1.269 ns, skew 0.259 ns at the fast corner, with no limit missed, and a lane capture
+spread of 0.224 ns at most (capture6, slow) and 0.032 ns (fast). The timed lane capture simulation
+passes at both corners (25,216 checks each); the timing checks it leaves out, before every lane's
+first edge, fired 9 times at the slow corner and twice at the fast one, all before 23.3 ns. Routed
+slack and router violations pass against signoff/pending (four closing rounds, 80 delayed leaves, no
+slew or capacitance miss). The scan shift passes through 16 chains (32,518 flops, 131,338 bits at
+``scan_out``). The equivalence proof passes (EQUIVALENT, 36 s) on the netlist with the 423 gate copies
+merged into their gates.

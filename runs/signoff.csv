@@ -1,19 +1,19 @@
 name,figure,value
 solapur_eoc,bench_throughput_mhits,191.1
-solapur_eoc,cell_area_um2,3.80532e+06
+solapur_eoc,cell_area_um2,3.81658e+06
 solapur_eoc,core_area_um2,7.06591e+06
 solapur_eoc,die_area_um2,7.20173e+06
 solapur_eoc,excepted_endpoints,2942
 solapur_eoc,exceptions,39
-solapur_eoc,hold_slack_ns,0.012986
+solapur_eoc,hold_slack_ns,0.00121
 solapur_eoc,max_delays_ns,6.451
 solapur_eoc,multicycles,0
 solapur_eoc,period_ns,6.451
-solapur_eoc,power_mw,61.0368
-solapur_eoc,setup_slack_ns,0.034834
+solapur_eoc,power_mw,62.5384
+solapur_eoc,setup_slack_ns,0.111805
 solapur_eoc,synth_cells,115352
-solapur_eoc,timed_endpoints,77796
-solapur_eoc,wire_length_um,1.25504e+07
+solapur_eoc,timed_endpoints,78642
+solapur_eoc,wire_length_um,1.25643e+07
 solapur_eoc-metal,bench_throughput_mhits,190.7
 solapur_eoc-metal,cell_area_um2,3.74807e+06
 solapur_eoc-metal,core_area_um2,7.06591e+06
