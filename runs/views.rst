@@ -161,3 +161,41 @@ each corner:
 
 The views are of a layout that is not signed off (its clock insertion and mutants are open).
 
+
+Release 1.4, run 4
+------------------
+
+``make views`` and then ``make views-check`` ran on run 4's layout (DEF ``1ccd4f18...``, at
+``2d0bbbd``) from the parasitics of its whole sign-off, beside its release run; the first call ran
+one job at a time and was stopped after the slow corner's model, the second ran with ``-j6`` and
+``-j7``. They built the same set of views (GDS 217 MB), each Liberty model in a session of its own
+corner, and read each back: 47 checks, all pass. The abstract has 394 pins, as the DEF, VDD and VSS on
+TopMetal1 only, every signal pin on the die edge. The timer, from the netlist, SPEF and written SDC
+alone, with 0 unannotated drivers and 0 open outputs at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup, views / sign-off (ns)
+     - hold, views / sign-off (ns)
+   * - func, slow
+     - +0.112 / +0.112
+     - +0.097 / +0.097
+   * - func, typical
+     - +0.974 / +0.974
+     - +0.167 / +0.167
+   * - func, fast
+     - +0.180 / +0.180
+     - +0.083 / +0.083
+   * - shift, slow
+     - +13.707 / +13.707
+     - +0.240 / +0.240
+   * - shift, typical
+     - +15.721 / +15.721
+     - +0.097 / +0.097
+   * - shift, fast
+     - +16.863 / +16.863
+     - +0.001 / +0.001
+
+These are the hand-off views of release 1.4.
