@@ -98,17 +98,17 @@ with 0.6 ns at most below each gate at run 4's tree stage, apart from the drain'
 their eight registers stand together at an SRAM's address pins, up to 2 mm from the gate, so they get
 no copy, and the tree hangs those gates higher (level 5 at 1.83 ns) above branches of up to 1.5 ns
 (``make clock-gates`` on run 4: no gate on a leaf buffer). The tree's own skew bound then set the
-level. At
-0.3 ns (trial E) the routed tree spread 0.43 ns, and registers of the slot allocation loop captured
-0.2 to 0.3 ns before the registers that launch into them, which neither the closing rounds nor a skew
-stage held under the insertion limit could recover (trial H). At 0.1 ns the tree padded every branch
+level. At 0.3 ns (trial E) the routed tree spread 0.37 ns before the skew stage, and registers of the
+slot allocation loop captured 0.2 to 0.3 ns before the registers that launch into them, which neither
+the closing rounds nor a skew stage held under the insertion limit could recover (trial H). At 0.1 ns the tree padded every branch
 to 3.4 ns (trial I), and at 0.15 ns it came out at 2.405 to 2.611 ns (run 4). Trials F and G show how
 far the tree stage moves with small changes of its input: 23 gates moved, or groups of 300 um, took it
 0.1 and 0.4 ns later.
 
 The skew stage now keeps every leaf 0.05 ns under the insertion limit, and takes the leaves of
 registers under 0.1 ns of setup slack towards 0.12 ns where their launched paths and hold allow. On
-run 4 that delayed 80 leaves and left the latest arrival unchanged at 2.677 ns.
+run 4 that delayed 80 leaves, and the latest arrival stayed at 2.677 ns in the flow (2.653 ns on the
+sign-off's parasitics).
 
 Placement slack
 ---------------
