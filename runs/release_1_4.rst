@@ -107,8 +107,8 @@ far the tree stage moves with small changes of its input: 23 gates moved, or gro
 
 The skew stage now keeps every leaf 0.05 ns under the insertion limit, and takes the leaves of
 registers under 0.1 ns of setup slack towards 0.12 ns where their launched paths and hold allow. On
-run 4 that delayed 80 leaves, and the latest arrival stayed at 2.677 ns in the flow (2.653 ns on the
-sign-off's parasitics).
+run 4 that delayed 80 leaves, and the latest arrival read 2.677 ns in the flow, as it did with the one
+leaf of the first skew stage (2.653 ns on the sign-off's parasitics).
 
 Placement slack
 ---------------
