@@ -814,3 +814,16 @@ slack and router violations pass against signoff/pending (four closing rounds, 8
 slew or capacitance miss). The scan shift passes through 16 chains (32,518 flops, 131,338 bits at
 ``scan_out``). The equivalence proof passes (EQUIVALENT, 36 s) on the netlist with the 423 gate copies
 merged into their gates.
+
+The release run on the same layout (``signoff run signoff/solapur_eoc.toml --release``, 57 minutes,
+beside the views) gives SIGNOFF FAIL on the mutants alone: at a release the port bench does not count,
+and the locked top-level bench catches 24 of 30. The other 29 checks pass, among them lock and the
+record check against the figures above (17 of 17).
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 881 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL solapur_eoc (not signed off): 29 passed; failed: mutants; not applicable: frozen,
+   rebuilt, levels, faults

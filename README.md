@@ -26,7 +26,8 @@ The whole sign-off of release 1.4's layout (`make signoff` at `fa32403`, `runs/s
 release 1.4, run 4") passes 29 checks, with slack in both modes at every corner (setup +0.112 ns, hold
 +0.0012 ns at their worst), DRC, LVS, IR drop, power (62.54 mW against at most 80 mW) and the mutants
 (26 of 30 with the port bench). At a release the locked top-level bench counts alone, and it catches 24
-of 30 (bar 26), so a release run of this layout fails on the mutants; it was not run on run 4. The layout
+of 30 (bar 26), so the release run of this layout (`--release`) fails on the mutants alone, with its other
+29 checks passing, the record check among them (`runs/sign_off.rst`). The layout
 is rebuilt byte for byte by `make final` from the commit (DEF sha256 `1ccd4f18...`).
 
 Release 1.3 is release 1.2's layout with 2,322 spare cells in its filler space, built by the spare
@@ -105,7 +106,8 @@ Closed:
   clock figures on the sign-off's parasitics and the timed lane capture simulation.
 
 Open (release 1.4):
-- The release bar on the mutants: the locked top-level bench alone catches 24 of 30 (bar 26). The port
+- The release bar on the mutants: the locked top-level bench alone catches 24 of 30 (bar 26), so the
+  release run fails on the mutants alone. The port
   bench's `bank_stall` and `scan_capture` runs catch 8 and 16 and count at sign-off, not at a release.
   Survivors 15, 18, 20 and 27 change nothing that the interface note states exactly
   (`runs/release_1_4.rst`).
