@@ -178,8 +178,9 @@ Frames
 ------
 
 Every closed bucket is sent as one frame, also when it is empty. Frames leave in closure order. A
-bucket's frame starts at most 38 core cycles after ``ts_gray`` shows the time that closes it, provided
-every earlier frame with hits has ended before that change.
+bucket's frame starts at most 38 core cycles after the later of two moments, the change of ``ts_gray``
+that shows the time that closes it and the end of the frame before it, provided every earlier frame with
+hits has ended before that change.
 
 .. list-table::
    :header-rows: 1

@@ -398,8 +398,12 @@ reach it two cycles after they leave C4, so the queue stands empty for two cycle
 reaches zero at most 11 cycles after the cycle that starts the barrier. The next barrier starts in the
 cycle after.
 
-The interface note bounds the start of a frame while no earlier frame has hits left to read. Counting
-core cycles from the change of ``ts_gray`` that closes the bucket:
+The interface note bounds the start of a frame: a bucket's frame starts at most 38 core cycles after the
+later of two moments, the change of ``ts_gray`` that shows the time that closes it and the end of the
+frame before it, provided every earlier frame with hits has ended before that change. Frames leave in
+closure order, so closures that wait ahead of it hold a frame back even when they are empty, since empty
+frames also take link positions. Counting core cycles from the change of ``ts_gray`` that closes the
+bucket, when the drain is free by the time the closure is offered:
 
 .. list-table::
    :header-rows: 1
@@ -424,11 +428,13 @@ core cycles from the change of ``ts_gray`` that closes the bucket:
      - 7
      - 38
 
-Without a running barrier the closure starts its own at once, and the frame starts within 27 cycles. So
-the guard holds a closure for at most 24 cycles from the step to the offer. That delays a frame only while
-the drain is idle, because a busy drain hides it. Reads of earlier frames take bank cycles from the
-writes and lengthen a barrier, so the bound holds only without them. The Bucket store model check shows
-the guard exact at its size.
+When the drain is still sending the frame before as the closure is offered, it takes the closure beside
+that frame's last read, and word 0 follows on the next link position after that frame's end. Without a
+running barrier the closure starts its own at once, and the frame starts within 27 cycles. So the guard
+holds a closure for at most 24 cycles from the step to the offer. That delays a frame only while the
+drain is idle, because a busy drain hides it. Reads of earlier frames take bank cycles from the writes
+and lengthen a barrier, so the bound holds only without them. The Bucket store model check shows the
+guard exact at its size.
 
 Clocks and modes
 ----------------
