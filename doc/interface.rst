@@ -149,7 +149,10 @@ bucket's own overflow count, which goes out in its frame header (10 bits, satura
 When ``now`` steps from T to T+1, the bucket of time T-63 closes and its frame is queued. The bucket is
 busy until its hits have been read out. A hit whose age is in the window but whose bucket is busy waits
 in its lane buffer, and so does every hit behind it on that lane. A hit in the window whose time leaves
-the window after it has been sorted and before it is stored is dropped and counted as late.
+the window after it has been sorted and before it is stored is dropped and counted as late. A hit is
+stored three core cycles after it is sorted, against a now that is one cycle ahead of the copy that
+sorted it, so a hit of the oldest time that is sorted in the last four core cycles before that copy
+steps past its time is late.
 
 If a bucket must close again before its previous closure has started to be sent, that earlier closure's
 hits are discarded and counted in ``OVERRUN``, and its frame is sent with a hit count of 0 (the overflow
