@@ -175,13 +175,14 @@ The lane margin table holds 16 x 2 x 2 x 2 = 128 figures. The block is accepted 
 both modes and every figure of that table is positive. The table depends on the chip keeping the lane
 inputs within 1.2 ns of their clock edges at the block's pins.
 
-Release 1.1, commit ``dc36abb``, signs off in both modes (whole sign-off and release run), and its
-views were built and read back on that layout (runs/views.rst). Every figure of its lane margin table
-is positive, the smallest being the falling-edge hold at the slow corner (+0.095 ns) and the
-rising-edge setup at the fast corner (+0.192 ns), in runs/lane_margins.rst. Its core clock arrives
-2.515 to 2.883 ns after the pin at the slow corner (1.037 to 1.228 ns fast), within the 3.0 ns that the
-link budget counts on.
-
-Release 1.4, the head of the repository, is not signed off. Its core clock arrives 2.783 to 3.323 ns
-after the pin at the slow corner (1.220 to 1.457 ns fast), so it misses the 3.0 ns limit; at its
-sign-off the link outputs still keep +1.97 ns of setup and +0.24 ns of hold against their budget.
+The layout handed over is release 1.4's, built by the flow at commit ``fa32403`` (DEF sha256
+``1ccd4f18...``). Its whole sign-off passes (SIGNOFF PASS, 29 checks, both modes at every corner). Its
+release run fails on one check alone, the share of RTL mutants that the top-level testbench catches (24
+of 30, where 26 are needed), and passes the other 29. Its views were built and read back on that layout.
+Every figure of its lane margin table is positive, the smallest being the falling-edge hold at the slow
+corner (+0.097 ns, lane 15) and the rising-edge setup at the fast corner (+0.180 ns, lane 9). Its core
+clock arrives 2.289 to 2.653 ns after the pin at the slow corner (1.010 to 1.269 ns fast), within the
+3.0 ns that the link budget counts on, and the link outputs keep at least +1.681 ns of setup (slow corner)
+and +0.172 ns of hold (fast corner) against their budget. These figures come from that sign-off run and
+the project's checks on its parasitics, in the run records (First whole sign-off, section Sign-off of
+release 1.4, run 4; Hand-off views, section Release 1.4, run 4).

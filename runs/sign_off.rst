@@ -795,6 +795,16 @@ equivalence trials beside it. Verdict: SIGNOFF PASS, 29 checks pass and 5 have n
    * - coverage, lines / branches; mutants
      - 99.1% / 96.8%; 24 of 30, 19 of 20
      - 99.1% / 97.2%; 26 of 30, 19 of 20
+   * - link outputs, worst setup, slow / typical / fast (ns)
+     - +1.969 / +2.568 / +2.896
+     - +1.681 / +2.383 / +2.761
+   * - link outputs, worst hold, slow / typical / fast (ns)
+     - +0.716 / +0.403 / +0.239
+     - +0.549 / +0.303 / +0.172
+
+The link output rows are the worst ``func`` slack over the 68 output ports ``link<k>_data`` and
+``link<k>_frame``, read from each run's slack table at each corner (``timing/func/<corner>/sta.tsv`` in
+the run's folder) against the 2.9 ns link budget, which counts from the mean core clock arrival.
 
 The worst shift hold at the fast corner runs between two neighbours of a scan chain that now hang on
 different copies of one gate (``u_slot_alloc.g_c4[3].held_hit[39]`` into ``held_hit[2]``'s scan input),
@@ -803,10 +813,11 @@ stage copies the gates. Power rose by 1.5 mW in the clock network, for the 423 g
 skew stage's buffers.
 
 The project's own checks on the same layout and the run's parasitics (the rest of ``make signoff``) all
-pass. The lane margin table is positive in every lane (slow hold +0.097 ns falling and +0.307 ns rising
-at least, fast setup +0.180 ns at least). The clock figures give clk_core 2.289 to 2.653 ns, skew
-0.365 ns at the slow corner (behind the gates 2.306 to 2.609 ns on 8,300 pins, free 2.289 to 2.653 ns)
-and 1.010 to 1.269 ns, skew 0.259 ns at the fast corner, with no limit missed, and a lane capture
+pass. The lane margin table is positive in every lane (slow hold at least +0.097 ns falling, lane 15,
+and +0.307 ns rising; fast setup at least +0.180 ns, lane 9). The clock figures give clk_core 2.289 to
+2.653 ns, skew 0.365 ns at the slow corner (behind the gates 2.306 to 2.609 ns on 8,300 pins, free
+2.289 to 2.653 ns) and 1.010 to 1.269 ns, skew 0.259 ns at the fast corner, with no limit missed,
+and a lane capture
 spread of 0.224 ns at most (capture6, slow) and 0.032 ns (fast). The timed lane capture simulation
 passes at both corners (25,216 checks each); the timing checks it leaves out, before every lane's
 first edge, fired 9 times at the slow corner and twice at the fast one, all before 23.3 ns. Routed
